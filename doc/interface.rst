@@ -1,0 +1,558 @@
+Butare-JBM interface
+====================
+
+Butare-JBM buffers the packets of up to 256 TDM circuits and plays each circuit
+out one byte per TDM frame. Packets arrive from the classifier on four
+source-synchronous lanes. The TDM mapper asks for one byte of one circuit at a
+time and gets it back exactly six core cycles later. Software configures the
+circuits through a four-phase register port. This document gives everything
+that can be seen at the ports, and is the reference for the testbench.
+
+All signals are active high unless the name ends in ``_n``. A cycle means a
+core_clk cycle unless a lane cycle is named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - north
+     - Core clock, 75 MHz (13.333 ns); 25 MHz in scan shift
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - north
+     - Core reset, asserted low, released synchronously inside
+   * - rx_lclk0 .. rx_lclk3
+     - in
+     - 1
+     -
+     - west
+     - Lane clocks, 62.5 MHz, data on both edges
+   * - rx_data0 .. rx_data3
+     - in
+     - 4
+     - rx_lclkN
+     - west
+     - Lane data nibble, both edges
+   * - rx_ctl0 .. rx_ctl3
+     - in
+     - 1
+     - rx_lclkN
+     - west
+     - Lane control bit, both edges
+   * - rx_rst_n
+     - in
+     - 1
+     - async
+     - west
+     - Reset of all four lane domains, asserted low
+   * - pl_frame
+     - in
+     - 1
+     - core_clk
+     - east
+     - 8 kHz frame strobe from the mapper
+   * - pl_req
+     - in
+     - 1
+     - core_clk
+     - east
+     - Playout request, one cycle
+   * - pl_circuit
+     - in
+     - 8
+     - core_clk
+     - east
+     - Circuit of the request
+   * - pl_valid
+     - out
+     - 1
+     - core_clk
+     - east
+     - Answer to the request made six cycles earlier
+   * - pl_data
+     - out
+     - 8
+     - core_clk
+     - east
+     - Byte played
+   * - pl_underrun
+     - out
+     - 1
+     - core_clk
+     - east
+     - No stream byte was available; pl_data holds the idle byte
+   * - cfg_req
+     - in
+     - 1
+     - core_clk
+     - north
+     - Register request (four-phase)
+   * - cfg_write
+     - in
+     - 1
+     - core_clk
+     - north
+     - 1 for a write, 0 for a read
+   * - cfg_addr
+     - in
+     - 12
+     - core_clk
+     - north
+     - Register word address
+   * - cfg_wdata
+     - in
+     - 32
+     - core_clk
+     - north
+     - Write data
+   * - cfg_ack
+     - out
+     - 1
+     - core_clk
+     - north
+     - Register acknowledge (four-phase)
+   * - cfg_rdata
+     - out
+     - 32
+     - core_clk
+     - north
+     - Read data, valid while cfg_ack is high after a read
+   * - test_mode
+     - in
+     - 1
+     - static
+     - south
+     - 0 in functional operation
+   * - scan_en
+     - in
+     - 1
+     - core_clk
+     - south
+     - Scan shift enable, 0 in functional operation
+   * - scan_in
+     - in
+     - 8
+     - core_clk
+     - south
+     - Scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - core_clk
+     - south
+     - Scan chain outputs
+
+In functional operation test_mode and scan_en must be 0. scan_out is driven
+low until the chains are stitched in the layout.
+
+Lanes
+-----
+
+Lane N carries byte N of a 32-bit lane word, that is bits ``8N+7`` to ``8N``.
+A lane cycle is one period of rx_lclkN. On the rising edge the lane carries
+the high nibble (bits ``8N+7:8N+4``) on rx_dataN and the valid bit on rx_ctlN.
+On the following falling edge it carries the low nibble (bits ``8N+3:8N``) on
+rx_dataN and the start bit on rx_ctlN. A lane cycle whose valid bit is 0
+carries nothing, and its falling-edge bits are ignored. The start bit marks a
+control word, which begins a packet.
+
+The classifier drives the same word on all four lanes in the same lane cycle.
+The lanes may arrive up to one lane cycle apart. Inputs are valid 2.4 ns
+either side of each lane clock edge at the pins.
+
+A packet is one control word followed by exactly as many payload words as its
+length field says. Lane cycles with the valid bit at 0 may appear anywhere.
+
+.. list-table:: Control word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - circuit
+     - Circuit number, 0 to 255
+   * - 23:8
+     - sequence
+     - Packet sequence number, modulo 65536
+   * - 28:24
+     - length
+     - Payload length in words, 1 to 16
+   * - 31:29
+     -
+     - Ignored
+
+The payload bytes of a word are played in lane order: bits 7:0 first, bits
+31:24 last.
+
+Packet checks
+-------------
+
+Every packet is checked in this order, and the first rule that applies decides
+its fate. Each outcome has a counter (see Registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Counter
+   * - Payload words with no control word ahead of them, or lanes that
+       disagree on the start bit
+     - Words discarded until all four lanes show a start bit together
+     - FRAMING
+   * - A control word arrives before the previous packet had all its words,
+       or rx_rst_n is asserted in mid-packet
+     - The earlier packet is dropped as truncated
+     - TRUNCATED
+   * - Length field 0 or above 16
+     - Packet dropped
+     - MALFORMED
+   * - No room for the whole packet in the burst FIFO or the arrival queue
+     - Packet dropped
+     - OVERFLOW
+   * - Circuit disabled
+     - Packet dropped
+     - DISABLED
+   * - Length field differs from the circuit's provisioned length
+     - Packet dropped
+     - MALFORMED
+   * - Sequence number one below the expected one
+     - Packet dropped as a duplicate
+     - DUPLICATE
+   * - Sequence number 2 to 32768 below the expected one
+     - Packet dropped as late; its delay still updates the delay tracker
+     - LATE
+   * - Not enough free pages for the whole packet, counting pages promised to
+       packets already accepted
+     - Packet dropped, and no state of the circuit changes
+     - NOPAGE
+   * - First packet of a circuit since it was enabled
+     - Accepted; it starts the circuit's stream
+     - ACCEPTED
+   * - Sequence number equal to the expected one
+     - Accepted in order
+     - ACCEPTED
+   * - Sequence number 1 to G above the expected one, with G the gap limit,
+       and the missing words (gap times length) at most 63
+     - Accepted; the missing packets are counted as lost and played as the
+       idle byte
+     - ACCEPTED, LOST (by the number of missing packets)
+   * - Any other sequence number
+     - Accepted as a re-synchronization: the circuit's stream restarts with
+       this packet after the bytes already buffered are played
+     - ACCEPTED, RESYNC
+
+The expected sequence number is the last accepted one plus one. A packet
+dropped for lack of pages leaves it unchanged, so the next packet sees a gap
+and the dropped packet's bytes are played as the idle byte.
+
+Stream positions and delay
+--------------------------
+
+Each circuit has a byte stream. A packet with sequence number S and length L
+words holds the stream positions ``4*L*S`` to ``4*L*S + 4*L - 1``, modulo
+4096. The frame count is the number of pl_frame strobes since core_rst_n was
+released, modulo 4096. A packet's delay is the frame count when its last word
+is taken from the lanes, minus the stream position of its first byte, modulo
+4096. Differences of positions, delays and frame counts are taken as signed
+12-bit numbers, so the wrap does no harm.
+
+The delay tracker keeps, for each circuit, the smallest and largest delay in
+each of four sub-windows. A sub-window lasts ``2**K`` frames, with K from the
+CONTROL register. An arrival in a new sub-window clears every sub-window that
+went stale since the circuit's last arrival. After each accepted or late
+packet the circuit's desired playout delay is set to
+
+``D = Dmin + min(Dmax - Dmin + GUARD, 255)``
+
+where Dmin is the smallest and Dmax the largest delay held over the four
+sub-windows, and GUARD is the guard band in bytes. A re-synchronization or the
+first packet of a circuit clears all four sub-windows first. The circuit's
+sub-window tag has three bits, so a silence of exactly a multiple of eight
+sub-windows is not seen as stale.
+
+Playout
+-------
+
+A request is pl_req high for one cycle with the circuit on pl_circuit. If
+pl_req is high in cycle n, then pl_valid is high in cycle n + 6, with pl_data
+and pl_underrun. pl_valid is high in no other cycle, and pl_data and
+pl_underrun are 0 while pl_valid is 0. Requests must be at least four cycles
+apart. A request that comes one to three cycles after the previous accepted
+request is not served: it is still answered in cycle n + 6, with the idle byte
+and pl_underrun high, and it is counted in SPACING.
+
+The play position of a circuit is the stream position of the next byte to
+play. The playout delay is the frame count minus the play position. A served
+request of an active circuit gives one of these answers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State of the circuit
+     - pl_data
+     - pl_underrun
+     - Play position after
+   * - Not active (never had a packet since enabled, disabled or reset)
+     - idle byte
+     - 1
+     - unchanged
+   * - Starting: the stream (or a re-synchronized stream) has bytes, but the
+       playout delay is below the desired delay D
+     - idle byte
+     - 1
+     - unchanged
+   * - Byte at the play position is buffered
+     - that byte
+     - 0
+     - +1, or +0 (repeat) or +2 (drop), see below
+   * - Play position lies in a gap of lost packets
+     - idle byte
+     - 0
+     - +1
+   * - Byte at the play position not buffered yet (underrun)
+     - idle byte
+     - 1
+     - unchanged, counted in UNDERRUN
+
+A starting circuit begins to play at the first request whose playout delay is
+at least D, and that request plays the stream's first byte. From then on, with
+one request per circuit per frame, the playout delay stays constant.
+
+Re-centering compares the playout delay P with D on every request that plays a
+buffered byte. If ``P < D - H`` the byte is played and the play position does
+not move (a repeat, counted in REPEATS). If ``P > D + H`` the byte is played
+and the play position moves by two (a drop, counted in DROPS), unless that
+would move it past the end of the page that holds the byte. H is the
+hysteresis. A circuit makes at most one repeat or drop per page of 16 bytes
+that it plays: the limit is re-armed when the play position moves to the next
+page. A jitter-free stream, and a stream whose jitter stays inside the delay
+window, never slips.
+
+After a re-synchronization the bytes buffered before it are played first; the
+circuit then starts again (the Starting row) on the new stream.
+
+Registers
+---------
+
+The register port is a four-phase handshake on core_clk. You drive cfg_addr,
+cfg_write and cfg_wdata and then raise cfg_req, and hold them all until
+cfg_ack is high. The block raises cfg_ack once the access is done, and for a
+read drives cfg_rdata in the same cycle. You then lower cfg_req, and the block
+lowers cfg_ack in a later cycle. A new request may start once cfg_ack is low.
+A read or an ordinary write is acknowledged within 4 cycles. A write that
+disables an active circuit is acknowledged only once every page of that
+circuit is back on the free list, which takes at most about 3,000 cycles.
+While core_rst_n is asserted cfg_ack stays low and requests are not taken.
+
+Addresses are word addresses. Addresses not listed read as 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4A424D01
+   * - 0x001
+     - CONTROL
+     - RW
+     - [7:0] idle byte (reset 0xFF), [15:8] GUARD in bytes (reset 8),
+       [19:16] H, hysteresis in bytes (reset 2), [23:20] G, gap limit in
+       packets (reset 4), [27:24] K, sub-window length 2**K frames (reset 10)
+   * - 0x002
+     - PAGES
+     - RO
+     - [9:0] free pages (0 to 512), [25:16] pages promised to accepted
+       packets and not yet taken
+   * - 0x003
+     - STATUS
+     - RO
+     - [0] lane reset seen in the core (rx_rst_n asserted, synchronized),
+       [1] a circuit's pages are being freed
+   * - 0x010
+     - ACCEPTED
+     - RO
+     - Accepted packets
+   * - 0x011
+     - LOST
+     - RO
+     - Packets counted lost in gaps
+   * - 0x012
+     - LATE
+     - RO
+     - Late packets dropped
+   * - 0x013
+     - DUPLICATE
+     - RO
+     - Duplicate packets dropped
+   * - 0x014
+     - MALFORMED
+     - RO
+     - Packets dropped for their length field
+   * - 0x015
+     - TRUNCATED
+     - RO
+     - Truncated packets
+   * - 0x016
+     - OVERFLOW
+     - RO
+     - Packets dropped with the burst FIFO or arrival queue full
+   * - 0x017
+     - NOPAGE
+     - RO
+     - Packets dropped for lack of pages
+   * - 0x018
+     - DISABLED
+     - RO
+     - Packets dropped for a disabled circuit
+   * - 0x019
+     - RESYNC
+     - RO
+     - Re-synchronizations
+   * - 0x01A
+     - UNDERRUN
+     - RO
+     - Requests of an active circuit answered with an underrun
+   * - 0x01B
+     - REPEATS
+     - RO
+     - Bytes repeated by re-centering
+   * - 0x01C
+     - DROPS
+     - RO
+     - Bytes dropped by re-centering
+   * - 0x01D
+     - FRAMING
+     - RO
+     - Lane words discarded outside packets
+   * - 0x01E
+     - SPACING
+     - RO
+     - Requests too close to the previous one
+   * - 0x100 + c
+     - CIRCUIT[c]
+     - RW
+     - [0] enable, [1] arrival active (RO), [2] playout active (RO),
+       [8:4] length in words, [27:16] desired playout delay D (RO)
+
+Counters are 32 bits, wrap, and are cleared by core_rst_n. The counted event
+is the one named in Packet checks and Playout.
+
+A write to CIRCUIT[c] acts as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Circuit now
+     - Written enable
+     - Effect
+   * - disabled
+     - 1, length 1 to 16
+     - Circuit enabled with that length; its next packet starts its stream
+   * - disabled
+     - 1, length 0 or above 16
+     - Ignored
+   * - disabled
+     - 0
+     - Length stored, circuit stays disabled
+   * - enabled
+     - 1
+     - Ignored: disable a circuit before changing its length
+   * - enabled
+     - 0
+     - Disable: later packets are dropped at once, packets already accepted
+       are written, then every page of the circuit is freed and the write is
+       acknowledged
+
+Meeting points
+--------------
+
+Requests can meet on one circuit or one resource. The outcome in each case is
+fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - An arrival and a playout request for the same circuit in the same or
+       nearby cycles
+     - The request sees the packet only once the packet's last link entry is
+       written (its commit). A request made before the commit plays the bytes
+       buffered before it, or underruns. The order is otherwise free.
+   * - Two requests for the same circuit four cycles apart
+     - The second sees the first one's play position
+   * - A register write that disables a circuit, against an arrival or a
+       request for it
+     - Packets taken by the arrival pipeline before the disable are written;
+       later ones are dropped (DISABLED). Requests made once the disable has
+       reached the playout engine answer as not active.
+   * - A register read of CIRCUIT[c] against an arrival on c
+     - The read returns the value before or after the arrival; the order is
+       free
+   * - A page freed by playout and a page taken by the allocator in one cycle
+     - Both happen; a freed page can be taken again at the earliest one cycle
+       after it is on the free list
+   * - Free pages run out
+     - New packets are dropped whole (NOPAGE); accepted packets always get
+       their pages
+
+Resets
+------
+
+core_rst_n and rx_rst_n may be asserted independently, at any time. Both are
+asynchronous on assertion and released synchronously inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - core_rst_n alone
+     - The core forgets every circuit: all circuits disabled and not active,
+       all pages free, counters and CONTROL at their reset values. cfg_ack
+       stays low. A playout request is still answered six cycles later, with
+       the idle byte 0xFF and pl_underrun high. The lanes keep running and drop
+       what does not fit in their FIFOs. After the release the core discards
+       lane words up to the next control word on all four lanes.
+   * - rx_rst_n alone
+     - The lanes stop taking words. The core sees the lane reset through a
+       synchronizer, discards what the lane FIFOs hold, and drops the packet
+       in flight as truncated. Circuits, pages and playout are unaffected.
+       After the release the first lane cycle that carries a control word
+       starts a packet.
+   * - both
+     - As core_rst_n, and the lane FIFOs are emptied.
+
+The first request or register access in the first cycle after core_rst_n is
+released is served normally. The first lane cycle after rx_rst_n is released
+may carry a control word.
+
+Scan
+----
+
+In scan shift test_mode and scan_en are 1 and core_clk runs at 25 MHz. Every
+register, the lane registers included, is clocked by core_clk, and every
+reset synchronizer takes core_rst_n. There are eight chains, scan_in[i] to
+scan_out[i].

@@ -1,0 +1,578 @@
+Butare-JBM specification
+========================
+
+Butare-JBM is the jitter buffer manager of a mobile backhaul chip. It takes
+the packets of up to 256 TDM circuits from four DDR lanes, stores their
+payload in pages of SRAM, tracks each circuit's packet delay, and plays each
+circuit out one byte per TDM frame to the mapper. It is one flat block in
+sky130hd, timed at 75 MHz on core_clk, with ten SRAM macros. What is seen at
+the ports is in Butare-JBM interface; this document describes how the block
+works inside. The floorplan, clock trees and power grid are in Butare-JBM
+physical design.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - lane_capture (x4)
+     - rx_lclkN
+     - Rising-edge and falling-edge capture registers beside the pins; writes
+       valid lane cycles into the lane FIFO
+   * - lane_fifo (x4)
+     - rx_lclkN to core_clk
+     - 8 entries of {start, byte}, Gray pointers, two-flop synchronizers
+   * - lane_align
+     - core_clk
+     - Pops all four lanes together; discards lanes that lack a start bit
+       that others show
+   * - packet_parser
+     - core_clk
+     - Framing, length range, truncation, overflow; pushes payload words to
+       the burst FIFO and a descriptor to the arrival queue
+   * - burst_fifo
+     - core_clk
+     - BURST_DEPTH payload words with a speculative write pointer
+   * - arrival_pipeline
+     - core_clk
+     - Four-cycle slot per arrival: sequence check, delay tracker, page
+       reservation, accept or drop, tail page; also carries disables
+   * - page_allocator
+     - core_clk
+     - Never-used counter, linked free list in u_link, two prefetched pages,
+       page push, u_link port 0 arbiter
+   * - payload_writer
+     - core_clk
+     - One word per cycle into the banks, link entries, commit, playout
+       context of a new stream
+   * - playout_engine
+     - core_clk
+     - Mapper requests, six-cycle pipeline, re-centering, the only unit that
+       frees pages; chain walker for disables
+   * - circuit_table
+     - core_clk
+     - Per-circuit flip-flops: enable, length, both active bits, desired
+       delay
+   * - register_port
+     - core_clk
+     - Four-phase handshake, CONTROL, counters, circuit readback, disables
+   * - frame_timer
+     - core_clk
+     - Frame count from pl_frame, timestamp and sub-window index
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through the
+wrappers mem_512x32, mem_256x32, clock_gate, clock_mux, sync_2ff and
+reset_sync. Each memory wrapper holds one macro named u_macro.
+
+Memories
+--------
+
+Every macro has a read-write port 0 and a read port 1. An SRAM takes its
+address on the rising edge and gives read data about 0.5 ns after the
+following falling edge. Read data is registered at the next rising edge, or
+drives the address of another macro directly with at most a compare or a
+4-to-1 select in front.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Holds
+   * - u_payload0 .. u_payload3
+     - 512x32
+     - Word N of every page in bank N, addressed by page
+   * - u_link
+     - 512x32
+     - Link entry of every page; the free list
+   * - u_ctx_playout
+     - 256x32
+     - Playout context of every circuit
+   * - u_ctx_arrival
+     - 256x32
+     - Arrival context of every circuit
+   * - u_window0 .. u_window2
+     - 256x32
+     - Sub-window extremes of every circuit, 96 bits read at once
+
+.. list-table:: Link entry (u_link)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 8:0
+     - next
+     - Next page of the chain, valid when next_valid is 1; next free page on
+       the free list
+   * - 9
+     - next_valid
+     - The page is not the tail: next and fill are valid
+   * - 10
+     - restart
+     - The next page starts a re-synchronized stream
+   * - 13:11
+     - words
+     - Words written in the page, 1 to 4
+   * - 19:14
+     - fill
+     - Idle words played after the page's words, 0 to 63
+   * - 31:20
+     - position
+     - Stream position of the page's first byte
+
+.. list-table:: Arrival context (u_ctx_arrival)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - expected
+     - Expected sequence number
+   * - 24:16
+     - tail
+     - Tail page
+   * - 27:25
+     - used
+     - Words in the tail page, 1 to 4
+   * - 30:28
+     - tag
+     - Sub-window index of the last arrival
+   * - 31
+     -
+     - 0
+
+.. list-table:: Playout context (u_ctx_playout)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 8:0
+     - head
+     - Head page
+   * - 17:9
+     - offset
+     - Bytes of the head page and its fill already played, 0 to 268
+   * - 18
+     - starting
+     - Waiting for the playout delay to reach D
+   * - 19
+     - slipped
+     - A repeat or drop was made in this page
+   * - 31:20
+     -
+     - 0
+
+.. list-table:: Window words (u_window0 .. u_window2)
+   :header-rows: 1
+
+   * - Bits of the 96-bit word
+     - Field
+   * - 24*s + 11 : 24*s
+     - Smallest delay of sub-window slot s (s = 0 to 3)
+   * - 24*s + 23 : 24*s + 12
+     - Largest delay of slot s
+
+u_window0 holds bits 31:0, u_window1 bits 63:32 and u_window2 bits 95:64.
+
+.. list-table:: Circuit table (flip-flops, 256 entries)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Written by
+     - Read by
+   * - enable
+     - 1
+     - register port (set), arrival pipeline (clear, in the disable's slot)
+     - arrival pipeline, register port
+   * - length
+     - 5
+     - register port
+     - arrival pipeline, register port
+   * - arrival_active
+     - 1
+     - arrival pipeline
+     - arrival pipeline, register port
+   * - playout_active
+     - 1
+     - payload writer (set), playout engine walker (clear)
+     - playout engine, register port
+   * - desired
+     - 12
+     - arrival pipeline
+     - playout engine, register port
+
+core_rst_n clears enable and both active bits. length and desired have no
+reset, because nothing reads them while the circuit is not active.
+
+Pages and ownership
+-------------------
+
+A circuit's payload is packed word by word into a chain of 16-byte pages, in
+stream order. A page belongs to exactly one of: the never-used counter, the
+free list, the allocator's prefetch, a packet that the payload writer is
+writing, or one circuit's chain from its head to its tail. Only the playout
+engine frees pages, and never the tail of a chain that is still active.
+
+An in-order packet continues in the tail page's unused slots and then in new
+pages. A gap of lost packets closes the tail page: its link entry gets the
+missing words as fill, and the packet starts a new page. A
+re-synchronization also closes the tail page, with restart set, and the packet
+starts a new page. The first packet of a circuit starts a new chain.
+
+The arrival pipeline counts the new pages that a packet needs and accepts it
+only if the free pages, less those promised to packets already accepted,
+cover them. It takes the packet's last page from the prefetch at once and
+writes it as the new tail, so the next arrival on the circuit, four cycles
+later, appends behind the right page. The payload writer takes the middle
+pages from the prefetch when it writes the packet. Accepted packets therefore
+never wait for playout to free a page.
+
+A disable reaches the arrival pipeline as a command in its own slot, so it
+follows every packet that the pipeline accepted before it. It clears enable
+and arrival_active and passes the circuit and its tail page to the payload
+writer, behind those packets. Once the writer has written them and its link
+writes have landed, it hands the circuit to the playout engine's walker,
+which clears playout_active, waits for requests in flight, reads the head
+page, and frees every page from head to tail, the tail included. The register
+port then acknowledges the write.
+
+Data flow
+---------
+
+Lanes
+~~~~~
+
+lane_capture registers rx_dataN and rx_ctlN on the rising edge (high nibble,
+valid) and on the falling edge (low nibble, start) of its muxed clock. At the
+next rising edge a valid lane cycle is written into lane_fifo as
+{start, byte}, unless the FIFO is full or the lane domain is in reset. The
+FIFO pointers are reset only while both core_rst_n and rx_rst_n are asserted,
+through reset synchronizers in each domain, so they only ever move one Gray
+step at a time.
+
+lane_align pops all four lanes in the same cycle when all four are not empty.
+If some heads show the start bit and others don't, it pops only those that
+don't, counts FRAMING, and passes nothing. While the lane reset is seen
+(rx_rst_n through a synchronizer into core_clk) it pops every lane that is not
+empty and passes nothing. After core_rst_n it passes nothing until all four
+heads show a start bit together.
+
+Parser and burst FIFO
+~~~~~~~~~~~~~~~~~~~~~
+
+packet_parser takes one aligned word per cycle. A start word is a control
+word. If the length field is outside 1 to 16 the packet is dropped
+(MALFORMED) and its words are skipped by count. If the burst FIFO's free
+space is below the length, or the arrival queue (4 descriptors) is full, the
+packet is dropped (OVERFLOW) and skipped. Otherwise its payload words are
+written behind burst_fifo's speculative write pointer. When the last word is
+written the pointer is committed and the descriptor {circuit, sequence,
+length, timestamp} is pushed to the arrival queue, where the timestamp is
+the frame count of that cycle. A start word before the last word, or the lane
+reset, rolls the speculative pointer back and counts TRUNCATED. A word that is
+not a start word outside a packet is discarded and counted as FRAMING.
+
+The payload writer pops committed words only. burst_fifo is built from
+flip-flops, BURST_DEPTH words of 32 bits.
+
+Arrival pipeline
+~~~~~~~~~~~~~~~~
+
+One arrival or disable is in the pipeline at a time, in a slot of four
+cycles A0 to A3. The slot takes the next disable request if there is one,
+else the next descriptor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - A0
+     - Address u_ctx_arrival and u_window0..2 on port 1 with the circuit;
+       read enable, length and arrival_active from the circuit table
+   * - A1
+     - Register the read data. Compute the packet's position ``4*L*S``,
+       the expected position ``4*L*E``, the sequence difference ``S - E``,
+       the delay and the sub-window age
+   * - A2
+     - Classify (Packet checks in Butare-JBM interface). Update the
+       sub-window slots, and compute the smallest and largest delay and the
+       desired delay D. Count the pages needed
+   * - A3
+     - Check the free pages, take the last page, write u_ctx_arrival and
+       u_window0..2 on port 0, write the circuit table, push the writer
+       command, count. Stall here while the writer queue is full or the
+       prefetch is empty for a page that has been reserved
+   * - A0 of the next slot
+     - Its port 1 read is latched after the A3 write, so it sees it
+
+Pages needed: with ``u`` words in the tail page, an in-order packet of L words
+needs ``ceil(max(0, L - (4 - u)) / 4)`` new pages; a packet after a gap, a
+re-synchronization or the first packet needs ``ceil(L / 4)``.
+
+Sub-windows: with W the current 3-bit sub-window index and T the circuit's
+tag, the age is ``(W - T) mod 8``. Slot ``W mod 4`` is the current slot. At
+age 0 the current slot's extremes take the delay in. At age 1 to 3 every slot
+from ``T + 1`` to ``W`` (modulo 4) is set to the delay for both extremes, and
+the others are kept. At age 4 or more, on the first packet and on a
+re-synchronization all four slots are set to the delay. The tag becomes W.
+Extremes are compared as signed 12-bit differences from the current delay.
+
+Writer commands
+~~~~~~~~~~~~~~~
+
+The arrival pipeline pushes one command per slot into a 4-entry queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - kind
+     - write, drop or disable
+   * - circuit, length
+     - As the descriptor
+   * - mode
+     - new (first packet), append (in order), gap, restart
+   * - position
+     - Stream position of the packet's first byte
+   * - tail, used, tail_position
+     - Old tail page, its words (0 for new), its first byte's position
+   * - fill
+     - Gap words (gap mode)
+   * - last_page, pages
+     - New tail page and the number of new pages (0 when the packet fits in
+       the tail page)
+
+A dropped packet's command makes the writer pop and discard its words.
+
+Payload writer
+~~~~~~~~~~~~~~
+
+The writer writes one payload word per cycle on port 0 of bank ``slot`` at
+address ``page``. In append mode the first ``4 - used`` words go to the old
+tail's free slots. The remaining words fill new pages: middle pages popped
+from the prefetch, then last_page. The writer stalls while the prefetch is
+empty.
+
+Link entries go to a 4-entry queue in front of the allocator's port 0
+arbiter, in this order: each middle page once its successor is known
+(``next_valid``, words 4), then last_page (tail, its word count), and last
+the old tail page, whose entry commits the packet: in append mode its new
+word count and, if new pages were used, next and next_valid; in gap mode
+next, next_valid and fill; in restart mode next, next_valid and restart. All
+payload words are written before the commit, and every new page's entry is
+written before the entry that links it. For the first packet (new mode) the
+commit is the write of the playout context {head = first page, offset 0,
+starting 1} on u_ctx_playout port 0, with playout_active set in the same
+cycle.
+
+A disable command waits until the link queue is empty and hands {circuit,
+tail} to the playout engine's walker.
+
+Page allocator
+~~~~~~~~~~~~~~
+
+After core_rst_n pages 0 to 511 are never used. The prefetch holds up to two
+pages. It is filled from the never-used counter while pages remain there,
+and otherwise by the free-list chase: a port-0 read of ``u_link[free_head]``,
+whose next field becomes the new free head one cycle later. A freed page is
+pushed by writing ``{next = free_head}`` into its entry and making it the free
+head. Freed pages wait in a 4-entry free queue. The free count is the sum of
+never-used pages, the free list length and the prefetch. Port 0 of u_link
+serves, in this order of priority, the chase read, a push, and a link entry
+from the writer.
+
+Playout engine
+~~~~~~~~~~~~~~
+
+A request runs through a fixed pipeline. pl_req in cycle n is registered at
+the edge that ends cycle n (E1); pl_valid is registered at E6 and is high in
+cycle n + 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Work
+   * - E1
+     - Register pl_req and pl_circuit. Check the spacing. Read
+       playout_active and desired from the circuit table
+   * - E2
+     - u_ctx_playout port 1 latches the circuit
+   * - E3
+     - Take the context from the read data, or from the bypass register
+       when the circuit was written back since (the bypass register holds
+       the last context written to u_ctx_playout, by any unit). u_link port 1
+       latches the head page; the payload bank ``offset[3:2]`` latches the
+       head page. Compare the head page with the address of the u_link port 0
+       write landing at E3
+   * - E4
+     - Register the link entry (or the port 0 write data on a hit) and the
+       payload word. Bank 0 port 1 latches the link entry's next page
+   * - E5
+     - Register bank 0's word. Decide the answer, the new context and the
+       page to free
+   * - E6
+     - Register pl_valid, pl_data and pl_underrun. Write the context back on
+       u_ctx_playout port 0, and update the bypass register. Push the freed
+       page to the free queue
+
+With end = ``4*words + 4*fill`` and P the playout delay ``frame count -
+(position + offset)``, the decision at E5 is:
+
+- offset below ``4*words``: the byte is ``offset[1:0]`` of the head word;
+- offset below end: the idle byte, not an underrun;
+- offset at end and next_valid set, restart clear: byte 0 of bank 0's word;
+  the head becomes next, offset 1, slipped clear, and the old head is freed;
+- offset at end and next_valid and restart set: the head becomes next,
+  offset 0, starting set, the old head is freed, and the answer is an
+  underrun;
+- offset at end, next_valid clear: an underrun.
+
+In the starting state the request answers an underrun unless P is at least D,
+in which case it leaves the starting state and plays as above. Repeats and
+drops follow Butare-JBM interface; a drop needs ``offset + 2 <= end``.
+
+The write-back on port 0 has priority over the writer's context write, which
+waits. Requests are at least four cycles apart, so at most two are in flight,
+and the bypass register covers the one whose read is latched at the same
+edge as the other's write-back.
+
+The walker clears playout_active for the circuit, waits seven cycles, reads
+the head page on u_ctx_playout port 0 in a cycle without a write there, and
+then follows the chain on u_link port 1 in cycles that no request uses,
+pushing each page to the free queue until it has pushed the tail.
+
+Port table
+----------
+
+Rates are accesses per core cycle at line rate (one lane word per cycle),
+with 16-word packets (17 cycles) or 3-word packets (4 cycles), and one
+playout request every 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory, port
+     - User
+     - Access
+     - Rate
+   * - u_payload0..3, 0
+     - payload writer
+     - write
+     - 1/4 each (1 word per cycle in all)
+   * - u_payload0..3, 1
+     - playout engine
+     - read
+     - 1/4 (bank 0: 1/2)
+   * - u_link, 0
+     - allocator chase
+     - read
+     - up to 1/4 (one per new page, 3-word packets: 3/16)
+   * - u_link, 0
+     - allocator push
+     - write
+     - at most 1/16 (one page per 16 requests)
+   * - u_link, 0
+     - payload writer
+     - write
+     - 5/17 (16-word packets), 1/4 (3-word)
+   * - u_link, 1
+     - playout engine, walker
+     - read
+     - 1/4, walker in the other cycles
+   * - u_ctx_playout, 0
+     - playout engine write-back, writer (new stream), walker read
+     - write, write, read
+     - 1/4, rare, rare
+   * - u_ctx_playout, 1
+     - playout engine
+     - read
+     - 1/4
+   * - u_ctx_arrival, 1
+     - arrival pipeline
+     - read
+     - 1/4
+   * - u_ctx_arrival, 0
+     - arrival pipeline
+     - write
+     - 1/4
+   * - u_window0..2, 1
+     - arrival pipeline
+     - read
+     - 1/4
+   * - u_window0..2, 0
+     - arrival pipeline
+     - write
+     - 1/4
+
+u_link port 0 stays below one access per cycle in all: at most
+1/4 + 1/16 + 5/17.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+   * - core_clk
+     - 13.333 ns (func), 40 ns (shift)
+     - Everything but the lane capture and lane FIFO write sides
+   * - rx_lclkN
+     - 16 ns
+     - lane_capture N and the write side of lane_fifo N, through clock_mux N
+
+The crossings are the lane FIFOs' Gray pointers, the rx_rst_n synchronizer
+into core_clk and the reset synchronizers. Each crossing is bounded by
+set_max_delay -ignore_clock_latency with set_false_path -hold.
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+
+   * - Synchronizer
+     - Clock
+     - Takes (func)
+     - Resets
+   * - core
+     - core_clk
+     - core_rst_n
+     - everything on core_clk but the lane FIFO read sides
+   * - lane N
+     - rx_lclkN
+     - rx_rst_n
+     - lane_capture N
+   * - lane FIFO write N
+     - rx_lclkN
+     - core_rst_n or rx_rst_n asserted together
+     - write pointer of lane_fifo N
+   * - lane FIFO read
+     - core_clk
+     - core_rst_n and rx_rst_n asserted together
+     - read pointers of all lane FIFOs
+
+In test_mode every reset synchronizer takes core_rst_n, and every clock mux
+gives core_clk. Clock gates use their test-enable pin. The playout request
+delay line (pl_req to pl_valid) has no reset, so a request made during
+core_rst_n is still answered.
+
+Verification
+------------
+
+The Python reference model in model/ follows this document and Butare-JBM
+interface at transaction level: it computes each circuit's stream, the
+packet check outcomes and the expected playout bytes. The self-checking
+testbench in tb/ is written from Butare-JBM interface. Two Murphi models in
+model/ check page ownership, order and deadlock, and the arrival and playout
+pipelines cycle by cycle; ``make model`` runs them.
