@@ -341,7 +341,9 @@ and the play position moves by two (a drop, counted in DROPS), unless that
 would move it past the end of the page that holds the byte. H is the
 hysteresis. A circuit makes at most one repeat or drop per page of 16 bytes
 that it plays: the limit is re-armed when the play position moves to the next
-page. A jitter-free stream, and a stream whose jitter stays inside the delay
+page. Only a request that plays a byte of the page it starts in can slip; the
+request that moves to the next page plays that page's first byte and does not
+slip. A jitter-free stream, and a stream whose jitter stays inside the delay
 window, never slips.
 
 After a re-synchronization the bytes buffered before it are played first; the
