@@ -435,7 +435,8 @@ writes.
    * - 0x01A
      - UNDERRUN
      - RO
-     - Requests of an active circuit answered with an underrun
+     - Requests of an active circuit answered with an underrun because the
+       byte at the play position is not buffered yet (not while starting)
    * - 0x01B
      - REPEATS
      - RO
