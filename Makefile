@@ -1,0 +1,102 @@
+# Butare-JBM build
+
+DESIGN_TOP := butare_jbm
+BUILD := build
+FLOW_DIR := $(BUILD)/flow
+export PDK_ROOT ?= /opt/pdk
+
+include tools/tools.mk
+-include tb/bench.mk
+
+# kit views
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+export PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/sky130hd
+export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/views/$(sram)_TT_1p8V_25C.lib)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/views/$(sram).lef)
+
+# design inputs
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(shell sed -e 's/\#.*//' -e 's://.*::' $(RTL_LIST) 2>/dev/null)
+SYNTH_PARAMETERS ?=
+FUNC_SDC := constraints/butare_jbm_func.sdc
+SHIFT_SDC := constraints/butare_jbm_shift.sdc
+
+.PHONY: all synth floorplan pdn scan place ci-flow early check-floorplan clean-flow FORCE
+all: place check-floorplan
+
+# Content sums: a stage reruns only when the text of its inputs changes, not their dates.
+define content_sum
+	@mkdir -p $(@D)
+	@{ cat $(filter-out FORCE,$^) /dev/null; echo "$(1)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/sums/views.sum: flow/views.py FORCE
+	$(call content_sum,$(SRAMS))
+$(FLOW_DIR)/sums/synth.sum: $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call content_sum,$(SYNTH_PARAMETERS) $(SYNTH_DONT_USE))
+$(FLOW_DIR)/sums/floorplan.sum: flow/floorplan.py flow/floorplan.toml flow/floorplan.tcl flow/common.tcl flow/settings.tcl FORCE
+	$(call content_sum,)
+$(FLOW_DIR)/sums/pdn.sum: flow/pdn.tcl flow/common.tcl flow/settings.tcl FORCE
+	$(call content_sum,)
+$(FLOW_DIR)/sums/scan.sum: flow/scan_swap.tcl flow/common.tcl flow/settings.tcl FORCE
+	$(call content_sum,)
+$(FLOW_DIR)/sums/place.sum: flow/place.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+	$(call content_sum,)
+
+# run-time SRAM views
+$(FLOW_DIR)/views/done: $(FLOW_DIR)/sums/views.sum
+	python3 flow/views.py --kit $(KIT)/sky130_sram_macros --out $(@D) $(SRAMS)
+	touch $@
+$(SRAM_LIBS) $(SRAM_LEFS): $(FLOW_DIR)/views/done
+
+# stage environment
+export DESIGN_TOP FLOW_DIR
+export RTL_LIST SYNTH_PARAMETERS
+export SYNTH_DIR := $(FLOW_DIR)/synth
+export SYNTH_CELL_LIB := $(SLOW_LIB)
+export SYNTH_MACRO_LIBS := $(SRAM_LIBS)
+export SYNTH_SDC := $(FUNC_SDC)
+export SIGNOFF_SDC_DIR := /opt/signoff
+export MACRO_LEFS := $(SRAM_LEFS)
+export LIB_FILES := $(SLOW_LIB) $(SRAM_LIBS)
+export FLOW_SDC := $(FUNC_SDC)
+
+# synthesis
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+synth: $(NETLIST)
+$(NETLIST): $(FLOW_DIR)/sums/synth.sum $(FLOW_DIR)/views/done
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@tail -5 $(SYNTH_DIR)/synth.log
+
+# floorplan
+floorplan: $(FLOW_DIR)/2_floorplan.def
+$(FLOW_DIR)/floorplan/plan.tcl: $(NETLIST) $(FLOW_DIR)/sums/floorplan.sum
+	python3 flow/floorplan.py --netlist $(NETLIST) --liberty $(SLOW_LIB) --lef $(SRAM_LEFS) \
+		--settings flow/floorplan.toml --out $(@D)
+$(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/floorplan/plan.tcl
+	$(PNR_RUN) -log $(FLOW_DIR)/2_floorplan.log flow/floorplan.tcl
+
+# power grid
+pdn: $(FLOW_DIR)/3_pdn.def
+$(FLOW_DIR)/3_pdn.def: $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/sums/pdn.sum
+	$(PNR_RUN) -log $(FLOW_DIR)/3_pdn.log flow/pdn.tcl
+
+# scan flops
+scan: $(FLOW_DIR)/4_scan.def
+$(FLOW_DIR)/4_scan.def: $(FLOW_DIR)/3_pdn.def $(FLOW_DIR)/sums/scan.sum
+	$(PNR_RUN) -log $(FLOW_DIR)/4_scan.log flow/scan_swap.tcl
+
+# global placement
+place: $(FLOW_DIR)/5_place.def
+$(FLOW_DIR)/5_place.def: $(FLOW_DIR)/4_scan.def $(FLOW_DIR)/sums/place.sum
+	$(PNR_RUN) -log $(FLOW_DIR)/5_place.log flow/place.tcl
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/sums $(FLOW_DIR)/views $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/[0-9]_*
