@@ -215,22 +215,26 @@ its fate. Each outcome has a counter (see Registers).
        disagree on the start bit
      - Words discarded until all four lanes show a start bit together
      - FRAMING
-   * - A control word arrives before the previous packet had all its words,
-       or rx_rst_n is asserted in mid-packet
-     - The earlier packet is dropped as truncated
-     - TRUNCATED
    * - Length field 0 or above 16
-     - Packet dropped
+     - Packet skipped until its word count ends or the next control word
      - MALFORMED
    * - No room for the whole packet in the burst FIFO or the arrival queue
-     - Packet dropped
+     - Packet skipped until its word count ends or the next control word
      - OVERFLOW
+   * - A control word arrives before a stored packet had all its words, or
+       rx_rst_n is asserted in mid-packet
+     - The stored packet is dropped as truncated
+     - TRUNCATED
    * - Circuit disabled
      - Packet dropped
      - DISABLED
    * - Length field differs from the circuit's provisioned length
      - Packet dropped
      - MALFORMED
+   * - First packet of a circuit since it was enabled
+     - Accepted, if pages allow (see NOPAGE below); it starts the circuit's
+       stream
+     - ACCEPTED
    * - Sequence number one below the expected one
      - Packet dropped as a duplicate
      - DUPLICATE
@@ -238,12 +242,10 @@ its fate. Each outcome has a counter (see Registers).
      - Packet dropped as late; its delay still updates the delay tracker
      - LATE
    * - Not enough free pages for the whole packet, counting pages promised to
-       packets already accepted
+       packets already accepted (this applies to every accepted case,
+       the first packet included)
      - Packet dropped, and no state of the circuit changes
      - NOPAGE
-   * - First packet of a circuit since it was enabled
-     - Accepted; it starts the circuit's stream
-     - ACCEPTED
    * - Sequence number equal to the expected one
      - Accepted in order
      - ACCEPTED
@@ -257,6 +259,14 @@ its fate. Each outcome has a counter (see Registers).
        this packet after the bytes already buffered are played
      - ACCEPTED, RESYNC
 
+The duplicate and late rules apply only to a circuit that has started its
+stream. A skipped packet's control word is counted at once; a control word
+inside a skipped packet starts a new packet, and the skipped one counts no
+TRUNCATED. FRAMING counts each cycle in which the lane aligner discards lane
+words and each payload word outside a packet, so it can step by two in one
+cycle. At line rate, packets of three words or more are taken without loss;
+one- and two-word packets fill the arrival queue and are dropped as OVERFLOW.
+
 The expected sequence number is the last accepted one plus one. A packet
 dropped for lack of pages leaves it unchanged, so the next packet sees a gap
 and the dropped packet's bytes are played as the idle byte.
@@ -268,13 +278,14 @@ Each circuit has a byte stream. A packet with sequence number S and length L
 words holds the stream positions ``4*L*S`` to ``4*L*S + 4*L - 1``, modulo
 4096. The frame count is the number of pl_frame strobes since core_rst_n was
 released, modulo 4096. A packet's delay is the frame count when its last word
-is taken from the lanes, minus the stream position of its first byte, modulo
-4096. Differences of positions, delays and frame counts are taken as signed
+is written into the burst FIFO, minus the stream position of its first byte,
+modulo 4096. Differences of positions, delays and frame counts are taken as signed
 12-bit numbers, so the wrap does no harm.
 
 The delay tracker keeps, for each circuit, the smallest and largest delay in
 each of four sub-windows. A sub-window lasts ``2**K`` frames, with K from the
-CONTROL register. An arrival in a new sub-window clears every sub-window that
+CONTROL register: the sub-window index is bits K+2 to K of an 18-bit count of
+frames. An arrival in a new sub-window clears every sub-window that
 went stale since the circuit's last arrival. After each accepted or late
 packet the circuit's desired playout delay is set to
 
@@ -298,7 +309,8 @@ request is not served: it is still answered in cycle n + 6, with the idle byte
 and pl_underrun high, and it is counted in SPACING.
 
 The play position of a circuit is the stream position of the next byte to
-play. The playout delay is the frame count minus the play position. A served
+play. The playout delay P is the frame count in the request's cycle minus the
+play position. P and D are compared as the signed 12-bit difference P - D. A served
 request of an active circuit gives one of these answers:
 
 .. list-table::
@@ -346,8 +358,13 @@ request that moves to the next page plays that page's first byte and does not
 slip. A jitter-free stream, and a stream whose jitter stays inside the delay
 window, never slips.
 
-After a re-synchronization the bytes buffered before it are played first; the
-circuit then starts again (the Starting row) on the new stream.
+After a re-synchronization the bytes buffered before it are played first,
+without repeats or drops, and a stream that was still starting starts at once.
+The request that reaches the end of the old stream answers the idle byte with
+pl_underrun high (not counted in UNDERRUN), and the circuit then starts again
+(the Starting row) on the new stream. A second re-synchronization before the
+first one's old stream has drained judges the middle stream against the
+newest D.
 
 Registers
 ---------
@@ -359,7 +376,10 @@ read drives cfg_rdata in the same cycle. You then lower cfg_req, and the block
 lowers cfg_ack in a later cycle. A new request may start once cfg_ack is low.
 A read or an ordinary write is acknowledged within 4 cycles. A write that
 disables an active circuit is acknowledged only once every page of that
-circuit is back on the free list, which takes at most about 3,000 cycles.
+circuit is back on the free list, which takes at most 4 cycles per page of
+the circuit plus 100 cycles after the circuit's accepted packets are written.
+A write that disables a circuit that never started a stream is acknowledged
+within 20 cycles.
 While core_rst_n is asserted cfg_ack stays low and requests are not taken.
 
 Addresses are word addresses. Addresses not listed read as 0 and ignore
@@ -457,7 +477,8 @@ writes.
      - CIRCUIT[c]
      - RW
      - [0] enable, [1] arrival active (RO), [2] playout active (RO),
-       [8:4] length in words, [27:16] desired playout delay D (RO)
+       [3] re-synchronization pending (RO), [8:4] length in words (reset 0),
+       [27:16] desired playout delay D (RO, 0 while not arrival active)
 
 Counters are 32 bits, wrap, and are cleared by core_rst_n. The counted event
 is the one named in Packet checks and Playout.
@@ -536,9 +557,10 @@ asynchronous on assertion and released synchronously inside the block.
      - The core forgets every circuit: all circuits disabled and not active,
        all pages free, counters and CONTROL at their reset values. cfg_ack
        stays low. A playout request is still answered six cycles later, with
-       the idle byte 0xFF and pl_underrun high. The lanes keep running and drop
-       what does not fit in their FIFOs. After the release the core discards
-       lane words up to the next control word on all four lanes.
+       the idle byte 0xFF and pl_underrun high. The lane FIFOs keep draining
+       all four lanes together and discard what they hold. After the
+       release the core discards lane words up to the next control word on
+       all four lanes.
    * - rx_rst_n alone
      - The lanes stop taking words. The core sees the lane reset through a
        synchronizer, discards what the lane FIFOs hold, and drops the packet
@@ -548,9 +570,16 @@ asynchronous on assertion and released synchronously inside the block.
    * - both
      - As core_rst_n, and the lane FIFOs are emptied.
 
-The first request or register access in the first cycle after core_rst_n is
-released is served normally. The first lane cycle after rx_rst_n is released
-may carry a control word.
+The core releases its reset two cycles after core_rst_n rises. A request made
+before then is answered as during reset; a request in the first cycle after
+that is served normally. A register request that is high when the core leaves
+reset is served. rx_rst_n must stay asserted for at least two lane cycles and
+three core cycles. Packets whose last word the core has taken before the lane
+reset reaches it are kept. With the four lanes in phase, the first lane cycle
+after rx_rst_n is released may carry a control word. With the lanes skewed,
+each lane leaves reset on its own clock, so the classifier must send at least
+four lane cycles with the valid bit at 0 before the first word, or the first
+packet may be lost or combined off by one word.
 
 Scan
 ----

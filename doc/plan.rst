@@ -208,17 +208,24 @@ u_window0 holds bits 31:0, u_window1 bits 63:32 and u_window2 bits 95:64.
      - 12
      - arrival pipeline
      - playout engine, register port
+   * - restart_pending
+     - 1
+     - arrival pipeline (set on a re-synchronization), playout engine
+       (clear on the restart move)
+     - playout engine, register port
 
-core_rst_n clears enable and both active bits. length and desired have no
-reset, because nothing reads them while the circuit is not active.
+core_rst_n clears enable, length, both active bits and restart_pending.
+desired has no reset, because nothing reads it while the circuit is not
+active; the register port reads it as 0 then.
 
 Pages and ownership
 -------------------
 
 A circuit's payload is packed word by word into a chain of 16-byte pages, in
 stream order. A page belongs to exactly one of: the never-used counter, the
-free list, the allocator's prefetch, a packet that the payload writer is
-writing, or one circuit's chain from its head to its tail. Only the playout
+free list, the allocator's prefetch, the allocator's free queue, a packet
+that the payload writer is writing, or one circuit's chain from its head to
+its tail. Only the playout
 engine frees pages, and never the tail of a chain that is still active.
 
 An in-order packet continues in the tail page's unused slots and then in new
@@ -241,8 +248,14 @@ and arrival_active and passes the circuit and its tail page to the payload
 writer, behind those packets. Once the writer has written them and its link
 writes have landed, it hands the circuit to the playout engine's walker,
 which clears playout_active, waits for requests in flight, reads the head
-page, and frees every page from head to tail, the tail included. The register
-port then acknowledges the write.
+page, and frees every page from head to tail, the tail included. Once the
+free queue is empty the register port acknowledges the write. A circuit that
+never started a stream has no chain, and its disable frees nothing.
+
+A re-synchronization sets restart_pending. Until the playout engine makes the
+restart move, the old stream plays without repeats or drops, because the
+desired delay D already belongs to the new stream, and a stream that was
+still starting starts at once.
 
 Data flow
 ---------
@@ -262,8 +275,11 @@ lane_align pops all four lanes in the same cycle when all four are not empty.
 If some heads show the start bit and others don't, it pops only those that
 don't, counts FRAMING, and passes nothing. While the lane reset is seen
 (rx_rst_n through a synchronizer into core_clk) it pops every lane that is not
-empty and passes nothing. After core_rst_n it passes nothing until all four
-heads show a start bit together.
+empty and passes nothing. While the core alone is in reset, the read side of
+the lane FIFOs, which only the two resets together clear, keeps popping all
+four lanes together and discards the words, so the lanes stay aligned and
+never overflow. After core_rst_n it passes nothing until all four heads show
+a start bit together.
 
 Parser and burst FIFO
 ~~~~~~~~~~~~~~~~~~~~~
@@ -272,12 +288,16 @@ packet_parser takes one aligned word per cycle. A start word is a control
 word. If the length field is outside 1 to 16 the packet is dropped
 (MALFORMED) and its words are skipped by count. If the burst FIFO's free
 space is below the length, or the arrival queue (4 descriptors) is full, the
-packet is dropped (OVERFLOW) and skipped. Otherwise its payload words are
+packet is dropped (OVERFLOW) and skipped. Both are counted at the control
+word, and a skipped packet also ends at the next control word, which starts a
+new packet. Otherwise its payload words are
 written behind burst_fifo's speculative write pointer. When the last word is
 written the pointer is committed and the descriptor {circuit, sequence,
 length, timestamp} is pushed to the arrival queue, where the timestamp is
 the frame count of that cycle. A start word before the last word, or the lane
-reset, rolls the speculative pointer back and counts TRUNCATED. A word that is
+reset, rolls the speculative pointer back and counts TRUNCATED. The
+timestamp comes from frame_timer, whose 18-bit frame count gives the 12-bit
+frame count and the sub-window index, bits K+2 to K. A word that is
 not a start word outside a packet is discarded and counted as FRAMING.
 
 The payload writer pops committed words only. burst_fifo is built from
@@ -366,14 +386,16 @@ empty.
 Link entries go to a 4-entry queue in front of the allocator's port 0
 arbiter, in this order: each middle page once its successor is known
 (``next_valid``, words 4), then last_page (tail, its word count), and last
-the old tail page, whose entry commits the packet: in append mode its new
+the old tail page, whose entry commits the packet. No reader can reach a new
+page before the commit, so only the commit needs every other entry of the
+packet to have landed. The commit is: in append mode its new
 word count and, if new pages were used, next and next_valid; in gap mode
 next, next_valid and fill; in restart mode next, next_valid and restart. All
 payload words are written before the commit, and every new page's entry is
 written before the entry that links it. For the first packet (new mode) the
 commit is the write of the playout context {head = first page, offset 0,
 starting 1} on u_ctx_playout port 0, with playout_active set in the same
-cycle.
+cycle, once every link entry queued before it has landed.
 
 A disable command waits until the link queue is empty and hands {circuit,
 tail} to the playout engine's walker.
@@ -386,7 +408,8 @@ pages. It is filled from the never-used counter while pages remain there,
 and otherwise by the free-list chase: a port-0 read of ``u_link[free_head]``,
 whose next field becomes the new free head one cycle later. A freed page is
 pushed by writing ``{next = free_head}`` into its entry and making it the free
-head. Freed pages wait in a 4-entry free queue. The free count is the sum of
+head; a push in the cycle before the chase's read data has updated the free
+head waits, so that it never links to a page that the chase has taken. Freed pages wait in a 4-entry free queue. The free count is the sum of
 never-used pages, the free list length and the prefetch. Port 0 of u_link
 serves, in this order of priority, the chase read, a push, and a link entry
 from the writer.
@@ -450,7 +473,14 @@ edge as the other's write-back.
 The walker clears playout_active for the circuit, waits seven cycles, reads
 the head page on u_ctx_playout port 0 in a cycle without a write there, and
 then follows the chain on u_link port 1 in cycles that no request uses,
-pushing each page to the free queue until it has pushed the tail.
+pushing each page to the free queue until it has pushed the tail. It pushes
+at most one page every four cycles, and only while the free queue has room
+for two, so a request's own free always fits and the writer keeps its share
+of u_link port 0. dis_done follows once the free queue is empty.
+
+While restart_pending is set the engine makes no repeat or drop, and a
+starting stream starts at once. The restart move clears slipped and
+restart_pending and plays no byte, even if P is already at least D.
 
 Port table
 ----------
@@ -477,15 +507,21 @@ playout request every 4 cycles.
    * - u_link, 0
      - allocator chase
      - read
-     - up to 1/4 (one per new page, 3-word packets: 3/16)
+     - one per new page: 4/17 (16-word packets), 3/16 (3-word)
    * - u_link, 0
-     - allocator push
+     - allocator push, from requests
      - write
-     - at most 1/16 (one page per 16 requests)
+     - at most 1/16 (one page per 16 requests), 1/64 when every request
+       plays a byte
+   * - u_link, 0
+     - allocator push, from the walker
+     - write
+     - at most 1/4, only during a disable
    * - u_link, 0
      - payload writer
      - write
-     - 5/17 (16-word packets), 1/4 (3-word)
+     - one per new page and one commit per packet: 5/17 (16-word packets),
+       7/16 (3-word: 3 pages and 4 commits in 16 cycles)
    * - u_link, 1
      - playout engine, walker
      - read
@@ -515,8 +551,8 @@ playout request every 4 cycles.
      - write
      - 1/4
 
-u_link port 0 stays below one access per cycle in all: at most
-1/4 + 1/16 + 5/17.
+u_link port 0 stays below one access per cycle in all: with 3-word packets
+and a walk under way it peaks at 3/16 + 1/16 + 1/4 + 7/16 = 15/16.
 
 Clocks, resets and modes
 ------------------------
@@ -555,7 +591,7 @@ set_max_delay -ignore_clock_latency with set_false_path -hold.
      - lane_capture N
    * - lane FIFO write N
      - rx_lclkN
-     - core_rst_n or rx_rst_n asserted together
+     - core_rst_n and rx_rst_n asserted together
      - write pointer of lane_fifo N
    * - lane FIFO read
      - core_clk
