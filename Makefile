@@ -25,8 +25,8 @@ SYNTH_PARAMETERS ?=
 FUNC_SDC := constraints/butare_jbm_func.sdc
 SHIFT_SDC := constraints/butare_jbm_shift.sdc
 
-.PHONY: all synth floorplan pdn scan place ci-flow early check-floorplan clean-flow FORCE
-all: place check-floorplan
+.PHONY: all synth floorplan pdn scan place equiv ci-flow early check-floorplan sources clean-flow FORCE
+all: place equiv check-floorplan
 
 # Content sums: a stage reruns only when the text of its inputs changes, not their dates.
 define content_sum
@@ -97,6 +97,24 @@ $(FLOW_DIR)/4_scan.def: $(FLOW_DIR)/3_pdn.def $(FLOW_DIR)/sums/scan.sum
 place: $(FLOW_DIR)/5_place.def
 $(FLOW_DIR)/5_place.def: $(FLOW_DIR)/4_scan.def $(FLOW_DIR)/sums/place.sum
 	$(PNR_RUN) -log $(FLOW_DIR)/5_place.log flow/place.tcl
+
+# equivalence of the placed netlist and the RTL
+equiv: $(FLOW_DIR)/5_place.def
+	$(EQUIV_RUN) $(FLOW_DIR)/5_place.v $(FLOW_DIR)/equiv $(SYNTH_DIR)/stages
+
+# checks of the placed design
+FLOW_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+check-floorplan: $(FLOW_DIR)/5_place.def
+	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/2_floorplan.def --lef $(FLOW_LEFS)
+
+early: $(FLOW_DIR)/5_place.def
+	signoff run signoff/butare_jbm.toml --early $<
+
+# supply feed points for sign-off, from the grid
+sources: $(FLOW_DIR)/3_pdn.def
+	python3 flow/power_sources.py --def $< --out signoff/butare_jbm.sources.toml
+
+ci-flow: place equiv check-floorplan early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/sums $(FLOW_DIR)/views $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/[0-9]_*
