@@ -25,7 +25,7 @@ SYNTH_PARAMETERS ?=
 FUNC_SDC := constraints/butare_jbm_func.sdc
 SHIFT_SDC := constraints/butare_jbm_shift.sdc
 
-.PHONY: all synth floorplan pdn scan place equiv ci-flow early check-floorplan sources clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place equiv ci-flow early check-floorplan check-floorplan-case sources clean-flow FORCE
 all: place equiv check-floorplan
 
 # Content sums: a stage reruns only when the text of its inputs changes, not their dates.
@@ -106,6 +106,10 @@ equiv: $(FLOW_DIR)/5_place.def
 FLOW_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 check-floorplan: $(FLOW_DIR)/5_place.def
 	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/2_floorplan.def --lef $(FLOW_LEFS)
+
+# the check must fail on a floorplan whose rows reach into the keep-out
+check-floorplan-case: $(FLOW_DIR)/views/done
+	python3 scripts/check_floorplan.py --def tests/cases/keepout_rows.def --lef $(FLOW_LEFS)
 
 early: $(FLOW_DIR)/5_place.def
 	signoff run signoff/butare_jbm.toml --early $<
