@@ -31,3 +31,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flops become scan flops after the floorplan and the chains are stitched by location after placement."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_fifo.read_gray", "g_lane[*].u_fifo.write_gray"]
+reason = "Each lane FIFO pointer crosses in Gray code into a two-flop synchronizer, so only one bit moves at a time."
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_fifo.entries"]
+reason = "A FIFO entry is read only after the synchronized write pointer shows it, and it stays still until the synchronized read pointer frees it."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "The core reset asserts at once and is released through reset synchronizers in every domain that it reaches."
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+modes = ["func"]
+reason = "The lane reset asserts at once and is released through reset synchronizers in each lane domain, and the core sees it through its own synchronizer."
