@@ -1,0 +1,288 @@
+Butare-JBM physical design
+==========================
+
+Butare-JBM is one flat block in sky130hd. Its ten SRAMs stand in three rows
+across the core, and the logic sits in the four full-width channels between
+and around them. Every lane pin is on the west edge, the playout pins are on
+the east edge, the register port is on the north edge and the scan ports are
+on the south edge. The die's northeast corner, 200 um square, is left to the
+chip's process monitor. The flow in ``flow/`` builds this floorplan from the
+synthesized netlist, so the outline follows the measured cell area and every
+macro and pin is found by name.
+
+Running the flow
+----------------
+
+You run each stage with make from the project root. A stage reruns only when
+the text of one of its inputs changes, so after you edit
+``flow/place.tcl`` only placement runs again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Result in ``build/flow``
+   * - ``make synth``
+     - synthesis script in ``tools/``
+     - ``synth/butare_jbm.v``
+   * - ``make floorplan``
+     - ``flow/floorplan.py``, ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``, ``2_floorplan.def``
+   * - ``make pdn``
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``, ``3_pdn.def``
+   * - ``make scan``
+     - ``flow/scan_swap.tcl``
+     - ``4_scan.odb``, ``4_scan.def``
+   * - ``make place``
+     - ``flow/place.tcl``
+     - ``5_place.odb``, ``5_place.def``, ``5_place.v``, ``reports/``
+   * - ``make equiv``
+     - equivalence hook in ``tools/``
+     - ``equiv/``
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.py``
+     - report on standard output
+   * - ``make early``
+     - ``signoff run --early`` on the placed DEF
+     - ``build/signoff/butare_jbm.early``
+
+Settings are grouped by stage in ``flow/settings.tcl``. The geometry that
+both the floorplan script and the check read (utilization, aspect, channel
+heights, macro rows, pin order) is in ``flow/floorplan.toml``. Placement
+stops on a path end or port that the constraints leave open, a constraint
+query that matches nothing, a macro outside the core, off the manufacturing
+grid, unfixed or overlapping another, and a supply pin on no net.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist at 46% utilization, counting
+standard cells and macros, with a 1.25:1 outline that is wide east-west.
+``flow/floorplan.py`` adds up the Liberty area of every cell in the netlist
+and the LEF area of the ten SRAMs, then rounds the width up to whole sites
+and the height up to whole rows. The margin between core and die is 11.04 um
+east-west and 10.88 um north-south, which keeps the core on the site grid.
+
+.. list-table:: Outline at RTL c185eca (estimate until the RTL is complete)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells in the synthesized netlist
+     - 25,465 (9,108 registers)
+   * - Cell area
+     - 312,178 um2
+   * - SRAM area (5 x 683.1 x 416.54, 5 x 479.78 x 397.5)
+     - 2,376,255 um2
+   * - Core
+     - 2702.96 x 2162.40 um (1.25:1)
+   * - Die
+     - 2725.04 x 2184.16 um
+   * - Utilization at the floorplan
+     - 46.0%
+
+Taps (one every 14 um along each row), scan flops and the buffers of timing
+driven placement add about 8 points, so the placed design fills about 54% of
+the core.
+
+Channels and macro rows
+-----------------------
+
+The bands are stacked from the south edge of the core. Each channel holds
+the logic that consumes the ports facing it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - Contents
+   * - C0
+     - 150
+     - write registers of u_payload0, u_payload1 and u_ctx_playout, scan ports
+   * - row 1
+     - 416.54
+     - u_payload0, u_payload1, u_ctx_playout, R0
+   * - C1
+     - 280
+     - playout engine, read registers of rows 1 and 2, east pins
+   * - row 2
+     - 416.54
+     - u_payload2, u_payload3, u_link, MX
+   * - C2
+     - 300
+     - lanes and parser at the west end, burst FIFO, arrival pipeline, allocator, payload writer, circuit table
+   * - row 3
+     - 397.5
+     - u_ctx_arrival, u_window0, u_window1, u_window2, R0, west of the keep-out
+   * - C3
+     - the rest (at least 120)
+     - register port, north pins
+
+Port 0 (read-write) of every SRAM lies on its south edge in R0, and port 1
+(read) on its north edge. Row 1 in R0 and row 2 in MX therefore both turn
+their read ports toward C1, where the playout engine registers the read data
+half a cycle after the falling edge. Row 3 turns port 0 toward C2, where the
+arrival pipeline reads and writes back context and window words. C2 is the
+tallest channel because it holds most of the logic (about 17,000 of the
+planned cells). C1 carries the 192 read data and 54 read address nets of
+six macros, which take about 250 of its 410 met3 tracks. C0 carries the
+write data, mask and address of row 1 (about 135 nets in 220 tracks). If the
+outline comes out too low for these heights and 120 um of C3, the script
+scales C0 to C2 down together and says so.
+
+Each row keeps its middle SRAM (rows 1 and 2) or its middle gap (row 3) on
+the die's centre line, under the core_clk pin. The gaps are equal, and the
+row's tighter end is as wide as a gap. At the present area the gaps are
+163 um in rows 1 and 2 and 63 um in row 3, all above the 45 um that the side
+pins and the nets crossing a row need. Rows 1 and 2 then have gaps at the
+same x, which form two vertical channels from C2 down to C0. No row comes
+within 14 um of the core edge, below which rows would get no taps. The top
+edge of each SRAM stands 0.8 um above a multiple of 6.9 um, where routes
+reach its edge pins.
+
+Process monitor corner
+----------------------
+
+The corner is the die's northeast 200 x 200 um. Before taps and the grid,
+the floorplan script cuts every row that comes within 5 um of it, so no tap,
+cell or met1 rail lands there. A placement blockage and routing blockages on
+met1, met2 and met3 cover it. The met4 and met5 straps of the grid cross it
+with no vias below met4. Row 3 ends at least 45 um west of it.
+
+Pins
+----
+
+Pins sit on met3 on the west and east edges and on met2 on the north and
+south edges, 10 um apart, in the order that ``flow/floorplan.toml`` lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Band
+     - Order
+   * - West
+     - C2
+     - north to south: rx_lclkN, rx_dataN[3:0], rx_ctlN for lanes 0 to 3, then rx_rst_n
+   * - East
+     - C1
+     - north to south: pl_frame, pl_req, pl_circuit[7:0], pl_valid, pl_data[7:0], pl_underrun
+   * - North
+     - C3
+     - west to east: cfg_wdata[31:0], cfg_addr[11:0], cfg_write, cfg_req, core_rst_n, core_clk at the centre, cfg_ack, cfg_rdata[31:0]
+   * - South
+     - C0
+     - scan_in[N] and scan_out[N] side by side at 1/16, 3/16 .. 15/16 of the width, test_mode and scan_en at the centre
+
+Clocks
+------
+
+core_clk enters at the centre of the north edge. Its trunk runs down the
+middle gap of row 3 into C2, splits there to the two gaps of row 2, and runs
+on down the aligned gaps of rows 1 and 2 to C1 and C0. The trunk is about
+2.3 mm long, which takes about eight buffer stages at roughly 0.3 ns each at
+the slow corner, within the 3.5 ns insertion limit. The port budgets of
+6.0 ns (east) and 7.0 ns (north) count from the mean clock arrival at the
+registers, so the insertion delay does not eat into them.
+
+Each lane clock feeds only its own capture registers and the write side of
+its FIFO, so its tree stays within about 150 um of the west pins. The data
+are valid 2.4 ns either side of each lane clock edge, which the constraints
+give as an input delay of 5.6 ns (late) and 2.4 ns (early) against the clock
+at the pin, on both edges. With a half period of 8 ns, an input path delay
+d, a clock insertion L at the capture register and the library's setup and
+hold times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - For 0.3 ns
+   * - setup
+     - 8.0 - 5.6 - 0.4 + L - d - t_setup
+     - L >= d + t_setup - 1.7
+   * - hold
+     - 2.4 - 0.05 + d - L - t_hold
+     - L <= 2.05 + d - t_hold
+
+With d about 0.3 ns the window is 0 to about 2.3 ns of insertion, so the
+capture registers stand within 50 um of their pins and the lane tree has one
+or two levels. Its insertion limit of 3.0 ns is then far off.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - met1
+     - rails along the rows
+     - 0.48
+     - 2.72
+   * - met4
+     - upright straps, vias to the rails
+     - 1.6
+     - 54.28
+   * - met5
+     - horizontal straps across the die, over every SRAM onto its met4 ring
+     - 3.2
+     - 54.4
+
+The supply enters at the west and east ends of the 39 met5 straps of each
+net, where the chip grid joins the block. ``flow/power_sources.py`` writes
+these 78 feed points a net for the sign-off IR analysis. The limit is 3% of
+1.8 V, 54 mV a rail.
+
+.. list-table:: Static drop estimate per rail
+   :header-rows: 1
+
+   * - Part
+     - Figure
+   * - SRAM power, 5 x 10 mW and 5 x 7 mW
+     - 85 mW
+   * - Logic power (estimate until the workload is measured)
+     - 20 mW
+   * - Current per rail at 1.8 V
+     - 58 mA
+   * - One met5 strap, 2725 um x 3.2 um at 0.0285 ohm/sq
+     - 24.3 ohm
+   * - Spread load, 1.5 mA a strap, fed at both ends (I R / 8)
+     - 4.5 mV
+   * - A 10 mW SRAM mid-die, 0.8 mA into each of 7 straps (I R / 4)
+     - 4.9 mV
+   * - Total, met5
+     - about 10 mV (0.55%)
+
+The met4 straps and met1 rails carry only the current of a 54 um tile,
+under 10 uA, and add well under 1 mV. The block thus uses about a fifth of
+the 3%, which leaves the rest to the chip grid above it.
+
+Scan
+----
+
+After the grid, ``flow/scan_swap.tcl`` replaces every flip-flop with its
+scan twin of the same drive, ties its scan enable to scan_en and holds its
+scan input on its own output. Eight chains are stitched by location after
+the first global placement, each from scan_in[N] to scan_out[N], with the
+falling-edge lane registers at the head of their chains and no chain ending
+on a synchronizer's first stage. The floorplan check counts the chains once
+they are stitched.
+
+What was run
+------------
+
+The outline, rows and timing above come from the flow on RTL c185eca, in
+which the arrival pipeline is not yet connected. Placed timing at the slow
+corner, with 5% derates and 0.4 ns uncertainty, was 1.05 ns of setup slack
+and 0.16 ns of hold slack, with ideal clocks. The SRAM views are typical
+only, so every figure that involves a macro arc is an estimate. The IR
+figures are estimates until the sign-off drop analysis runs on a routed
+database. The clock tree, routing and scan stitching are not built yet.

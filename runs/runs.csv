@@ -1,0 +1,2 @@
+run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,record
+1,c185eca,global placement,1.049,0.000,0.158,,,496786,runs/01_first_placement.rst
