@@ -1,0 +1,489 @@
+"""Butare-JBM reference model"""
+
+import collections
+
+PAGES = 512
+CIRCUITS = 256
+PAGE_BYTES = 16
+ID_VALUE = 0x4A424D01
+CONTROL_RESET = 0xFF | (8 << 8) | (2 << 16) | (4 << 20) | (10 << 24)
+
+ADDRESS = {
+    "ID": 0x000,
+    "CONTROL": 0x001,
+    "PAGES": 0x002,
+    "STATUS": 0x003,
+    "ACCEPTED": 0x010,
+    "LOST": 0x011,
+    "LATE": 0x012,
+    "DUPLICATE": 0x013,
+    "MALFORMED": 0x014,
+    "TRUNCATED": 0x015,
+    "OVERFLOW": 0x016,
+    "NOPAGE": 0x017,
+    "DISABLED": 0x018,
+    "RESYNC": 0x019,
+    "UNDERRUN": 0x01A,
+    "REPEATS": 0x01B,
+    "DROPS": 0x01C,
+    "FRAMING": 0x01D,
+    "SPACING": 0x01E,
+}
+COUNTERS = [name for name, address in ADDRESS.items() if address >= 0x010]
+CIRCUIT_BASE = 0x100
+
+
+class Ambiguous(Exception):
+    """The interface leaves the outcome of this case open."""
+
+
+def signed12(value):
+    value &= 0xFFF
+    return value - 4096 if value >= 2048 else value
+
+
+def payload_word(circuit, sequence, index, salt=0):
+    """Payload word that the testbench sends, the same formula as tb/butare_jbm_tb.sv."""
+    mask = 0xFFFFFFFF
+    value = ((circuit & 0xFF) << 24) ^ ((sequence & 0xFFFF) << 8) ^ ((salt & 0xFF) << 5) ^ (index & 0x1F)
+    value = (value * 0x9E3779B1) & mask
+    value ^= value >> 15
+    value = (value * 0x85EBCA77) & mask
+    value ^= value >> 13
+    return value
+
+
+def control_word(circuit, sequence, length, extra=0):
+    return (circuit & 0xFF) | ((sequence & 0xFFFF) << 8) | ((length & 0x1F) << 24) | ((extra & 0x7) << 29)
+
+
+class Page:
+    __slots__ = ("position", "data", "fill", "restart", "next")
+
+    def __init__(self, position):
+        self.position = position & 0xFFF
+        self.data = []
+        self.fill = 0
+        self.restart = False
+        self.next = None
+
+    @property
+    def words(self):
+        return len(self.data) // 4
+
+    @property
+    def end(self):
+        return len(self.data) + 4 * self.fill
+
+
+class Circuit:
+    def __init__(self):
+        self.enabled = False
+        self.length = 0
+        self.arrival_active = False
+        self.playout_active = False
+        self.expected = 0
+        self.tail = None
+        self.slots = [(0, 0)] * 4
+        self.tag = 0
+        self.desired = None
+        self.head = None
+        self.offset = 0
+        self.starting = False
+        self.slipped = False
+        self.restart_pending = False
+        self.repeats = 0
+        self.drops = 0
+        self.played = 0
+
+    def chain(self):
+        page = self.head
+        pages = []
+        while page is not None:
+            pages.append(page)
+            if page is self.tail:
+                break
+            page = page.next
+        return pages
+
+    def play_position(self):
+        return (self.head.position + self.offset) & 0xFFF
+
+    def buffered_bytes(self):
+        """Stream bytes from the play position to the end of the chain (fill included)."""
+        total = 0
+        for page in self.chain():
+            total += page.end
+        return total - self.offset
+
+
+class Model:
+    """Transaction-level behaviour of the block as seen at its ports."""
+
+    def __init__(self):
+        self.lane_reset_seen = False
+        self.core_reset(stale_words=0)
+
+    # resets
+
+    def core_reset(self, stale_words=8):
+        self.control = CONTROL_RESET
+        self.counters = {name: [0, 0] for name in COUNTERS}
+        self.frame = 0
+        self.wide_frame = 0
+        self.free = PAGES
+        self.circuits = [Circuit() for _ in range(CIRCUITS)]
+        self.last_served = None
+        self.lanes = [collections.deque() for _ in range(4)]
+        self.remaining = 0
+        self.skipping = False
+        self.packet = None
+        # Lane words that reach the core after the release are discarded up to the
+        # next control word, and whether each is counted as FRAMING is open.
+        self.discarding = True
+        self.counters["FRAMING"][1] += stale_words
+
+    def lane_reset(self):
+        for lane in self.lanes:
+            lane.clear()
+        if self.remaining > 0 and not self.skipping:
+            self.count("TRUNCATED")
+        self.remaining = 0
+        self.skipping = False
+        self.packet = None
+
+    # configuration fields
+
+    @property
+    def idle(self):
+        return self.control & 0xFF
+
+    @property
+    def guard(self):
+        return (self.control >> 8) & 0xFF
+
+    @property
+    def hysteresis(self):
+        return (self.control >> 16) & 0xF
+
+    @property
+    def gap_limit(self):
+        return (self.control >> 20) & 0xF
+
+    @property
+    def window_shift(self):
+        return (self.control >> 24) & 0xF
+
+    def count(self, name, low=1, high=None):
+        self.counters[name][0] += low
+        self.counters[name][1] += low if high is None else high
+
+    def counter_range(self, name):
+        low, high = self.counters[name]
+        return low & 0xFFFFFFFF, high & 0xFFFFFFFF
+
+    # frame strobe
+
+    def frame_strobe(self):
+        self.frame = (self.frame + 1) & 0xFFF
+        self.wide_frame += 1
+
+    def subwindow(self):
+        return (self.wide_frame >> self.window_shift) & 7
+
+    # lanes, alignment and parser
+
+    def lane_cycle(self, word, start_mask=0xF):
+        for lane in range(4):
+            self.lanes[lane].append(((start_mask >> lane) & 1, (word >> (8 * lane)) & 0xFF))
+        while all(self.lanes):
+            starts = [lane[0][0] for lane in self.lanes]
+            if all(starts) or not any(starts):
+                value = 0
+                for lane in range(4):
+                    value |= self.lanes[lane].popleft()[1] << (8 * lane)
+                self.parse(bool(starts[0]), value)
+            else:
+                for lane in range(4):
+                    if not starts[lane]:
+                        self.lanes[lane].popleft()
+                self.count("FRAMING")
+
+    def parse(self, start, word):
+        if self.discarding:
+            if not start:
+                return
+            self.discarding = False
+        if start:
+            if self.remaining > 0 and not self.skipping:
+                self.count("TRUNCATED")
+            length = (word >> 24) & 0x1F
+            self.packet = {"circuit": word & 0xFF, "sequence": (word >> 8) & 0xFFFF, "length": length, "words": []}
+            self.remaining = length
+            self.skipping = length == 0 or length > 16
+            if self.skipping:
+                self.count("MALFORMED")
+            return
+        if self.remaining == 0:
+            self.count("FRAMING")
+            return
+        self.remaining -= 1
+        if self.skipping:
+            self.skipping = self.remaining > 0
+            return
+        self.packet["words"].append(word)
+        if self.remaining == 0:
+            self.arrive(self.packet)
+
+    # packet checks
+
+    def pages_needed(self, circuit, mode, length):
+        if mode == "append":
+            used = circuit.tail.words
+            return max(0, -(-(length - (4 - used)) // 4))
+        return -(-length // 4)
+
+    def arrive(self, packet):
+        """Check one complete packet in the order of the interface; returns its outcome."""
+        number = packet["circuit"]
+        sequence = packet["sequence"]
+        length = packet["length"]
+        circuit = self.circuits[number]
+        if not circuit.enabled:
+            self.count("DISABLED")
+            return "DISABLED"
+        if length != circuit.length:
+            self.count("MALFORMED")
+            return "MALFORMED"
+        delay = (self.frame - 4 * length * sequence) & 0xFFF
+
+        if circuit.arrival_active:
+            difference = (sequence - circuit.expected) & 0xFFFF
+            if difference == 0xFFFF:
+                self.count("DUPLICATE")
+                return "DUPLICATE"
+            if difference >= 0x8000:
+                self.count("LATE")
+                self.track(circuit, delay, clear=False)
+                return "LATE"
+            if difference == 0:
+                mode = "append"
+            elif difference <= self.gap_limit and difference * length <= 63:
+                mode = "gap"
+            else:
+                mode = "restart"
+        else:
+            difference = 0
+            mode = "new"
+
+        needed = self.pages_needed(circuit, mode, length)
+        if self.free < needed:
+            self.count("NOPAGE")
+            return "NOPAGE"
+
+        self.free -= needed
+        self.count("ACCEPTED")
+        if mode == "gap":
+            self.count("LOST", difference)
+        if mode == "restart":
+            self.count("RESYNC")
+            circuit.restart_pending = True
+        self.track(circuit, delay, clear=mode in ("new", "restart"))
+        self.store(circuit, mode, sequence, packet["words"], difference)
+        circuit.expected = (sequence + 1) & 0xFFFF
+        circuit.arrival_active = True
+        return mode.upper()
+
+    def track(self, circuit, delay, clear):
+        window = self.subwindow()
+        if clear:
+            circuit.slots = [(delay, delay)] * 4
+        else:
+            age = (window - circuit.tag) & 7
+            if age == 0:
+                low, high = circuit.slots[window & 3]
+                if signed12(low - delay) > 0:
+                    low = delay
+                if signed12(high - delay) < 0:
+                    high = delay
+                circuit.slots[window & 3] = (low, high)
+            elif age <= 3:
+                for step in range(1, age + 1):
+                    circuit.slots[(circuit.tag + step) & 3] = (delay, delay)
+            else:
+                circuit.slots = [(delay, delay)] * 4
+        circuit.tag = window
+        smallest = min((low for low, _ in circuit.slots), key=lambda value: signed12(value - delay))
+        largest = max((high for _, high in circuit.slots), key=lambda value: signed12(value - delay))
+        spread = signed12(largest - smallest)
+        circuit.desired = (smallest + min(spread + self.guard, 255)) & 0xFFF
+
+    def store(self, circuit, mode, sequence, words, gap):
+        data = []
+        for word in words:
+            data.extend((word >> (8 * index)) & 0xFF for index in range(4))
+        length = len(words)
+        position = (4 * length * sequence) & 0xFFF
+        if mode == "append":
+            tail = circuit.tail
+            room = PAGE_BYTES - len(tail.data)
+            tail.data.extend(data[:room])
+            rest = data[room:]
+            if rest:
+                first, last = self.new_pages(tail.position + PAGE_BYTES, rest)
+                tail.next = first
+                circuit.tail = last
+            return
+        first, last = self.new_pages(position, data)
+        if mode == "new":
+            circuit.head = first
+            circuit.offset = 0
+            circuit.starting = True
+            circuit.slipped = False
+            circuit.playout_active = True
+        elif mode == "gap":
+            circuit.tail.fill = gap * length
+            circuit.tail.next = first
+        else:
+            circuit.tail.restart = True
+            circuit.tail.next = first
+        circuit.tail = last
+
+    def new_pages(self, position, data):
+        first = None
+        last = None
+        for start in range(0, len(data), PAGE_BYTES):
+            page = Page(position + start)
+            page.data = list(data[start:start + PAGE_BYTES])
+            if last is None:
+                first = page
+            else:
+                last.next = page
+            last = page
+        return first, last
+
+    # playout
+
+    def request(self, cycle, number, in_reset=False):
+        """Answer (data, underrun) of a request made in the given cycle."""
+        if in_reset:
+            return 0xFF, 1
+        if self.last_served is not None and 1 <= cycle - self.last_served <= 3:
+            self.count("SPACING")
+            return self.idle, 1
+        self.last_served = cycle
+        circuit = self.circuits[number]
+        if not circuit.playout_active:
+            return self.idle, 1
+
+        head = circuit.head
+        delay = (self.frame - circuit.play_position()) & 0xFFF
+        margin = signed12(delay - circuit.desired)
+        if circuit.starting:
+            if margin < 0 and not circuit.restart_pending:
+                return self.idle, 1
+            # The first byte is played, and re-centering applies to it as to any buffered byte.
+            circuit.starting = False
+
+        if circuit.offset < len(head.data):
+            byte = head.data[circuit.offset]
+            step = 1
+            if not circuit.slipped and not circuit.restart_pending:
+                if margin < -self.hysteresis:
+                    step = 0
+                    circuit.slipped = True
+                    circuit.repeats += 1
+                    self.count("REPEATS")
+                elif margin > self.hysteresis and circuit.offset + 2 <= head.end:
+                    step = 2
+                    circuit.slipped = True
+                    circuit.drops += 1
+                    self.count("DROPS")
+            circuit.offset += step
+            circuit.played += 1
+            return byte, 0
+        if circuit.offset < head.end:
+            circuit.offset += 1
+            return self.idle, 0
+        if head.next is not None:
+            following = head.next
+            circuit.head = following
+            circuit.slipped = False
+            self.free += 1
+            if head.restart:
+                circuit.offset = 0
+                circuit.starting = True
+                circuit.restart_pending = False
+                return self.idle, 1
+            circuit.offset = 1
+            circuit.played += 1
+            return following.data[0], 0
+        self.count("UNDERRUN")
+        return self.idle, 1
+
+    # registers
+
+    def disable_limit(self, number):
+        """Cycles within which a write that disables the circuit is acknowledged, or None for an ordinary write."""
+        circuit = self.circuits[number]
+        if not circuit.enabled:
+            return None
+        if not (circuit.arrival_active or circuit.playout_active):
+            return 20
+        return 4 * len(circuit.chain()) + 100
+
+    def write(self, address, data):
+        data &= 0xFFFFFFFF
+        if address == ADDRESS["CONTROL"]:
+            self.control = data & 0x0FFFFFFF
+            return
+        if CIRCUIT_BASE <= address < CIRCUIT_BASE + CIRCUITS:
+            circuit = self.circuits[address - CIRCUIT_BASE]
+            enable = data & 1
+            length = (data >> 4) & 0x1F
+            if not circuit.enabled:
+                if enable and 1 <= length <= 16:
+                    circuit.enabled = True
+                    circuit.length = length
+                    circuit.arrival_active = False
+                    circuit.playout_active = False
+                    circuit.desired = None
+                elif not enable:
+                    circuit.length = length
+            elif not enable:
+                self.free += len(circuit.chain()) if circuit.playout_active else 0
+                circuit.enabled = False
+                circuit.arrival_active = False
+                circuit.playout_active = False
+                circuit.head = None
+                circuit.tail = None
+                circuit.desired = None
+                circuit.restart_pending = False
+                # The interface does not say whether a disable also stores its length.
+                circuit.length = None
+
+    def read(self, address):
+        """Expected (value, mask) of a register read at a quiet moment."""
+        if address == ADDRESS["ID"]:
+            return ID_VALUE, 0xFFFFFFFF
+        if address == ADDRESS["CONTROL"]:
+            return self.control, 0x0FFFFFFF
+        if address == ADDRESS["PAGES"]:
+            return self.free, 0x03FF03FF
+        if address == ADDRESS["STATUS"]:
+            return int(self.lane_reset_seen), 0x3
+        if CIRCUIT_BASE <= address < CIRCUIT_BASE + CIRCUITS:
+            circuit = self.circuits[address - CIRCUIT_BASE]
+            value = int(circuit.enabled) | (int(circuit.arrival_active) << 1) | (int(circuit.playout_active) << 2)
+            value |= int(circuit.restart_pending) << 3
+            mask = 0xF | (0xFFF << 16)
+            if circuit.length is not None:
+                value |= circuit.length << 4
+                mask |= 0x1F << 4
+            if circuit.arrival_active:
+                value |= circuit.desired << 16
+            return value, mask
+        for name in COUNTERS:
+            if ADDRESS[name] == address:
+                raise ValueError("counters are read as ranges")
+        return 0, 0xFFFFFFFF
