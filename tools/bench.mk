@@ -1,0 +1,67 @@
+# Testbench with the simulator
+
+BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+SIM_TOOL ?= poppy
+BENCH_THREADS ?= 4
+BENCH_DIR := $(BUILD)/bench
+BENCH_TOP := butare_jbm_tb
+BENCH_SOURCES := tb/butare_jbm_tb.sv
+BENCH_RTL_LIST := rtl/files.f
+BENCH_RTL := $(shell sed -e 's/\#.*//' -e 's://.*::' $(BENCH_RTL_LIST) 2>/dev/null)
+BENCH_CASES := $(wildcard tests/cases/*.hex)
+BENCH_SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+BENCH_SRAM_MODELS := $(foreach sram,$(BENCH_SRAMS),$(BENCH_DIR)/models/$(sram).v)
+
+# Verilator options, also used by poppy verilate
+BENCH_FLAGS := --binary --timing --timescale 1ns/1ps --top-module $(BENCH_TOP) \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(BENCH_THREADS) \
+	-O1 -CFLAGS -O1 --output-split-cfuncs 1000
+
+.PHONY: bench bench-build bench-selftest cases xcheck xcheck-selftest
+
+# quiet copies of the kit's SRAM models; the kit's own print every access
+$(BENCH_DIR)/models/%.v: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/%.v
+	@mkdir -p $(@D)
+	sed -e 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $< > $@
+
+cases: tb/make_cases.py tb/script.py model/jbm_model.py
+	python3 tb/make_cases.py --out tests/cases
+
+$(BENCH_DIR)/obj/bench: $(BENCH_SOURCES) $(BENCH_RTL_LIST) $(BENCH_RTL) $(BENCH_SRAM_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	$(SIM_TOOL) verilate $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj -o bench \
+		-f $(BENCH_RTL_LIST) $(BENCH_SRAM_MODELS) \
+		-v $(BENCH_CELLS)/primitives.v -v $(BENCH_CELLS)/sky130_fd_sc_hd.v \
+		$(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench-build: $(BENCH_DIR)/obj/bench
+
+bench: $(BENCH_DIR)/obj/bench $(BENCH_CASES)
+	python3 tb/run_bench.py --program $(BENCH_DIR)/obj/bench --logs $(BENCH_DIR)/runs
+
+# The bench must fail on a case whose expected answers were altered.
+bench-selftest: $(BENCH_DIR)/obj/bench
+	python3 tb/run_bench.py --program $(BENCH_DIR)/obj/bench --logs $(BENCH_DIR)/selftest --expect-fail \
+		--run "+test=selftest_wrong_answer"
+
+# four-state check of the control outputs after reset
+XCHECK_SOURCES := tb/xcheck_tb.sv
+XCHECK_FLAGS := --top xcheck_tb --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --seed 1
+
+xcheck: $(BENCH_SRAM_MODELS)
+	@mkdir -p $(BENCH_DIR)/xcheck
+	$(SIM_TOOL) sim $(XCHECK_FLAGS) -f $(BENCH_RTL_LIST) $(BENCH_SRAM_MODELS) \
+		-v $(BENCH_CELLS)/primitives.v -v $(BENCH_CELLS)/sky130_fd_sc_hd.v \
+		$(XCHECK_SOURCES) > $(BENCH_DIR)/xcheck/run.log 2>&1; status=$$?; \
+	cat $(BENCH_DIR)/xcheck/run.log; test $$status -eq 0 && grep -q "^XCHECK PASS" $(BENCH_DIR)/xcheck/run.log
+
+# The same check must fail on a stand-in whose outputs come from registers without reset.
+xcheck-selftest:
+	@mkdir -p $(BENCH_DIR)/xcheck
+	! $(SIM_TOOL) sim $(XCHECK_FLAGS) tests/cases/xcheck_unreset.sv $(XCHECK_SOURCES) \
+		> $(BENCH_DIR)/xcheck/selftest.log 2>&1
+	grep -q "^XCHECK FAIL" $(BENCH_DIR)/xcheck/selftest.log
+	@echo "xcheck fails on tests/cases/xcheck_unreset.sv as it should"
