@@ -128,6 +128,7 @@ class Model:
 
     def core_reset(self, stale_words=8):
         self.control = CONTROL_RESET
+        self.arrivals = []
         self.counters = {name: [0, 0] for name in COUNTERS}
         self.frame = 0
         self.wide_frame = 0
@@ -282,6 +283,9 @@ class Model:
             return "NOPAGE"
 
         self.free -= needed
+        tail = circuit.tail if circuit.playout_active else None
+        self.arrivals.append({"circuit": number, "mode": mode, "desired": circuit.desired, "tail": tail,
+                              "tail_bytes": len(tail.data) if tail else 0})
         self.count("ACCEPTED")
         if mode == "gap":
             self.count("LOST", difference)
@@ -422,6 +426,21 @@ class Model:
         return self.idle, 1
 
     # registers
+
+    def independent(self, number, arrival):
+        """Whether a request for the circuit gets the same answer and leaves the same state whether or not
+        the given accepted packet has been committed yet."""
+        circuit = self.circuits[number]
+        if arrival["mode"] not in ("append", "gap") or arrival["desired"] != circuit.desired:
+            return False
+        if not circuit.playout_active or circuit.head is not arrival["tail"]:
+            return True
+        if circuit.offset >= arrival["tail_bytes"]:
+            return False
+        delay = (self.frame - circuit.play_position()) & 0xFFF
+        margin = signed12(delay - circuit.desired)
+        drop = not circuit.slipped and not circuit.restart_pending and margin > self.hysteresis
+        return not drop or circuit.offset + 2 <= arrival["tail_bytes"]
 
     def disable_limit(self, number):
         """Cycles within which a write that disables the circuit is acknowledged, or None for an ordinary write."""
