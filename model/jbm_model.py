@@ -33,10 +33,6 @@ COUNTERS = [name for name, address in ADDRESS.items() if address >= 0x010]
 CIRCUIT_BASE = 0x100
 
 
-class Ambiguous(Exception):
-    """The interface leaves the outcome of this case open."""
-
-
 def signed12(value):
     value &= 0xFFF
     return value - 4096 if value >= 2048 else value
