@@ -30,6 +30,8 @@ if [ -n "$hints" ] && [ -d "$hints" ]; then
     hint_line="hints: ['in/stages']"
 fi
 
+# The RTL reads past the end of arrays of other than 2^n entries (gatesyn's findings name them), where it gives x: let x match any value there.
+# Hold both resets for four ticks at the start, so that the proof begins from the reset state that the design needs.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -38,7 +40,9 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$lib_list]
 mode: replace
-golden_x: free
+reset: {core_rst_n: 0, rx_rst_n: 0}
+reset_cycles: 4
+golden_x: dont_care
 coarse_cells: true
 clock: ['core_clk', 'rx_lclk0', 'rx_lclk1', 'rx_lclk2', 'rx_lclk3']
 control_rule: off
