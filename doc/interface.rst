@@ -379,7 +379,7 @@ disables an active circuit is acknowledged only once every page of that
 circuit is back on the free list, which takes at most 4 cycles per page of
 the circuit plus 100 cycles after the circuit's accepted packets are written.
 A write that disables a circuit that never started a stream is acknowledged
-within 20 cycles.
+within 100 cycles, and within 20 when no packets are waiting in the block.
 While core_rst_n is asserted cfg_ack stays low and requests are not taken.
 
 Addresses are word addresses. Addresses not listed read as 0 and ignore

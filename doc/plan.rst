@@ -397,8 +397,10 @@ commit is the write of the playout context {head = first page, offset 0,
 starting 1} on u_ctx_playout port 0, with playout_active set in the same
 cycle, once every link entry queued before it has landed.
 
-A disable command waits until the link queue is empty and hands {circuit,
-tail} to the playout engine's walker.
+A disable command waits until every link entry queued before it has landed
+and hands {circuit, tail} to the playout engine's walker. A disable of a
+circuit without a chain does not enter the writer's queue and goes to the
+walker at once.
 
 Page allocator
 ~~~~~~~~~~~~~~
