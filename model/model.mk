@@ -1,0 +1,58 @@
+# Murphi models
+
+MODEL_DIR := build/models
+MODEL_THREADS ?= 4
+MODEL_TIME_LIMIT ?= 300
+RUMUR ?= rumur
+MODEL_CC ?= gcc
+MODEL_CFLAGS := -O2 -mcx16
+
+MODELS := messages
+
+# Each decision constant, set to false, must bring back its counterexample.
+MODEL_DECISIONS := \
+	messages:NEW_STREAM_WAITS_FOR_LINKS \
+	messages:DISABLE_SKIPS_INACTIVE
+
+.PHONY: model model-decisions $(addprefix model-,$(MODELS))
+
+model: $(addprefix model-,$(MODELS)) model-decisions
+
+$(MODEL_DIR)/%.c: model/%.m
+	@mkdir -p $(MODEL_DIR)
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# Run a verifier, keep its log, and fail on an error or on the time limit.
+$(addprefix model-,$(MODELS)): model-%: $(MODEL_DIR)/%.bin
+	@echo "model $*: checking, limit $(MODEL_TIME_LIMIT) s"
+	@start=$$(date +%s); \
+	timeout $(MODEL_TIME_LIMIT) ./$< > $(MODEL_DIR)/$*.log 2>&1; status=$$?; \
+	end=$$(date +%s); \
+	grep -A2 "error trace for" $(MODEL_DIR)/$*.log; \
+	grep -E "states, .* rules fired" $(MODEL_DIR)/$*.log; \
+	echo "model $*: exit $$status after $$((end - start)) s, log in $(MODEL_DIR)/$*.log"; \
+	test $$status -eq 0
+
+model-decisions:
+	@mkdir -p $(MODEL_DIR)/decisions
+	@failed=0; \
+	for item in $(MODEL_DECISIONS); do \
+	  name=$${item%%:*}; constant=$${item##*:}; \
+	  base=$(MODEL_DIR)/decisions/$${name}_$$constant; \
+	  echo "model $$name with $$constant false: expecting a counterexample"; \
+	  grep -q "^ *$$constant: true;" model/$$name.m || { echo "  $$constant not found"; failed=1; continue; }; \
+	  sed "s/^\( *$$constant:\) true;/\1 false;/" model/$$name.m > $$base.m; \
+	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --output $$base.c $$base.m \
+	    && $(MODEL_CC) $(MODEL_CFLAGS) -o $$base.bin $$base.c -lpthread \
+	    || { echo "  build failed"; failed=1; continue; }; \
+	  timeout $(MODEL_TIME_LIMIT) $$base.bin > $$base.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "error trace for" $$base.log; then \
+	    grep -A2 "error trace for" $$base.log | tail -1; \
+	  else \
+	    echo "  no counterexample (exit $$status), log in $$base.log"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
