@@ -25,7 +25,7 @@ SYNTH_PARAMETERS ?=
 FUNC_SDC := constraints/butare_jbm_func.sdc
 SHIFT_SDC := constraints/butare_jbm_shift.sdc
 
-.PHONY: all synth floorplan pdn scan place equiv ci-flow early check-floorplan check-floorplan-case sources clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place equiv ci-flow early check-floorplan check-floorplan-case check-design-files sources clean-flow FORCE
 all: place equiv check-floorplan
 
 # Content sums: a stage reruns only when the text of its inputs changes, not their dates.
@@ -118,7 +118,14 @@ early: $(FLOW_DIR)/5_place.def
 sources: $(FLOW_DIR)/3_pdn.def
 	python3 flow/power_sources.py --def $< --out signoff/butare_jbm.sources.toml
 
-ci-flow: place equiv check-floorplan early
+# design.json lists the RTL exactly as rtl/files.f does
+check-design-files:
+	@python3 -c "import json, sys; listed = json.load(open('design.json'))['files']; \
+	wanted = [line.strip() for line in open('$(RTL_LIST)') if line.strip() and not line.startswith('#')]; \
+	print('design.json files match rtl/files.f' if listed == wanted else 'design.json files differ from rtl/files.f'); \
+	sys.exit(listed != wanted)"
+
+ci-flow: check-design-files place equiv check-floorplan early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/sums $(FLOW_DIR)/views $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/[0-9]_*
