@@ -65,27 +65,27 @@ and the LEF area of the ten SRAMs, then rounds the width up to whole sites
 and the height up to whole rows. The margin between core and die is 11.04 um
 east-west and 10.88 um north-south, which keeps the core on the site grid.
 
-.. list-table:: Outline at RTL c185eca (estimate until the RTL is complete)
+.. list-table:: Outline at RTL 23635d8
    :header-rows: 1
 
    * - Figure
      - Value
    * - Cells in the synthesized netlist
-     - 25,465 (9,108 registers)
+     - 40,579 (10,048 registers)
    * - Cell area
-     - 312,178 um2
+     - 438,096 um2
    * - SRAM area (5 x 683.1 x 416.54, 5 x 479.78 x 397.5)
      - 2,376,255 um2
    * - Core
-     - 2702.96 x 2162.40 um (1.25:1)
+     - 2765.52 x 2214.08 um (1.25:1)
    * - Die
-     - 2725.04 x 2184.16 um
+     - 2787.60 x 2235.84 um
    * - Utilization at the floorplan
      - 46.0%
 
 Taps (one every 14 um along each row), scan flops and the buffers of timing
-driven placement add about 8 points, so the placed design fills about 54% of
-the core.
+driven placement add about 4 points, and the placed design fills 50% of the
+core.
 
 Channels and macro rows
 -----------------------
@@ -136,11 +136,11 @@ scales C0 to C2 down together and says so.
 Each row keeps its middle SRAM (rows 1 and 2) or its middle gap (row 3) on
 the die's centre line, under the core_clk pin. The gaps are equal, and the
 row's tighter end is as wide as a gap. At the present area the gaps are
-163 um in rows 1 and 2 and 63 um in row 3, all above the 45 um that the side
-pins and the nets crossing a row need. Rows 1 and 2 then have gaps at the
-same x, which form two vertical channels from C2 down to C0. No row comes
-within 14 um of the core edge, below which rows would get no taps. The top
-edge of each SRAM stands 0.8 um above a multiple of 6.9 um, where routes
+179 um in rows 1 and 2 and 76 um in row 3, all above the 45 um that the
+side pins and the nets crossing a row need. Rows 1 and 2 then have gaps at
+the same x, which form two vertical channels from C2 down to C0. No row
+comes within 14 um of the core edge, below which rows would get no taps. The
+top edge of each SRAM stands 0.8 um above a multiple of 6.9 um, where routes
 reach its edge pins.
 
 Process monitor corner
@@ -183,7 +183,7 @@ Clocks
 core_clk enters at the centre of the north edge. Its trunk runs down the
 middle gap of row 3 into C2, splits there to the two gaps of row 2, and runs
 on down the aligned gaps of rows 1 and 2 to C1 and C0. The trunk is about
-2.3 mm long, which takes about eight buffer stages at roughly 0.3 ns each at
+2.5 mm long, which takes about eight buffer stages at roughly 0.3 ns each at
 the slow corner, within the 3.5 ns insertion limit. The port budgets of
 6.0 ns (east) and 7.0 ns (north) count from the mean clock arrival at the
 registers, so the insertion delay does not eat into them.
@@ -279,10 +279,11 @@ they are stitched.
 What was run
 ------------
 
-The outline, rows and timing above come from the flow on RTL c185eca, in
-which the arrival pipeline is not yet connected. Placed timing at the slow
-corner, with 5% derates and 0.4 ns uncertainty, was 1.05 ns of setup slack
-and 0.16 ns of hold slack, with ideal clocks. The SRAM views are typical
+The outline, rows and timing above come from the flow on RTL 23635d8.
+Placed timing at the slow corner, with 5% derates, 0.4 ns uncertainty and
+ideal clocks, was -0.34 ns of setup slack on one path (runs/ has it) and
+0.16 ns of hold slack. The placed netlist was proved equal to the RTL, and
+the early sign-off run passed its constraint and tap checks in both modes. The SRAM views are typical
 only, so every figure that involves a macro arc is an estimate. The IR
 figures are estimates until the sign-off drop analysis runs on a routed
 database. The clock tree, routing and scan stitching are not built yet.
