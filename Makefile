@@ -25,7 +25,7 @@ SYNTH_PARAMETERS ?=
 FUNC_SDC := constraints/butare_jbm_func.sdc
 SHIFT_SDC := constraints/butare_jbm_shift.sdc
 
-.PHONY: all synth floorplan pdn scan place equiv ci-flow early check-floorplan check-floorplan-case check-design-files sources clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place equiv ci-flow early check-floorplan check-floorplan-case flow-case check-design-files sources clean-flow FORCE
 all: place equiv check-floorplan
 
 # Content sums: a stage reruns only when the text of its inputs changes, not their dates.
@@ -39,13 +39,13 @@ $(FLOW_DIR)/sums/views.sum: flow/views.py FORCE
 	$(call content_sum,$(SRAMS))
 $(FLOW_DIR)/sums/synth.sum: $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_sum,$(SYNTH_PARAMETERS) $(SYNTH_DONT_USE))
-$(FLOW_DIR)/sums/floorplan.sum: flow/floorplan.py flow/floorplan.toml flow/floorplan.tcl flow/common.tcl flow/settings.tcl FORCE
+$(FLOW_DIR)/sums/floorplan.sum: flow/floorplan.py flow/floorplan.toml flow/floorplan.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl FORCE
 	$(call content_sum,)
-$(FLOW_DIR)/sums/pdn.sum: flow/pdn.tcl flow/common.tcl flow/settings.tcl FORCE
+$(FLOW_DIR)/sums/pdn.sum: flow/pdn.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl FORCE
 	$(call content_sum,)
 $(FLOW_DIR)/sums/scan.sum: flow/scan_swap.tcl flow/common.tcl flow/settings.tcl FORCE
 	$(call content_sum,)
-$(FLOW_DIR)/sums/place.sum: flow/place.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/sums/place.sum: flow/place.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(call content_sum,)
 
 # run-time SRAM views
@@ -110,6 +110,10 @@ check-floorplan: $(FLOW_DIR)/5_place.def
 # the check must fail on a floorplan whose rows reach into the keep-out
 check-floorplan-case: $(FLOW_DIR)/views/done
 	python3 scripts/check_floorplan.py --def tests/cases/keepout_rows.def --lef $(FLOW_LEFS)
+
+# the stage checks must fail on each bad case: FLOW_CASE names it
+flow-case: $(FLOW_DIR)/5_place.def
+	FLOW_CASE=$(FLOW_CASE) $(PNR_RUN) flow/check_case.tcl
 
 early: $(FLOW_DIR)/5_place.def
 	signoff run signoff/butare_jbm.toml --early $<
