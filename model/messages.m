@@ -14,10 +14,11 @@ const
   WRITER_QUEUE: 4;
   LINK_QUEUE: 4;
 
-  -- Decisions the specification leaves open. Set one to false to see the
-  -- counterexample of the literal reading.
+  -- Rules that the model shows are needed. Set one to false to see its
+  -- counterexample.
   NEW_STREAM_WAITS_FOR_LINKS: true;
   DISABLE_SKIPS_INACTIVE: true;
+  DISABLE_CLEARS_RESTART_PENDING: true;
 
 type
   circuit_t: scalarset(CIRCUITS);
@@ -95,6 +96,7 @@ var
   length: array[circuit_t] of length_t;
   arrival_active: array[circuit_t] of boolean;
   playout_active: array[circuit_t] of boolean;
+  restart_pending: array[circuit_t] of boolean;
   arrival_context: array[circuit_t] of arrival_context_t;
   playout_context: array[circuit_t] of playout_context_t;
 
@@ -137,6 +139,7 @@ var
   owner: array[page_t] of owner_t;
   owner_circuit: array[page_t] of circuit_t;
   next_play: array[circuit_t] of byte_position_t;
+  restarts_ahead: array[circuit_t] of page_count_t;
 
 
 -- Arithmetic helpers
@@ -354,6 +357,10 @@ begin
     arrival_context[c].used := command.used + length[c];
   end;
   arrival_active[c] := true;
+  if result.mode = RESTART then
+    restart_pending[c] := true;
+    restarts_ahead[c] := restarts_ahead[c] + 1;
+  end;
   push_command(command);
   shift_positions(c, stream_wrap(length[c] * (distance + 1)));
 end;
@@ -370,6 +377,9 @@ begin
   command.kind := DISABLE;
   command.circuit := c;
   command.tail := arrival_context[c].tail;
+  if DISABLE_CLEARS_RESTART_PENDING then
+    restart_pending[c] := false;
+  end;
   enable[c] := false;
   undefine length[c];
   arrival_active[c] := false;
@@ -734,7 +744,7 @@ ruleset c: circuit_t; delay: 0..2 do
 
     -- starting: delay 1 stands for a playout delay below D
     if context.starting then
-      if delay = 1 then
+      if delay = 1 & !restart_pending[c] then
         return;
       end;
       assert context.offset = 0 "stream starts inside a page";
@@ -747,12 +757,14 @@ ruleset c: circuit_t; delay: 0..2 do
       -- buffered byte, delay 1 repeats and delay 2 drops
       check_byte(c, context.head, entry, context.offset);
       step := 1;
-      if !context.slipped & delay = 1 then
-        step := 0;
-        context.slipped := true;
-      elsif !context.slipped & delay = 2 & context.offset + 2 <= finish then
-        step := 2;
-        context.slipped := true;
+      if !restart_pending[c] & !context.slipped then
+        if delay = 1 then
+          step := 0;
+          context.slipped := true;
+        elsif delay = 2 & context.offset + 2 <= finish then
+          step := 2;
+          context.slipped := true;
+        end;
       end;
       context.offset := context.offset + step;
       next_play[c] := byte_wrap(next_play[c] + step);
@@ -779,6 +791,8 @@ ruleset c: circuit_t; delay: 0..2 do
       context.starting := true;
       context.slipped := false;
       undefine next_play[c];
+      restart_pending[c] := false;
+      restarts_ahead[c] := restarts_ahead[c] - 1;
     end;
     playout_context[c] := context;
   end;
@@ -797,6 +811,7 @@ begin
     walker_page := playout_context[c].head;
     undefine playout_context[c];
     undefine next_play[c];
+    restarts_ahead[c] := 0;
   end;
   walker := WALK;
 end;
@@ -860,6 +875,8 @@ begin
     enable[c] := false;
     arrival_active[c] := false;
     playout_active[c] := false;
+    restart_pending[c] := false;
+    restarts_ahead[c] := 0;
   end;
   for p: page_t do
     owner[p] := UNUSED;
@@ -988,6 +1005,11 @@ invariant "arrival tail belongs to its circuit"
     !arrival_active[c]
     | ((owner[arrival_context[c].tail] = WRITING | owner[arrival_context[c].tail] = CHAIN)
        & owner_circuit[arrival_context[c].tail] = c)
+  end;
+
+invariant "restart_pending only while a re-synchronization is ahead"
+  forall c: circuit_t do
+    !restart_pending[c] | restarts_ahead[c] > 0
   end;
 
 invariant "promised pages are covered"

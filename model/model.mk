@@ -12,7 +12,8 @@ MODELS := messages
 # Each decision constant, set to false, must bring back its counterexample.
 MODEL_DECISIONS := \
 	messages:NEW_STREAM_WAITS_FOR_LINKS \
-	messages:DISABLE_SKIPS_INACTIVE
+	messages:DISABLE_SKIPS_INACTIVE \
+	messages:DISABLE_CLEARS_RESTART_PENDING
 
 .PHONY: model model-decisions $(addprefix model-,$(MODELS))
 
