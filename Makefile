@@ -107,9 +107,10 @@ FLOW_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 check-floorplan: $(FLOW_DIR)/5_place.def
 	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/2_floorplan.def --lef $(FLOW_LEFS)
 
-# the check must fail on a floorplan whose rows reach into the keep-out
+# the check must fail on each bad case: FLOORPLAN_CASE names it
+FLOORPLAN_CASE ?= tests/cases/keepout_rows.def
 check-floorplan-case: $(FLOW_DIR)/views/done
-	python3 scripts/check_floorplan.py --def tests/cases/keepout_rows.def --lef $(FLOW_LEFS)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE) --lef $(FLOW_LEFS)
 
 # the stage checks must fail on each bad case: FLOW_CASE names it
 flow-case: $(FLOW_DIR)/5_place.def

@@ -300,6 +300,7 @@ def source_port(net, depth=0, inverted=False):
 enables = {source_port(pin_net.get((name, "SCE"))) for name in flops if name not in plain}
 report("scan enable", enables <= {"scan_en"}, f"scan enables driven from {sorted(str(net) for net in enables)}")
 chain_count = pin_targets["south"]["chains"]
+scan_targets = targets["scan"]
 driver = {}
 loads = {}
 for net, connections in design.nets.items():
@@ -326,6 +327,15 @@ def next_scan_inputs(net, depth=0):
     return found
 
 
+def falling_edge(name):
+    clock = pin_net.get((name, "CLK"))
+    for inst, pin in design.nets.get(clock, []):
+        master = design.components.get(inst, {}).get("master", "")
+        if pin == "Y" and re.search(r"__(clk)?inv_", master):
+            return True
+    return pin_net.get((name, "CLK_N")) is not None
+
+
 heads = {}
 for net, (inst, pin) in driver.items():
     if inst == "PIN":
@@ -337,20 +347,33 @@ if not stitched:
 else:
     chained = set()
     lengths = []
+    misordered = []
+    bad_ends = []
     for chain in range(chain_count):
         start = heads.get(f"scan_in[{chain}]", [])
-        length = 0
+        members = []
         current = start[0] if len(start) == 1 else None
         while current and current not in chained:
             chained.add(current)
-            length += 1
+            members.append(current)
             output = pin_net.get((current, "Q")) or pin_net.get((current, "Q_N"))
             following = next_scan_inputs(output)
             current = following[0] if len(following) == 1 else None
-        lengths.append(length)
+        lengths.append(len(members))
+
+        # falling-edge flops first, then rising ones
+        falling = [falling_edge(name) for name in members]
+        if falling != sorted(falling, reverse=True):
+            misordered.append(chain)
+        if members and scan_targets["sync_first_stage"] in members[-1]:
+            bad_ends.append(members[-1])
     report("scan chains", all(lengths) and len(lengths) == chain_count,
            f"{len([length for length in lengths if length])} chains of {lengths}")
     report("scan coverage", chained == set(flops) - set(plain), f"{len(chained)} of {len(flops)} flops in chains")
+    report("scan chain order", not misordered, f"falling-edge flops lead every chain" if not misordered
+           else f"falling-edge flops after rising ones in chains {misordered}")
+    report("scan chain ends", not bad_ends, "no chain ends on a synchronizer's first stage" if not bad_ends
+           else f"chains end on {bad_ends}")
 
 # routing layers
 settings = pathlib.Path(args.settings).read_text()
