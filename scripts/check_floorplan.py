@@ -243,6 +243,26 @@ report("clock pin", clock is not None and abs(clock["x"] - centre) <= pin_target
 report("north pins west of keepout", all(design.pins[port]["x"] < keepout[0] for port in sides.get("north", [])),
        "all north pins lie west of the corner")
 
+# lane capture registers beside their pins
+lanes = targets["lanes"]
+for lane in range(lanes["count"]):
+    names = [bit for port in lanes["pins"] for bit in expand(port.format(lane=lane))]
+    lane_pins = [design.pins[name] for name in names if name in design.pins]
+    pattern = lanes["capture"].format(lane=lane)
+    cells = [name for name in design.components if name.startswith(pattern)]
+    farthest = 0.0
+    for name in cells:
+        component = design.components[name]
+        if component["x"] is None:
+            farthest = float("inf")
+            continue
+        box = design.box(name)
+        centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        farthest = max(farthest, min(((centre_x - pin["x"]) ** 2 + (centre_y - pin["y"]) ** 2) ** 0.5
+                                     for pin in lane_pins))
+    report(f"lane {lane} capture", cells and lane_pins and farthest <= 50.0,
+           f"{len(cells)} capture cells, the farthest {farthest:.1f} um from a lane pin, against 50 um")
+
 # macros
 macro_targets = targets["macros"]
 orientations = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
