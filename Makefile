@@ -25,7 +25,7 @@ SYNTH_PARAMETERS ?=
 FUNC_SDC := constraints/butare_jbm_func.sdc
 SHIFT_SDC := constraints/butare_jbm_shift.sdc
 
-.PHONY: all synth floorplan pdn scan place equiv ci-flow early check-floorplan check-floorplan-case flow-case check-design-files sources clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place equiv ci-flow early check-floorplan check-floorplan-case flow-case check-design-files placed-layout sources clean-flow FORCE
 all: place equiv check-floorplan
 
 # Content sums: a stage reruns only when the text of its inputs changes, not their dates.
@@ -119,6 +119,10 @@ flow-case: $(FLOW_DIR)/5_place.def
 early: $(FLOW_DIR)/5_place.def
 	signoff run signoff/butare_jbm.toml --early $<
 
+# legal placement, macros and supply connections of the placed design
+placed-layout: $(FLOW_DIR)/5_place.def
+	signoff run signoff/butare_jbm.toml --only placement,macros,grid
+
 # supply feed points for sign-off, from the grid
 sources: $(FLOW_DIR)/3_pdn.def
 	python3 flow/power_sources.py --def $< --out signoff/butare_jbm.sources.toml
@@ -130,7 +134,7 @@ check-design-files:
 	print('design.json files match rtl/files.f' if listed == wanted else 'design.json files differ from rtl/files.f'); \
 	sys.exit(listed != wanted)"
 
-ci-flow: check-design-files place equiv check-floorplan early
+ci-flow: check-design-files place equiv check-floorplan early placed-layout
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/sums $(FLOW_DIR)/views $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/[0-9]_*
