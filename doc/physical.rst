@@ -48,6 +48,8 @@ the text of one of its inputs changes, so after you edit
      - ``signoff run --early`` on the placed DEF
      - ``build/signoff/butare_jbm.early``
 
+Placement is timing driven, then the router's slew, load and fanout repair
+runs and the cells are legalized, so the placed DEF has every cell on a row.
 Settings are grouped by stage in ``flow/settings.tcl``. The geometry that
 both the floorplan script and the check read (utilization, aspect, channel
 heights, macro rows, pin order) is in ``flow/floorplan.toml``. Placement
@@ -65,27 +67,27 @@ and the LEF area of the ten SRAMs, then rounds the width up to whole sites
 and the height up to whole rows. The margin between core and die is 11.04 um
 east-west and 10.88 um north-south, which keeps the core on the site grid.
 
-.. list-table:: Outline at RTL 23635d8
+.. list-table:: Outline at RTL f9ab696
    :header-rows: 1
 
    * - Figure
      - Value
    * - Cells in the synthesized netlist
-     - 40,579 (10,048 registers)
+     - 42,757 (10,016 registers)
    * - Cell area
-     - 438,096 um2
+     - 442,849 um2
    * - SRAM area (5 x 683.1 x 416.54, 5 x 479.78 x 397.5)
      - 2,376,255 um2
    * - Core
-     - 2765.52 x 2214.08 um (1.25:1)
+     - 2767.82 x 2216.80 um (1.25:1)
    * - Die
-     - 2787.60 x 2235.84 um
+     - 2789.90 x 2238.56 um
    * - Utilization at the floorplan
-     - 46.0%
+     - 45.9%
 
 Taps (one every 14 um along each row), scan flops and the buffers of timing
-driven placement add about 4 points, and the placed design fills 50% of the
-core.
+driven placement add about 4 points, and the placed design fills 50.4% of
+the core.
 
 Channels and macro rows
 -----------------------
@@ -136,7 +138,7 @@ scales C0 to C2 down together and says so.
 Each row keeps its middle SRAM (rows 1 and 2) or its middle gap (row 3) on
 the die's centre line, under the core_clk pin. The gaps are equal, and the
 row's tighter end is as wide as a gap. At the present area the gaps are
-179 um in rows 1 and 2 and 76 um in row 3, all above the 45 um that the
+180 um in rows 1 and 2 and 76 um in row 3, all above the 45 um that the
 side pins and the nets crossing a row need. Rows 1 and 2 then have gaps at
 the same x, which form two vertical channels from C2 down to C0. No row
 comes within 14 um of the core edge, below which rows would get no taps. The
@@ -211,7 +213,11 @@ hold times:
 
 With d about 0.3 ns the window is 0 to about 2.3 ns of insertion, so the
 capture registers stand within 50 um of their pins and the lane tree has one
-or two levels. Its insertion limit of 3.0 ns is then far off.
+or two levels. Its insertion limit of 3.0 ns is then far off. The floorplan
+fences each lane's capture cells (``g_lane[N].u_capture``) in a strip 40 um
+wide against the west edge, from halfway to the lane above to halfway to the
+lane below, and the floorplan check measures how far the farthest one lies
+from its lane's pins (46 um at present).
 
 Power grid
 ----------
@@ -279,11 +285,14 @@ they are stitched.
 What was run
 ------------
 
-The outline, rows and timing above come from the flow on RTL 23635d8.
-Placed timing at the slow corner, with 5% derates, 0.4 ns uncertainty and
-ideal clocks, was -0.34 ns of setup slack on one path (runs/ has it) and
-0.16 ns of hold slack. The placed netlist was proved equal to the RTL, and
-the early sign-off run passed its constraint and tap checks in both modes. The SRAM views are typical
+The outline, rows and timing above come from the flow on RTL f9ab696.
+Placed and legalized timing at the slow corner, with 5% derates, 0.4 ns
+uncertainty and ideal clocks, was 1.42 ns of setup slack and 0.15 ns of hold
+slack, and the same RTL placed before legalization met setup by 0.005 ns
+only, so the margin moves by about a nanosecond from one placement to the
+next (runs/ has the paths). The placed netlist was proved equal to the RTL,
+the early sign-off run passed its constraint and tap checks in both modes,
+and the sign-off placement, macro and grid checks passed on the placed DEF. The SRAM views are typical
 only, so every figure that involves a macro arc is an estimate. The IR
 figures are estimates until the sign-off drop analysis runs on a routed
 database. The clock tree, routing and scan stitching are not built yet.
