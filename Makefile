@@ -5,8 +5,11 @@ BUILD := build
 FLOW_DIR := $(BUILD)/flow
 export PDK_ROOT ?= /opt/pdk
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
--include tb/bench.mk
+-include tools/bench.mk
+-include model/model.mk
 
 # kit views
 KIT := $(PDK_ROOT)/sky130A/libs.ref
