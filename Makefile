@@ -28,7 +28,7 @@ SYNTH_PARAMETERS ?=
 FUNC_SDC := constraints/butare_jbm_func.sdc
 SHIFT_SDC := constraints/butare_jbm_shift.sdc
 
-.PHONY: all synth floorplan pdn scan place equiv ci-flow early check-floorplan check-floorplan-case flow-case check-design-files placed-layout sources clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place equiv ci-flow early check-floorplan check-floorplan-case flow-case check-design-files placed-layout picture sources clean-flow FORCE
 all: place equiv check-floorplan
 
 # Content sums: a stage reruns only when the text of its inputs changes, not their dates.
@@ -125,6 +125,10 @@ early: $(FLOW_DIR)/5_place.def
 # legal placement, macros and supply connections of the placed design
 placed-layout: $(FLOW_DIR)/5_place.def
 	signoff run signoff/butare_jbm.toml --only placement,macros,grid
+
+# floorplan picture for the documents, drawn by OpenROAD's viewer without a window
+picture: $(FLOW_DIR)/2_floorplan.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/floorplan.png openroad -no_init -exit flow/picture.tcl
 
 # supply feed points for sign-off, from the grid
 sources: $(FLOW_DIR)/3_pdn.def

@@ -10,6 +10,12 @@ chip's process monitor. The flow in ``flow/`` builds this floorplan from the
 synthesized netlist, so the outline follows the measured cell area and every
 macro and pin is found by name.
 
+.. figure:: floorplan.png
+   :width: 600
+
+   The floorplan before the grid (``make picture``): SRAM rows, lane fences at
+   the west edge, pins, and the process monitor corner at the top right.
+
 Running the flow
 ----------------
 
