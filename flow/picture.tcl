@@ -1,5 +1,6 @@
 # Floorplan picture
 
+# views and layout
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
@@ -7,4 +8,5 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
+# image
 save_image -width 900 $::env(PICTURE_PNG)
