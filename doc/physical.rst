@@ -91,8 +91,8 @@ east-west and 10.88 um north-south, which keeps the core on the site grid.
    * - Utilization at the floorplan
      - 45.9%
 
-Taps (one every 14 um along each row), scan flops and the buffers of timing
-driven placement add about 4 points, and the placed design fills 50.4% of
+Taps (every cell within the kit's 14 um of one), scan flops and the buffers
+of timing driven placement add about 4 points, and the placed design fills 50.4% of
 the core.
 
 Channels and macro rows
@@ -248,9 +248,12 @@ Power grid
      - 3.2
      - 54.4
 
-The supply enters at the west and east ends of the 39 met5 straps of each
-net, where the chip grid joins the block. ``flow/power_sources.py`` writes
-these 78 feed points a net for the sign-off IR analysis. The limit is 3% of
+The supply enters at the west and east ends of the met5 straps (40 for VDD
+and 41 for VSS at present), where the chip grid joins the block.
+``flow/power_sources.py`` writes these feed points into
+``signoff/butare_jbm.sources.toml`` for the sign-off IR analysis. The east
+points move with the outline, so you run ``make sources`` again once the
+outline is frozen, and before any sign-off run. The limit is 3% of
 1.8 V, 54 mV a rail.
 
 .. list-table:: Static drop estimate per rail
@@ -264,14 +267,14 @@ these 78 feed points a net for the sign-off IR analysis. The limit is 3% of
      - 20 mW
    * - Current per rail at 1.8 V
      - 58 mA
-   * - One met5 strap, 2725 um x 3.2 um at 0.0285 ohm/sq
-     - 24.3 ohm
-   * - Spread load, 1.5 mA a strap, fed at both ends (I R / 8)
+   * - One met5 strap, 2790 um x 3.2 um at 0.0285 ohm/sq
+     - 24.8 ohm
+   * - Spread load, 1.45 mA a strap, fed at both ends (I R / 8)
      - 4.5 mV
    * - A 10 mW SRAM mid-die, 0.8 mA into each of 7 straps (I R / 4)
-     - 4.9 mV
+     - 5.0 mV
    * - Total, met5
-     - about 10 mV (0.55%)
+     - about 9.5 mV (0.53%)
 
 The met4 straps and met1 rails carry only the current of a 54 um tile,
 under 10 uA, and add well under 1 mV. The block thus uses about a fifth of
