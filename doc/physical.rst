@@ -143,16 +143,15 @@ scales C0 to C2 down together and says so.
 
 Each row keeps its middle SRAM (rows 1 and 2) or its middle gap (row 3) on
 the die's centre line, under the core_clk pin. The gaps are equal, and the
-row's tighter end is as wide as a gap. At the present area the gaps are
-180 um in rows 1 and 2 and 76 um in row 3, all above the 45 um that the
-side pins and the nets crossing a row need. Rows 1 and 2 then have gaps at
-the same x, which form two vertical channels from C2 down to C0. No row
-comes within 14 um of the core edge, below which rows would get no taps. A
-smaller outline would first put a row's tighter end flush with the core edge
-(or with the keep-out's 45 um clearance in row 3), and the script stops if
-the gaps would still be under 45 um. The
-top edge of each SRAM stands 0.8 um above a multiple of 6.9 um, where routes
-reach its edge pins.
+row's tighter end is as wide as a gap. At the present area the gaps are 180
+um in rows 1 and 2 and 76 um in row 3, all above the 45 um that the side
+pins and the nets crossing a row need. Rows 1 and 2 then have gaps at the
+same x, which form two vertical channels from C2 down to C0. No row comes
+within 14 um of the core edge, below which rows would get no taps. A smaller
+outline would first put a row's tighter end flush with the core edge (or
+with the keep-out's 45 um clearance in row 3), and the script stops if the
+gaps would still be under 45 um. The top edge of each SRAM stands 0.8 um
+above a multiple of 6.9 um, where routes reach its edge pins.
 
 Process monitor corner
 ----------------------
