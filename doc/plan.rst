@@ -605,6 +605,26 @@ gives core_clk. Clock gates use their test-enable pin. The playout request
 delay line (pl_req to pl_valid) has no reset, so a request made during
 core_rst_n is still answered.
 
+Size
+----
+
+The requirements plan about 35,000 cells, and the first plan estimated
+25,000 before BURST_DEPTH was set. Synthesis of the full design counts about
+40,300 cells, of which 9,800 are registers, with BURST_DEPTH at 40 (RTL at
+the commit that set it). The circuit table alone holds 21 bits for each of
+256 circuits in flip-flops (enable, length, two active bits, restart_pending
+and the 12-bit desired delay), about 5,400 registers with three 256:1 read
+selects, against the first estimate of 14 bits and 5,500 cells.
+
+BURST_DEPTH was set to the smallest depth that keeps the line rate, since no
+value within 32 to 56 comes near 35,000 (32 gives about 40,800 cells at the
+earlier RTL and 56 about 41,900). At line rate with 16-word packets, the
+next control word finds the FIFO holding the packet just committed (16
+words) and the tail of the one before it, which the writer is still popping
+because its command comes about six cycles after its last word. That needs
+at least 36 words, and the linerate bench run drops packets at 36 and none at
+40. The corrected planned size is therefore about 40,300 cells.
+
 Verification
 ------------
 
