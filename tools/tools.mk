@@ -19,3 +19,6 @@ SIM_RUN = $(SIM_TOOL) sim
 
 # equivalence of a netlist against the RTL: netlist, work folder, synthesis stages as hints
 EQUIV_RUN = TOOL_THREADS=$(TOOL_THREADS) tools/hooks/equiv.sh
+
+# gate-level simulation of a testbench and netlist with the kit's cell models: top, then files
+GATE_SIM_RUN = tools/hooks/gate_sim.sh --threads $(TOOL_THREADS)
