@@ -11,7 +11,20 @@ top=${DESIGN_TOP:?}
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs one below.
 rm -rf "$work"
 mkdir -p "$work/in"
-cp "$netlist" "$work/in/net.v"
+
+# Scan outputs are compared in neither design, since the chains exist in the layout alone: the copy keeps them as inner wires.
+python3 - "$netlist" "$work/in/net.v" <<'STRIP'
+import re
+import sys
+text = open(sys.argv[1]).read()
+header_end = text.index(");") + 2
+header = re.sub(r",\s*scan_out\b", "", text[:header_end])
+header = re.sub(r"\(\s*scan_out,\s*", "(", header)
+body = re.sub(r"^(\s*)output(\s+\[7:0\]\s+scan_out\s*;)", r"\1wire\2", text[header_end:], count=1, flags=re.M)
+if "scan_out" in header or body == text[header_end:]:
+    sys.exit("equivalence: could not take scan_out off the netlist copy")
+open(sys.argv[2], "w").write(header + body)
+STRIP
 
 echo "equivalence: writing the RTL reference"
 lib_args=(--lib "$cell_lib")
@@ -21,7 +34,7 @@ for lib in ${SYNTH_MACRO_LIBS:-}; do
     lib_list+=", '$(realpath "$lib")'"
 done
 gatesyn ref --top "$top" "${lib_args[@]}" ${SYNTH_PARAMETERS:+$(printf -- '-G %s ' $SYNTH_PARAMETERS)} \
-    --all-boxes --findings "$work/in/findings.txt" -o "$work/in/ref.v" -f "$RTL_LIST" > "$work/ref.log" 2>&1 \
+    --all-boxes --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" -f "$RTL_LIST" > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; exit 1; }
 
 hint_line=""
@@ -30,7 +43,6 @@ if [ -n "$hints" ] && [ -d "$hints" ]; then
     hint_line="hints: ['in/stages']"
 fi
 
-# The RTL reads past the end of arrays of other than 2^n entries (gatesyn's findings name them), where it gives x: let x match any value there.
 # Hold both resets for four ticks at the start, so that the proof begins from the reset state that the design needs.
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -42,7 +54,6 @@ liberty_files: [$lib_list]
 mode: replace
 reset: {core_rst_n: 0, rx_rst_n: 0}
 reset_cycles: 4
-golden_x: dont_care
 coarse_cells: true
 clock: ['core_clk', 'rx_lclk0', 'rx_lclk1', 'rx_lclk2', 'rx_lclk3']
 control_rule: off
