@@ -28,7 +28,7 @@ SYNTH_PARAMETERS ?=
 FUNC_SDC := constraints/butare_jbm_func.sdc
 SHIFT_SDC := constraints/butare_jbm_shift.sdc
 
-.PHONY: all synth floorplan pdn scan place equiv ci-flow early check-floorplan check-floorplan-case flow-case check-design-files placed-layout picture sources clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place stitch equiv ci-flow early check-floorplan check-floorplan-case flow-case check-design-files placed-layout picture sources clean-flow FORCE
 all: place equiv check-floorplan
 
 # Content sums: a stage reruns only when the text of its inputs changes, not their dates.
@@ -49,6 +49,8 @@ $(FLOW_DIR)/sums/pdn.sum: flow/pdn.tcl flow/checks.tcl flow/common.tcl flow/sett
 $(FLOW_DIR)/sums/scan.sum: flow/scan_swap.tcl flow/common.tcl flow/settings.tcl FORCE
 	$(call content_sum,)
 $(FLOW_DIR)/sums/place.sum: flow/place.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+	$(call content_sum,)
+$(FLOW_DIR)/sums/stitch.sum: flow/scan_stitch.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(call content_sum,)
 
 # run-time SRAM views
@@ -100,6 +102,11 @@ $(FLOW_DIR)/4_scan.def: $(FLOW_DIR)/3_pdn.def $(FLOW_DIR)/sums/scan.sum
 place: $(FLOW_DIR)/5_place.def
 $(FLOW_DIR)/5_place.def: $(FLOW_DIR)/4_scan.def $(FLOW_DIR)/sums/place.sum
 	$(PNR_RUN) -log $(FLOW_DIR)/5_place.log flow/place.tcl
+
+# scan chains
+stitch: $(FLOW_DIR)/6_stitch.def
+$(FLOW_DIR)/6_stitch.def: $(FLOW_DIR)/5_place.def $(FLOW_DIR)/sums/stitch.sum
+	$(PNR_RUN) -log $(FLOW_DIR)/6_stitch.log flow/scan_stitch.tcl
 
 # equivalence of the placed netlist and the RTL
 equiv: $(FLOW_DIR)/5_place.def
