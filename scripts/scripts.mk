@@ -1,0 +1,102 @@
+# Own sign-off scripts
+
+SCRIPTS_DIR := $(BUILD)/scripts
+SCRIPTS_THREADS ?= 4
+
+# final layout and netlist, which the Makefile may name before it includes this file
+SIGNOFF_DB ?= $(FLOW_DIR)/final.odb
+SIGNOFF_DEF ?= $(FLOW_DIR)/final.def
+SIGNOFF_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_NETLIST ?= $(SIGNOFF_NETLIST)
+SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
+
+# die width and height fixed at RTL freeze, in um (WIDTHxHEIGHT)
+FROZEN_OUTLINE ?=
+
+SCRIPT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+CORNER_LIB_ss_100C_1v60 := $(SLOW_LIB)
+CORNER_LIB_ff_n40C_1v95 := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CORNER_RC_ss_100C_1v60 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+CORNER_RC_ff_n40C_1v95 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+SCRIPT_LEFS = $(CELL_LEF) $(SRAM_LEFS)
+SCRIPT_SRAM_MODELS := $(foreach sram,$(SRAMS),$(SCRIPTS_DIR)/models/$(sram).v)
+
+SCRIPTS_TARGETS := scan-shift clock-tree lane-table outline signoff-scripts scripts-selftest
+TIMING_FIGURES := $(SCRIPTS_DIR)/timing/done
+.PHONY: $(SCRIPTS_TARGETS)
+$(SCRIPTS_TARGETS) $(TIMING_FIGURES): TOOL_THREADS = $(SCRIPTS_THREADS)
+
+# quiet copies of the kit's SRAM models, which print every access
+$(SCRIPTS_DIR)/models/%.v: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/%.v
+	@mkdir -p $(@D)
+	sed -e 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $< > $@
+
+# scan shift through every chain, with rx_rst_n high and then low
+scan-shift: $(SCRIPT_SRAM_MODELS) $(FLOW_DIR)/views/done
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --lef $(SCRIPT_LEFS) --models $(SCRIPT_SRAM_MODELS) \
+		--simulator "$(GATE_SIM_RUN) scan_shift_tb" --out $(SCRIPTS_DIR)/scan
+
+# clock and lane timing at each corner, one session a corner
+$(TIMING_FIGURES): $(SIGNOFF_DB) $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef) scripts/timing_figures.tcl $(FUNC_SDC) \
+		$(FLOW_DIR)/views/done
+	@rm -f $@
+	@mkdir -p $(@D)
+	@for corner in $(SCRIPT_CORNERS); do \
+		case $$corner in \
+			ss_100C_1v60) lib="$(CORNER_LIB_ss_100C_1v60)"; rc="$(CORNER_RC_ss_100C_1v60)" ;; \
+			ff_n40C_1v95) lib="$(CORNER_LIB_ff_n40C_1v95)"; rc="$(CORNER_RC_ff_n40C_1v95)" ;; \
+		esac; \
+		spef=$(SIGNOFF_SPEF_DIR)/$$corner.spef; \
+		if [ ! -f "$$spef" ] || [ "$$spef" -ot "$(SIGNOFF_DB)" ]; then spef=; fi; \
+		SCRIPTS_DB=$(SIGNOFF_DB) SCRIPTS_LEFS="$(TECH_LEF) $(SCRIPT_LEFS)" SCRIPTS_CORNER=$$corner \
+		SCRIPTS_LIBS="$$lib $(SRAM_LIBS)" SCRIPTS_SDC=$(FUNC_SDC) SCRIPTS_SPEF=$$spef SCRIPTS_RC_RULES=$$rc \
+		SCRIPTS_OUT=$(SCRIPTS_DIR)/timing/$$corner \
+		$(PNR_RUN) -log $(SCRIPTS_DIR)/timing/$$corner.log scripts/timing_figures.tcl > /dev/null \
+		|| { tail -20 $(SCRIPTS_DIR)/timing/$$corner.log; exit 1; }; \
+		grep "^timing figures" $(SCRIPTS_DIR)/timing/$$corner.log; \
+	done
+	@touch $@
+
+# skew and insertion of every clock
+clock-tree: $(TIMING_FIGURES)
+	python3 scripts/clock_tree.py --figures $(SCRIPTS_DIR)/timing --corners $(SCRIPT_CORNERS)
+
+# per-lane capture table, regenerated from the signed-off layout
+lane-table: $(TIMING_FIGURES)
+	python3 scripts/lane_table.py --figures $(SCRIPTS_DIR)/timing --corners $(SCRIPT_CORNERS) \
+		--database $(SIGNOFF_DB) --table runs/lane_table.rst
+
+# outline and starting utilization
+outline: $(FLOW_DIR)/views/done
+	python3 scripts/outline.py --def $(SIGNOFF_DEF) --start $(FLOW_DIR)/2_floorplan.def --lef $(SCRIPT_LEFS) \
+		--frozen "$(FROZEN_OUTLINE)"
+
+# every script, each one run even after another fails
+signoff-scripts:
+	@failed=; \
+	for target in scan-shift clock-tree lane-table outline; do \
+		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own sign-off scripts FAIL:$$failed"; exit 1; fi; \
+	echo "own sign-off scripts PASS"
+
+# Each script must fail on its bad case in tests/cases.
+scripts-selftest: $(FLOW_DIR)/views/done
+	@mkdir -p $(SCRIPTS_DIR)/selftest
+	! python3 scripts/scan_shift.py --netlist tests/cases/scan_lane_reset.v --lef $(SCRIPT_LEFS) --bits 64 \
+		--simulator "$(GATE_SIM_RUN) scan_shift_tb" --out $(SCRIPTS_DIR)/selftest/scan > $(SCRIPTS_DIR)/selftest/scan.log 2>&1
+	grep -q "^FAIL chain 5 rx_rst_n low" $(SCRIPTS_DIR)/selftest/scan.log
+	@echo "scan shift fails on tests/cases/scan_lane_reset.v as it should"
+	! python3 scripts/clock_tree.py --figures tests/cases/clock_skew --corners ss_100C_1v60 \
+		> $(SCRIPTS_DIR)/selftest/clock.log 2>&1
+	grep -q "^FAIL ss_100C_1v60 rx_lclk2 skew" $(SCRIPTS_DIR)/selftest/clock.log
+	@echo "clock tree fails on tests/cases/clock_skew as it should"
+	! python3 scripts/lane_table.py --figures tests/cases/lane_hold --corners ff_n40C_1v95 --lanes 1 \
+		--database tests/cases/lane_hold --table $(SCRIPTS_DIR)/selftest/lane_table.rst > $(SCRIPTS_DIR)/selftest/lane.log 2>&1
+	grep -q "^FAIL lane 1 fall_start ff_n40C_1v95" $(SCRIPTS_DIR)/selftest/lane.log
+	@echo "lane table fails on tests/cases/lane_hold as it should"
+	! python3 scripts/outline.py --def tests/cases/outline_square.def --start tests/cases/outline_square.def \
+		--lef $(SCRIPT_LEFS) --frozen 400x400 > $(SCRIPTS_DIR)/selftest/outline.log 2>&1
+	grep -q "^FAIL aspect" $(SCRIPTS_DIR)/selftest/outline.log
+	@echo "outline fails on tests/cases/outline_square.def as it should"
+	@echo "scripts selftest PASS"
