@@ -192,3 +192,31 @@ item.
    * - ``outline.py``
      - ``outline_square.def``, a square core
      - aspect
+
+What was run
+------------
+
+No routed layout exists yet, so the scripts were run on the placed and
+stitched stage of the flow (``build/flow/6_stitch``), and every bad case of
+the self-test failed on its expected item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result on the stitched placement
+   * - scan shift
+     - PASS. Eight chains of 1,220 to 1,222 flops hold all 9,774 scan flops.
+       Chain 0 leads with the 20 falling-edge lane registers and shifts in
+       1,221 cycles, the others in their length. Every bit arrived intact
+       with rx_rst_n high and with it low.
+   * - clock skew and insertion
+     - FAIL, not judged. Without a clock tree or routing the parasitics are
+       placement estimates, and the unbuffered core_clk net reads over
+       160 ns of insertion.
+   * - lane table
+     - FAIL, not judged, for the same reason. The table was not kept.
+   * - outline
+     - FAIL on the frozen outline, which is not given yet. The die is
+       2783.92 x 2233.12 um as at the floorplan, the core is 1.249:1 and the
+       floorplan uses 45.95% of it.
