@@ -23,7 +23,7 @@ SCRIPT_SRAM_MODELS := $(foreach sram,$(SRAMS),$(SCRIPTS_DIR)/models/$(sram).v)
 
 SCRIPTS_TARGETS := scan-shift clock-tree lane-table outline signoff-scripts scripts-selftest
 TIMING_FIGURES := $(SCRIPTS_DIR)/timing/done
-.PHONY: $(SCRIPTS_TARGETS)
+.PHONY: $(SCRIPTS_TARGETS) FORCE
 $(SCRIPTS_TARGETS) $(TIMING_FIGURES): TOOL_THREADS = $(SCRIPTS_THREADS)
 
 # quiet copies of the kit's SRAM models, which print every access
@@ -36,9 +36,15 @@ scan-shift: $(SCRIPT_SRAM_MODELS) $(FLOW_DIR)/views/done
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --lef $(SCRIPT_LEFS) --models $(SCRIPT_SRAM_MODELS) \
 		--simulator "$(GATE_SIM_RUN) scan_shift_tb" --out $(SCRIPTS_DIR)/scan
 
+# Name the layout in a file of its own, so that pointing SIGNOFF_DB at another layout reruns the timing.
+$(SCRIPTS_DIR)/timing/layout: FORCE
+	@mkdir -p $(@D)
+	@echo "$(abspath $(SIGNOFF_DB))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # clock and lane timing at each corner, one session a corner
-$(TIMING_FIGURES): $(SIGNOFF_DB) $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef) scripts/timing_figures.tcl $(FUNC_SDC) \
-		$(FLOW_DIR)/views/done
+$(TIMING_FIGURES): $(SCRIPTS_DIR)/timing/layout $(SIGNOFF_DB) $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef) \
+		scripts/timing_figures.tcl $(FUNC_SDC) $(FLOW_DIR)/views/done
 	@rm -f $@
 	@mkdir -p $(@D)
 	@for corner in $(SCRIPT_CORNERS); do \
