@@ -52,7 +52,6 @@ close $source
 # lane capture registers
 set lanes [open $out/lane_paths.tsv w]
 puts $lanes "lane\tregister\tcheck\tslack_ns\tarrival_ns\tinsertion_ns\tlaunch_ns"
-set half_period 8.0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^g_lane\[(\d)\]\.u_capture\.(rise_nibble\[\d\]|rise_valid|fall_nibble\[\d\]|fall_start)} \
@@ -60,6 +59,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set data_pin [get_pins $name/D]
+    set half_period [expr {[get_property [get_clocks rx_lclk$lane] period] / 2}]
     foreach {check delay} {setup max hold min} {
         set path_end [lindex [find_timing_paths -to $data_pin -path_delay $delay] 0]
         if {$path_end eq ""} {
