@@ -196,26 +196,29 @@ item.
 What was run
 ------------
 
-No routed layout exists yet, so the scripts were run on the placed and
-stitched stage of the flow (``build/flow/6_stitch``), and every bad case of
-the self-test failed on its expected item.
+No routed layout exists yet. The scan shift ran on the stitched netlist of
+the placed flow (``build/flow/6_stitch.v``), the timing scripts on the
+layout after the clock tree (``build/flow/7_cts.odb``) with placement
+estimates, and the outline script on the stitched placement. Every bad case
+of the self-test failed on its expected item.
 
 .. list-table::
    :header-rows: 1
 
    * - Script
-     - Result on the stitched placement
+     - Result
    * - scan shift
      - PASS. Eight chains of 1,220 to 1,222 flops hold all 9,774 scan flops.
        Chain 0 leads with the 20 falling-edge lane registers and shifts in
        1,221 cycles, the others in their length. Every bit arrived intact
        with rx_rst_n high and with it low.
    * - clock skew and insertion
-     - FAIL, not judged. Without a clock tree or routing the parasitics are
-       placement estimates, and the unbuffered core_clk net reads over
-       160 ns of insertion.
+     - FAIL, because the parasitics are estimates. The estimates give
+       core_clk 0.32 ns of skew and 3.22 ns of insertion at ss (0.13 ns and
+       1.31 ns at ff), and the lane clocks at most 0.46 ns and 1.97 ns.
    * - lane table
-     - FAIL, not judged, for the same reason. The table was not kept.
+     - FAIL for the same reason. The estimates give at least 2.34 ns of
+       setup and 0.50 ns of hold slack (lane 3). The table was not kept.
    * - outline
      - FAIL on the frozen outline, which is not given yet. The die is
        2783.92 x 2233.12 um as at the floorplan, the core is 1.249:1 and the
