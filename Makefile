@@ -17,6 +17,7 @@ export PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/sky130hd
 export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/views/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/views/$(sram).lef)
@@ -28,7 +29,7 @@ SYNTH_PARAMETERS ?=
 FUNC_SDC := constraints/butare_jbm_func.sdc
 SHIFT_SDC := constraints/butare_jbm_shift.sdc
 
-.PHONY: all synth floorplan pdn scan place stitch equiv ci-flow early check-floorplan check-floorplan-case flow-case check-design-files placed-layout picture sources clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place stitch cts shift groute equiv ci-flow early check-floorplan check-floorplan-case flow-case check-design-files placed-layout picture sources clean-flow FORCE
 all: place equiv check-floorplan
 
 # Content sums: a stage reruns only when the text of its inputs changes, not their dates.
@@ -50,6 +51,12 @@ $(FLOW_DIR)/sums/scan.sum: flow/scan_swap.tcl flow/common.tcl flow/settings.tcl 
 	$(call content_sum,)
 $(FLOW_DIR)/sums/place.sum: flow/place.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(call content_sum,)
+$(FLOW_DIR)/sums/cts.sum: flow/cts.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+	$(call content_sum,)
+$(FLOW_DIR)/sums/shift.sum: flow/shift_hold.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(SHIFT_SDC) FORCE
+	$(call content_sum,)
+$(FLOW_DIR)/sums/groute.sum: flow/groute.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+	$(call content_sum,)
 $(FLOW_DIR)/sums/stitch.sum: flow/scan_stitch.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(call content_sum,)
 
@@ -69,7 +76,9 @@ export SYNTH_SDC := $(FUNC_SDC)
 export SIGNOFF_SDC_DIR := /opt/signoff
 export MACRO_LEFS := $(SRAM_LEFS)
 export LIB_FILES := $(SLOW_LIB) $(SRAM_LIBS)
+export FAST_LIB_FILES := $(FAST_LIB) $(SRAM_LIBS)
 export FLOW_SDC := $(FUNC_SDC)
+export SHIFT_SDC
 
 # synthesis
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -107,6 +116,21 @@ $(FLOW_DIR)/5_place.def: $(FLOW_DIR)/4_scan.def $(FLOW_DIR)/sums/place.sum
 stitch: $(FLOW_DIR)/6_stitch.def
 $(FLOW_DIR)/6_stitch.def: $(FLOW_DIR)/5_place.def $(FLOW_DIR)/sums/stitch.sum
 	$(PNR_RUN) -log $(FLOW_DIR)/6_stitch.log flow/scan_stitch.tcl
+
+# clock trees and timing repair
+cts: $(FLOW_DIR)/7_cts.def
+$(FLOW_DIR)/7_cts.def: $(FLOW_DIR)/6_stitch.def $(FLOW_DIR)/sums/cts.sum
+	$(PNR_RUN) -log $(FLOW_DIR)/7_cts.log flow/cts.tcl
+
+# hold of the scan chains in shift
+shift: $(FLOW_DIR)/8_shift.def
+$(FLOW_DIR)/8_shift.def: $(FLOW_DIR)/7_cts.def $(FLOW_DIR)/sums/shift.sum
+	$(PNR_RUN) -log $(FLOW_DIR)/8_shift.log flow/shift_hold.tcl
+
+# global route and antennas
+groute: $(FLOW_DIR)/9_groute.def
+$(FLOW_DIR)/9_groute.def: $(FLOW_DIR)/8_shift.def $(FLOW_DIR)/sums/groute.sum
+	$(PNR_RUN) -log $(FLOW_DIR)/9_groute.log flow/groute.tcl
 
 # equivalence of the placed netlist and the RTL
 equiv: $(FLOW_DIR)/5_place.def
