@@ -1,0 +1,338 @@
+Butare-JBM design review
+========================
+
+The plan was reviewed three times by reviewers who had no part in it and had
+only the requirements and the plan in front of them. Each finding is a case
+that fails on the plan as it then stood. The plan was fixed for every finding
+below, and no requirement was eased. The first review (R) covered the first
+version of the architecture. The second (S) is a set of cases found by
+reading the plan and the requirements. The third (V) hunted faults in the
+changed plan, that is this specification and Butare-JBM interface.
+
+Each row names the bench run (``test=NAME``), model or flow check that covers
+it. The Murphi models are described in Butare-JBM models.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one page per packet, 5-word packets at line rate need a page
+       every 3 cycles against one pop every 4, so the burst FIFO overflows
+       once the never-used pages are spent.
+     - serious
+     - A circuit's packets are packed word by word into its pages, four words
+       to a page. u_link port 0 has an arbiter, and the port table gives the
+       rate of every access.
+     - test=linerate (past the never-used pages, no drop); test=circuits (one
+       5-word packet per circuit back to back)
+   * - R2
+     - Packet A retires before the writer has popped its pages, so packet B
+       reads the old tail and the writer links it past A's pages, losing
+       them.
+     - serious
+     - The arrival pipeline takes the packet's last page at once and writes
+       it as the tail. The writer pops the middle pages.
+     - Message model; test=pages (back-to-back 16-word packets on one
+       circuit, every byte played)
+   * - R3
+     - The mapper's requests have no fixed phase, so a fixed-phase playout
+       answers in 7 to 9 cycles and collides with fixed-phase writes.
+     - serious
+     - The playout engine runs from the request cycle on ports that no other
+       unit reads, with a context bypass and port 0 forwarding.
+     - Bench assertion of the six-cycle answer in every run; pipeline model
+   * - R4
+     - With a fixed target compared with the live depth, a jitter-free
+       stream of 4-word packets slips eight bytes a packet for ever.
+     - serious
+     - Superseded by S1: the playout delay is compared with the desired delay
+       D, which does not move with each packet.
+     - test=recenter (jitter-free stream, no slip)
+   * - R5
+     - The link entry's fields needed 38 bits, and the sequence number alone
+       cannot place a head page inside an 8-word packet.
+     - serious
+     - The link entry holds next, next_valid, restart, words, fill and the
+       stream position of the page's first byte, in 32 bits.
+     - test=pages (8-word packets across page boundaries)
+   * - R6
+     - Row 2 with three 512x32 and one 256x32 macro is wider than the core.
+     - serious
+     - u_ctx_arrival moved to row 3 beside the window macros.
+     - Floorplan check in CI (macro gaps and margins)
+   * - R7
+     - A page is freed twice when playout frees a page that a re-splice also
+       puts on the free list, and a tail page is freed while a packet links
+       behind it.
+     - serious
+     - Only the playout engine frees pages, never an active tail; a disable
+       walks and frees the chain.
+     - Message model; test=resync; test=registers and test=workload
+       (disables in mid-traffic, all pages accounted for)
+   * - R8
+     - After core_rst_n alone, a circuit plays from stale context and frees a
+       page that the never-used counter also hands out.
+     - serious
+     - Per-circuit active bits in flip-flops, cleared by core_rst_n.
+     - test=resets (core reset in mid-traffic, page accounting)
+   * - R9
+     - A reset of one domain alone clears one FIFO pointer, so stale words
+       replay and the other side may see a two-bit Gray jump.
+     - serious
+     - FIFO pointers reset only while both resets are asserted.
+     - test=resets (each reset alone in mid-traffic)
+   * - R10
+     - Blockages alone leave rows, rails and their vias in the process
+       monitor corner.
+     - serious
+     - Rows are cut in the keep-out before taps and the grid.
+     - Floorplan check in CI, seen to fail on tests/cases/keepout_rows.def
+   * - R11
+     - In shift mode the lane reset synchronizers hold their flops while
+       rx_rst_n is low, so their chain shifts zeros.
+     - minor
+     - In test_mode every reset synchronizer takes core_rst_n.
+     - Scan shift simulation (not built yet: the chains are stitched in the
+       first full layout)
+   * - R12
+     - A 2-bit sub-window tag misses stale sub-windows after silences.
+     - minor
+     - A 3-bit tag, and every stale sub-window is cleared in the same write.
+       A silence of exactly a multiple of eight sub-windows still aliases,
+       and is listed as a known weakness.
+     - test=recenter (silences of 1, 2, 4 and 5 sub-windows)
+   * - R13
+     - With the lanes at the core period a control word costs a lane cycle,
+       so payload alone cannot reach one word per cycle.
+     - minor
+     - words_per_cycle counts lane words, control and payload.
+     - test=linerate
+   * - R14
+     - The SRAM address and mask pins carry a 0.04 ns slew limit that no cell
+       meets.
+     - minor
+     - The pins are listed under timing.macro_pin with the reason, and the
+       flow uses a run-time Liberty copy without the limit.
+     - First sign-off timing run (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Delays alternating between 0 and 12 frames make the depth just before
+       a commit swing by 12, so a depth target slips one byte per packet for
+       ever whenever the spread exceeds twice the hysteresis.
+     - serious
+     - The engine compares the playout delay P (frame count minus play
+       position) with the desired delay D = Dmin + min(spread + guard, 255),
+       which the circuit table keeps per circuit. Constant jitter gives a
+       constant P - D.
+     - test=recenter (delays alternating 0 and 12 frames, no slip once
+       settled)
+   * - S2
+     - A disable overtakes packets still in the burst FIFO. The walker frees
+       the tail, then the writer writes into it and overwrites its link,
+       corrupting the free list.
+     - serious
+     - A disable takes an arrival slot and follows the accepted packets
+       through the writer's queue. Only then does the walker free the whole
+       chain, tail included, and the write is acknowledged once the pages
+       are free.
+     - test=resets (a disable that meets accepted packets); test=workload;
+       message model
+   * - S3
+     - Accepted packets have no reserved middle pages, so with few pages
+       free one packet stops the writer and every circuit behind it.
+     - serious
+     - A packet is accepted only if the free pages, less those promised to
+       accepted packets, cover all its pages. Otherwise it is dropped whole
+       (NOPAGE) before any state changes.
+     - test=pages (free list exhaustion, no accepted byte lost)
+   * - S4
+     - A 4-bit offset cannot hold progress through 64 idle bytes of fill, nor
+       the end of a full tail page, and the payload read is addressed from
+       the old page when a new page was linked since.
+     - serious
+     - The offset has 9 bits and spans the page's words and fill. A tail
+       page whose words are all played stays the head until next_valid is
+       set. A second read of bank 0 at the link's next page, one cycle after
+       the link read, gives the first byte of the new page.
+     - test=sequence (a lost 16-word packet); test=pages (a tail page played
+       to its end, then a new page linked)
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The duplicate and late rules ran before the first-packet rule, so a
+       re-enabled circuit whose far end restarts its numbering loses up to
+       32768 packets as late.
+     - serious
+     - Duplicate and late apply only to a circuit whose stream has started.
+     - test=registers (re-enable with a lower sequence number)
+   * - V2
+     - A new stream's context could be written before its link entries
+       landed, so a request read a stale entry and could free the tail.
+     - serious
+     - The context write waits for every link entry queued before it.
+     - Message model; test=pages (a first packet committing while the
+       free-list chase is busy)
+   * - V3
+     - A push in the cycle after a chase read links to the page that the
+       chase has just taken, handing it out twice.
+     - serious
+     - A push waits until the chase's read data has updated the free head.
+     - test=pages (free pages run out, the second time from the free list)
+   * - V4
+     - The walker's pushes were missing from the port 0 budget: they could
+       starve the writer during a disable, and two pushes in one cycle could
+       overflow the free queue.
+     - serious
+     - The walker pushes at most once every four cycles and only with room
+       for two in the free queue. The port table counts it and peaks at
+       15/16.
+     - test=linerate (a whole chain freed during the line-rate burst, no
+       OVERFLOW)
+   * - V5
+     - After rx_rst_n the lanes leave reset on their own clocks, so skewed
+       lanes can start one word apart and stay combined off by one word.
+     - serious
+     - The interface requires four idle lane cycles after the release when
+       the lanes are skewed. With the lanes in phase a control word may come
+       in the first lane cycle.
+     - test=resets (control word in the first lane cycle, lanes in phase)
+   * - V6
+     - During a core reset alone the lane FIFOs stop draining, overflow one
+       by one, and resume on different words.
+     - serious
+     - The lane FIFO read side keeps popping all four lanes together during a
+       core reset.
+     - test=resets (core reset in mid-traffic)
+   * - V7
+     - A disable of an enabled circuit that never had a packet walked stale
+       head and tail pointers.
+     - serious
+     - Such a disable frees nothing and is acknowledged at once.
+     - test=registers
+   * - V8
+     - A request that found the circuit not active could write its stale
+       context back over a new stream.
+     - serious
+     - Only a request that found the circuit active writes back or frees.
+     - test=registers (requests for an enabled circuit without packets,
+       then its first packet); test=circuits
+   * - V9
+     - After a re-synchronization the old stream's bytes were judged against
+       the new stream's desired delay and slipped.
+     - serious
+     - A restart_pending bit per circuit stops repeats and drops until the
+       restart move, and lets a starting old stream start at once.
+     - test=resync
+   * - V10
+     - The sub-window index was not defined; taken from the 12-bit frame
+       count, sub-windows stop aging for K of 12 or more.
+     - minor
+     - The index is bits K+2 to K of an 18-bit frame count.
+     - test=recenter
+   * - V11
+     - The port table's writer and push rates were wrong for 3-word packets.
+     - minor
+     - Corrected: 7/16 and 1/64.
+     - Port table
+   * - V12
+     - The request at a restart move was not defined.
+     - minor
+     - It answers the idle byte with pl_underrun, plays nothing, is not
+       counted as an underrun, and clears slipped.
+     - test=resync
+   * - V13
+     - The disable acknowledge could come while freed pages still waited in
+       the free queue, so PAGES read low.
+     - minor
+     - The acknowledge waits for an empty free queue, with a stated bound.
+     - test=registers (PAGES read right after each disable)
+   * - V14
+     - One- and two-word packets at line rate overflow the arrival queue.
+     - minor
+     - Stated in the interface: three words or more are taken without loss.
+     - test=linerate (1- and 2-word packets overflow the arrival queue)
+   * - V15
+     - There is no page budget per circuit: at 16-word packets about 85
+       circuits fill the 512 pages, and one circuit that the mapper never
+       polls can take every page.
+     - minor
+     - No fix in the block: the requirement fixes the memory. Stated in the
+       integration notes.
+     - Integration notes
+   * - V16
+     - The cycles around the core reset release were open.
+     - minor
+     - The core leaves reset two cycles after core_rst_n rises; earlier
+       requests are answered as during reset.
+     - test=resets
+   * - V17
+     - The lane reset's edges were open.
+     - minor
+     - Minimum pulse width and which packets survive are stated.
+     - test=resets
+   * - V18
+     - Skipping a malformed packet by its count could swallow a valid packet
+       or count one packet twice.
+     - minor
+     - A skipped packet ends at its count or at the next control word.
+     - test=sequence
+   * - V19
+     - The FRAMING counter's unit was open.
+     - minor
+     - Defined in the interface; it can step by two in one cycle.
+     - test=sequence
+   * - V20
+     - The sampling points of the timestamp, the request's frame count and
+       CONTROL were open.
+     - minor
+     - Defined in the interface.
+     - test=recenter
+   * - V21
+     - P at least D was not said to be a signed difference.
+     - minor
+     - P - D as a signed 12-bit difference.
+     - test=recenter
+   * - V22
+     - length and desired had no reset and were read back.
+     - minor
+     - length resets to 0; desired reads 0 while the circuit is not active.
+     - test=registers; four-state check
+   * - V23
+     - The ownership list left out the free queue, the link-entry order
+       contradicted its rule, and one reset synchronizer said "or" for
+       "and".
+     - minor
+     - Corrected in the specification.
+     - Specification
