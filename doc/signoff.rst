@@ -197,9 +197,9 @@ What was run
 ------------
 
 No routed layout exists yet. The scan shift ran on the stitched netlist of
-the placed flow (``build/flow/6_stitch.v``), the timing scripts on the
-layout after the clock tree (``build/flow/7_cts.odb``) with placement
-estimates, and the outline script on the stitched placement. Every bad case
+the placed flow (``build/flow/6_stitch.v``), and the timing and outline
+scripts on the layout after the clock tree and the shift hold repair
+(``build/flow/8_shift.odb``), with placement estimates. Every bad case
 of the self-test failed on its expected item.
 
 .. list-table::
@@ -214,11 +214,13 @@ of the self-test failed on its expected item.
        with rx_rst_n high and with it low.
    * - clock skew and insertion
      - FAIL, because the parasitics are estimates. The estimates give
-       core_clk 0.32 ns of skew and 3.22 ns of insertion at ss (0.13 ns and
-       1.31 ns at ff), and the lane clocks at most 0.46 ns and 1.97 ns.
+       core_clk 0.79 ns of skew and 3.55 ns of insertion at ss, both over
+       their limits (0.33 ns and 1.45 ns at ff), and the lane clocks at most
+       0.40 ns and 1.78 ns.
    * - lane table
-     - FAIL for the same reason. The estimates give at least 2.34 ns of
-       setup and 0.50 ns of hold slack (lane 3). The table was not kept.
+     - FAIL for the same reason. The estimates give at least 1.09 ns of
+       setup slack (lane 3) and 0.70 ns of hold slack (lane 1). The table was
+       not kept.
    * - outline
      - FAIL on the frozen outline, which is not given yet. The die is
        2783.92 x 2233.12 um as at the floorplan, the core is 1.249:1 and the
