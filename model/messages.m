@@ -251,6 +251,7 @@ begin
   end;
 
   if free_pages() - promised < result.pages then
+    cover "packet dropped for lack of pages" true;
     result.outcome := NOPAGE;
   else
     result.outcome := ACCEPTED;
@@ -369,6 +370,7 @@ procedure disable_slot(c: circuit_t);
 var command: command_t;
 begin
   if DISABLE_SKIPS_INACTIVE & !arrival_active[c] then
+    cover "disable of a circuit without a chain" true;
     enable[c] := false;
     undefine length[c];
     register_busy := false;
@@ -397,6 +399,7 @@ ruleset c: circuit_t; distance: distance_t do
   ==>
   begin
     if slot_stalls(c, distance) then
+      cover "arrival slot stalls" true;
       pending_valid := true;
       pending_circuit := c;
       pending_distance := distance;
@@ -476,6 +479,7 @@ rule "prefetch by free-list chase"
 ==>
 var p: page_t;
 begin
+  cover "free-list chase" free_count > 1;
   p := free_head;
   move_page(p, FREE, PREFETCH);
   if free_count > 1 then
@@ -543,6 +547,7 @@ begin
 
   -- fill the middle page
   if command.pages = 2 then
+    cover "packet with a middle page" true;
     middle := take_prefetch();
     claim_page(middle, PREFETCH, WRITING, c);
     promised := promised - 1;
@@ -762,6 +767,7 @@ ruleset c: circuit_t; delay: 0..2 do
           step := 0;
           context.slipped := true;
         elsif delay = 2 & context.offset + 2 <= finish then
+          cover "drop to the end of a page" context.offset + 2 = finish;
           step := 2;
           context.slipped := true;
         end;
@@ -770,6 +776,7 @@ ruleset c: circuit_t; delay: 0..2 do
       next_play[c] := byte_wrap(next_play[c] + step);
     elsif context.offset < finish then
       -- idle byte in a gap
+      cover "gap played" true;
       assert byte_wrap(BYTES * entry.position + context.offset) = next_play[c] "gap out of stream order";
       context.offset := context.offset + 1;
       next_play[c] := byte_wrap(next_play[c] + 1);
@@ -784,6 +791,7 @@ ruleset c: circuit_t; delay: 0..2 do
       next_play[c] := byte_wrap(next_play[c] + 1);
     elsif entry.next_valid & entry.restart then
       -- old stream ends, the new one starts over
+      cover "restart move" true;
       assert !arrival_active[c] | context.head != arrival_context[c].tail "tail page freed";
       free_page(context.head, c);
       context.head := entry.next;
@@ -827,6 +835,7 @@ begin
   p := walker_page;
   last := p = walker_tail;
   if !last then
+    cover "walker follows a link" true;
     assert link[p].next_valid "walker runs off the chain";
     next := link[p].next;
   end;

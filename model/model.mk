@@ -7,20 +7,46 @@ RUMUR ?= rumur
 MODEL_CC ?= gcc
 MODEL_CFLAGS := -O2 -mcx16
 
-MODELS := messages
+# pipelines_pages is the pipeline model at one circuit and six pages. Covers
+# named for one size are left out of the other.
+MODELS := messages pipelines pipelines_pages
+PAGES_SIZE := -e 's/^\( *CIRCUITS:\) 2;/\1 1;/' \
+	-e 's/^\( *PAGES:\) 3;/\1 6;/' \
+	-e 's/^\( *RESYNC_DESCRIPTORS:\) true;/\1 false;/' \
+	-e 's/^\( *SLIPS:\) false;/\1 true;/' \
+	-e '/cover "[^"]*(two circuits)"/d'
 
-# Each decision constant, set to false, must bring back its counterexample.
+# Each rule constant, set to false, must bring back its counterexample.
 MODEL_DECISIONS := \
 	messages:NEW_STREAM_WAITS_FOR_LINKS \
 	messages:DISABLE_SKIPS_INACTIVE \
-	messages:DISABLE_CLEARS_RESTART_PENDING
+	messages:DISABLE_CLEARS_RESTART_PENDING \
+	pipelines:BYPASS_REGISTER \
+	pipelines:PORT0_FORWARDING \
+	pipelines:INACTIVE_REQUEST_WRITES_NOTHING \
+	pipelines_pages:PUSH_WAITS_FOR_CHASE \
+	pipelines_pages:CHASE_WAITS_FOR_CHASE \
+	pipelines_pages:ARRIVAL_TAKES_FIRST
 
 .PHONY: model model-decisions $(addprefix model-,$(MODELS))
+.PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c
 
 model: $(addprefix model-,$(MODELS)) model-decisions
 
-$(MODEL_DIR)/%.c: model/%.m
-	@mkdir -p $(MODEL_DIR)
+$(MODEL_DIR)/messages.m: model/messages.m
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(MODEL_DIR)/pipelines.m: model/pipelines.m
+	@mkdir -p $(@D)
+	sed '/cover "[^"]*(six pages)"/d' $< > $@
+
+$(MODEL_DIR)/pipelines_pages.m: model/pipelines.m
+	@mkdir -p $(@D)
+	sed $(PAGES_SIZE) $< > $@
+	@test $$(diff $< $@ | grep -c '^>') -eq 4 || { echo "pipelines_pages: size constants not found"; rm -f $@; exit 1; }
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
@@ -37,15 +63,15 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_DIR)/%.bin
 	echo "model $*: exit $$status after $$((end - start)) s, log in $(MODEL_DIR)/$*.log"; \
 	test $$status -eq 0
 
-model-decisions:
+model-decisions: $(addprefix $(MODEL_DIR)/,$(addsuffix .m,$(MODELS)))
 	@mkdir -p $(MODEL_DIR)/decisions
 	@failed=0; \
 	for item in $(MODEL_DECISIONS); do \
 	  name=$${item%%:*}; constant=$${item##*:}; \
 	  base=$(MODEL_DIR)/decisions/$${name}_$$constant; \
 	  echo "model $$name with $$constant false: expecting a counterexample"; \
-	  grep -q "^ *$$constant: true;" model/$$name.m || { echo "  $$constant not found"; failed=1; continue; }; \
-	  sed "s/^\( *$$constant:\) true;/\1 false;/" model/$$name.m > $$base.m; \
+	  grep -q "^ *$$constant: true;" $(MODEL_DIR)/$$name.m || { echo "  $$constant not found"; failed=1; continue; }; \
+	  sed "s/^\( *$$constant:\) true;/\1 false;/" $(MODEL_DIR)/$$name.m > $$base.m; \
 	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --output $$base.c $$base.m \
 	    && $(MODEL_CC) $(MODEL_CFLAGS) -o $$base.bin $$base.c -lpthread \
 	    || { echo "  build failed"; failed=1; continue; }; \
