@@ -29,7 +29,7 @@ SYNTH_PARAMETERS ?=
 FUNC_SDC := constraints/butare_jbm_func.sdc
 SHIFT_SDC := constraints/butare_jbm_shift.sdc
 
-.PHONY: all synth floorplan pdn scan place stitch cts shift groute equiv ci-flow early check-floorplan check-floorplan-case flow-case check-design-files placed-layout picture sources clean-flow FORCE
+.PHONY: all synth floorplan pdn scan place stitch cts shift groute route eco gds layout-picture signoff equiv ci-flow early check-floorplan check-floorplan-case flow-case check-design-files placed-layout picture sources clean-flow FORCE
 all: place equiv check-floorplan
 
 # Content sums: a stage reruns only when the text of its inputs changes, not their dates.
@@ -57,6 +57,10 @@ $(FLOW_DIR)/sums/shift.sum: flow/shift_hold.tcl flow/checks.tcl flow/common.tcl 
 	$(call content_sum,)
 $(FLOW_DIR)/sums/groute.sum: flow/groute.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(call content_sum,)
+$(FLOW_DIR)/sums/route.sum: flow/route.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+	$(call content_sum,)
+$(FLOW_DIR)/sums/eco.sum: flow/eco.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+	$(call content_sum,)
 $(FLOW_DIR)/sums/stitch.sum: flow/scan_stitch.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(call content_sum,)
 
@@ -77,6 +81,11 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 export MACRO_LEFS := $(SRAM_LEFS)
 export LIB_FILES := $(SLOW_LIB) $(SRAM_LIBS)
 export FAST_LIB_FILES := $(FAST_LIB) $(SRAM_LIBS)
+export RC_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RC_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export SLOW_CORNER := ss_100C_1v60
+export FAST_CORNER := ff_n40C_1v95
+export SIGNOFF_SPEF_DIR := $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
 export FLOW_SDC := $(FUNC_SDC)
 export SHIFT_SDC
 
@@ -132,6 +141,24 @@ groute: $(FLOW_DIR)/9_groute.def
 $(FLOW_DIR)/9_groute.def: $(FLOW_DIR)/8_shift.def $(FLOW_DIR)/sums/groute.sum
 	$(PNR_RUN) -log $(FLOW_DIR)/9_groute.log flow/groute.tcl
 
+# detailed route and fill
+route: $(FLOW_DIR)/10_route.def
+$(FLOW_DIR)/10_route.def: $(FLOW_DIR)/9_groute.def $(FLOW_DIR)/sums/route.sum
+	$(PNR_RUN) -log $(FLOW_DIR)/10_route.log flow/route.tcl
+
+# timing ECO on the routed design, with the sign-off parasitics once a sign-off run has written them
+eco: $(FLOW_DIR)/11_final.def
+$(FLOW_DIR)/11_final.def: $(FLOW_DIR)/10_route.def $(FLOW_DIR)/sums/eco.sum
+	$(PNR_RUN) -log $(FLOW_DIR)/11_final.log flow/eco.tcl
+
+# GDS, merged by KLayout from the final DEF and the cells' own layouts
+GDS := $(FLOW_DIR)/11_final.gds
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
+gds: $(GDS)
+$(GDS): $(FLOW_DIR)/11_final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd technology=$(PLATFORM_DIR)/sky130hd.lyt \
+		-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))" -rd cell_gds="$(CELL_GDS)"
+
 # equivalence of the placed netlist and the RTL
 equiv: $(FLOW_DIR)/5_place.def
 	$(EQUIV_RUN) $(FLOW_DIR)/5_place.v $(FLOW_DIR)/equiv $(SYNTH_DIR)/stages
@@ -155,11 +182,13 @@ early: $(FLOW_DIR)/5_place.def
 
 # legal placement, macros and supply connections of the placed design
 placed-layout: $(FLOW_DIR)/5_place.def
-	signoff run signoff/butare_jbm.toml --only placement,macros,grid
+	signoff run signoff/butare_jbm.toml -D layout=5_place --only placement,macros,grid
 
-# floorplan picture for the documents, drawn by OpenROAD's viewer without a window
+# floorplan and layout pictures for the documents, drawn by OpenROAD's viewer without a window
 picture: $(FLOW_DIR)/2_floorplan.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/floorplan.png openroad -no_init -exit flow/picture.tcl
+layout-picture: $(FLOW_DIR)/11_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=600 openroad -no_init -exit flow/picture.tcl
 
 # supply feed points for sign-off, from the grid
 sources: $(FLOW_DIR)/3_pdn.def
@@ -173,6 +202,20 @@ check-design-files:
 	sys.exit(listed != wanted)"
 
 ci-flow: check-design-files place equiv check-floorplan early placed-layout
+
+# the final layout, for the sign-off command and the own scripts
+SIGNOFF_DB := $(FLOW_DIR)/11_final.odb
+SIGNOFF_DEF := $(FLOW_DIR)/11_final.def
+SIGNOFF_NETLIST := $(FLOW_DIR)/11_final.v
+SCAN_NETLIST := $(FLOW_DIR)/6_stitch.v
+-include scripts/scripts.mk
+
+# Rebuild to GDS, then run the sign-off command and every own script, each even after another fails.
+signoff: $(GDS) $(FLOW_DIR)/6_stitch.def
+	status=0; \
+	signoff run signoff/butare_jbm.toml || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/sums $(FLOW_DIR)/views $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/[0-9]_*
