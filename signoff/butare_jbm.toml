@@ -1,9 +1,14 @@
 include = ["signoff/butare_jbm.limits.toml", "signoff/butare_jbm.sources.toml"]
 design = "design.json"
 
+# The final layout by default; the placed one for the layout checks in CI (-D layout=5_place).
+[vars]
+layout = "11_final"
+
 [files]
 synth = "build/flow/synth/butare_jbm.v"
-def = "build/flow/5_place.def"
+def = "build/flow/$layout.def"
+gds = "build/flow/11_final.gds"
 
 [[mode]]
 name = "func"
