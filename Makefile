@@ -188,7 +188,7 @@ placed-layout: $(FLOW_DIR)/5_place.def
 picture: $(FLOW_DIR)/2_floorplan.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/floorplan.png openroad -no_init -exit flow/picture.tcl
 layout-picture: $(FLOW_DIR)/11_final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=600 openroad -no_init -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=500 openroad -no_init -exit flow/picture.tcl
 
 # supply feed points for sign-off, from the grid
 sources: $(FLOW_DIR)/3_pdn.def
