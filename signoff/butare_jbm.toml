@@ -31,6 +31,12 @@ lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "The SRAM views limit address and mask slew to 0.04 ns, below what any cell of the kit drives, so these pins are held to the constraints' 0.5 ns."
 
+# The functional bench holds test_mode low, as functional mode does, so the scan branches of the reset synchronizers are reached only by the scan shift simulation.
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["test_mode ? test_reset_n"]
+reason = "test_mode selects the core reset pin only in scan shift, which the functional bench never enters; the scan shift simulation drives it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
