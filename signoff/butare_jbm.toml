@@ -31,6 +31,11 @@ lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
 reason = "The SRAM views limit address and mask slew to 0.04 ns, below what any cell of the kit drives, so these pins are held to the constraints' 0.5 ns."
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "No writable register field of the register map lies above bit 27, so the register port keeps write data bits 27 to 0 only"
+
 # The functional bench holds test_mode low, as functional mode does, so the scan branches of the reset synchronizers are reached only by the scan shift simulation.
 [[coverage.exclude]]
 module = "reset_sync"
