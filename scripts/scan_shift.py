@@ -144,10 +144,10 @@ for alias, target in aliases.items():
 def kind(cell):
     base = re.sub(r"^sky130_fd_sc_\w+?__", "", cell)
     base = re.sub(r"_\d+$", "", base)
+    if re.fullmatch(r"(clk)?inv\w*|bufinv", base):
+        return "inverter"
     if re.fullmatch(r"(clk)?buf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|buf\w*", base):
         return "buffer"
-    if re.fullmatch(r"(clk)?inv\w*", base):
-        return "inverter"
     if re.fullmatch(r"sdf\w+", base):
         return "scan_flop"
     if base == "mux2":
