@@ -196,11 +196,10 @@ item.
 What was run
 ------------
 
-No routed layout exists yet. The scan shift ran on the stitched netlist of
-the placed flow (``build/flow/6_stitch.v``), and the timing and outline
-scripts on the layout after the clock tree and the shift hold repair
-(``build/flow/8_shift.odb``), with placement estimates. Every bad case
-of the self-test failed on its expected item.
+The scripts were run on the routed layout of the flow
+(``build/flow/11_final.odb``, ``11_final.def`` and ``11_final.v``) before
+its first full sign-off run, with parasitics extracted by the timing script
+itself. Every bad case of the self-test failed on its expected item.
 
 .. list-table::
    :header-rows: 1
@@ -208,20 +207,24 @@ of the self-test failed on its expected item.
    * - Script
      - Result
    * - scan shift
-     - PASS. Eight chains of 1,220 to 1,222 flops hold all 9,774 scan flops.
-       Chain 0 leads with the 20 falling-edge lane registers and shifts in
-       1,221 cycles, the others in their length. Every bit arrived intact
-       with rx_rst_n high and with it low.
+     - PASS on the final netlist and on the stitched one. Eight chains of
+       1,220 to 1,222 flops hold all 9,774 scan flops. Chain 0 leads with
+       the 20 falling-edge lane registers and shifts in 1,221 cycles, the
+       others in their length. Every bit arrived intact with rx_rst_n high
+       and with it low.
    * - clock skew and insertion
-     - FAIL, because the parasitics are estimates. The estimates give
-       core_clk 0.79 ns of skew and 3.55 ns of insertion at ss, both over
-       their limits (0.33 ns and 1.45 ns at ff), and the lane clocks at most
-       0.40 ns and 1.78 ns.
+     - PASS. core_clk has 0.38 ns of skew and 3.06 ns of insertion at ss
+       (0.14 ns and 1.16 ns at ff). The lane clocks have at most 0.42 ns of
+       skew and 1.73 ns of insertion at ss.
    * - lane table
-     - FAIL for the same reason. The estimates give at least 1.09 ns of
-       setup slack (lane 3) and 0.70 ns of hold slack (lane 1). The table was
-       not kept.
+     - PASS. The least setup slack is 1.38 ns (lane 0, rise_nibble[0], ss)
+       and the least hold slack 1.23 ns (lane 3, fall_nibble[2], ss).
+       ``runs/lane_table.rst`` holds the table.
    * - outline
      - FAIL on the frozen outline, which is not given yet. The die is
        2783.92 x 2233.12 um as at the floorplan, the core is 1.249:1 and the
        floorplan uses 45.95% of it.
+
+The first run on the final netlist failed chain 0 on every bit, because the
+trace took an inverting buffer (bufinv) for a plain one and so expected the
+chain inverted. The trace now counts it as an inverter.
