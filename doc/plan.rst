@@ -625,6 +625,17 @@ because its command comes about six cycles after its last word. That needs
 at least 36 words, and the linerate bench run drops packets at 36 and none at
 40. The corrected planned size is therefore about 40,300 cells.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit cd6305f, the commit that set BURST_DEPTH to 40.
+Synthesis of it counts 40,258 cells (9,774 registers) with a cell area of
+430,010 um2, and the ten SRAMs add 2,376,255 um2. At 46% utilization and a
+1.25:1 outline this gives a core of 2761.84 x 2211.36 um and a die of
+2783.92 x 2233.12 um (6,216,829 um2). The die is fixed from here on, and
+the outline check holds the layout to it. A later change to the RTL needs a
+reason from a report, a review or a failing test.
+
 Verification
 ------------
 

@@ -11,7 +11,7 @@ SCAN_NETLIST ?= $(SIGNOFF_NETLIST)
 SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
 
 # die width and height fixed at RTL freeze, in um (WIDTHxHEIGHT)
-FROZEN_OUTLINE ?=
+FROZEN_OUTLINE ?= 2783.92x2233.12
 
 SCRIPT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 CORNER_LIB_ss_100C_1v60 := $(SLOW_LIB)
