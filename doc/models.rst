@@ -1,0 +1,271 @@
+Butare-JBM models
+=================
+
+Two Murphi models check the page-ownership protocol of Butare-JBM and the
+pipelines that carry it, as Butare-JBM specification describes them. The
+message model follows packets, commands and link entries as messages between
+the units, with no timing. The pipeline model follows the same units edge by
+edge, with every table, stall, bypass and forwarding path that the
+specification states. Both are checked exhaustively by Rumur at the smallest
+size at which requests collide.
+
+Running the models
+------------------
+
+``make model`` builds each model with Rumur, compiles the verifier with
+``-O2 -mcx16``, runs it on 4 threads and fails on any error, on an unreached
+cover, or when a run takes more than 300 s. The logs are in build/models/.
+The pipeline model runs twice, at two sizes (pipelines and pipelines_pages).
+The target also runs ``model-decisions``, which sets each rule constant of a
+model to false in turn and expects a counterexample, so every check is seen to
+fail once. The whole target takes about 11 minutes with the
+builds, and it is not part of CI.
+
+.. list-table:: Results on the 15-core machine, 4 threads each
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Time
+     - Result
+   * - messages
+     - 2 circuits, 4 pages, lengths 3 and 5
+     - 6,685,552
+     - 115 to 131 s
+     - no error
+   * - pipelines
+     - 2 circuits, 3 pages, length 5, no repeats or drops
+     - 3,359,284
+     - 73 to 79 s
+     - no error
+   * - pipelines_pages
+     - 1 circuit, 6 pages, length 5, no re-synchronizations
+     - 3,505,536
+     - 96 to 97 s
+     - no error
+   * - model-decisions
+     - 9 runs with one rule removed
+     - 98 to 426,149 each
+     - 230 s with builds
+     - 9 counterexamples, as expected
+
+Both models check these properties in every state:
+
+- Every page has exactly one owner: the never-used counter, the free list,
+  the prefetch, the free queue (pipeline model), a packet being written, or
+  one circuit's chain. The free list, prefetch and chains are walked and
+  compared with that owner, so a page on two lists is found.
+- A page is freed only from its own circuit's chain, never twice, and never
+  while it is the tail of an active chain.
+- Every active chain runs from the playout head through committed link
+  entries to its tail, with no loop.
+- Every played byte is the stream byte at the play position. Each payload
+  word holds its stream position, so a word in the wrong slot or page, a
+  wrong fill count or a wrong link shows up as a byte out of order.
+- restart_pending is set only while a re-synchronization lies ahead of the
+  play position.
+- Accepted packets always find their promised pages.
+- Deadlock freedom: from any state, once traffic stops and every circuit is
+  disabled, every page comes back to the free pages. A state that cannot make
+  progress on that way is reported as a deadlock.
+
+An unexpected message is an error: a second circuit handed to a busy walker,
+a new stream for a circuit that plays, a link entry for a page that the
+packet does not own, or an acknowledge with no disable waiting.
+
+Message model
+-------------
+
+model/messages.m holds the arrival slot (classification, page count, the
+check against promised pages, the last-page take and its stalls), the
+register port (enable, disable), the writer with its command queue and link
+queue, the new-stream commit, the allocator (never-used counter, prefetch,
+free list), the playout engine as one atomic step per request, and the
+walker. Descriptors come in any order for either circuit: in order, after a
+gap of one packet, re-synchronized, late, or duplicate. Requests make any
+choice of P against D, so a stream may start, repeat or drop wherever the
+specification allows it.
+
+Sequence numbers take 8 values, the gap limit is 1, and a page holds four
+words. Stream positions are kept relative to each circuit's expected
+position, which merges states that differ only in sequence numbers. A word
+plays as one byte, so the offset counts words.
+
+The model leaves out the lanes, the parser, the burst FIFO and the delay
+tracker (descriptors arrive with their class), packets for a disabled
+circuit, drop commands (they only pop words), the free queue (a freed
+page is pushed at once), core_rst_n and rx_rst_n, and all timing. Each
+packet is written by the writer in one step once it has room for all its link
+entries.
+
+Pipeline model
+--------------
+
+model/pipelines.m fires one rule per core clock edge. Every unit decides from
+the registers of the cycle that ends at the edge, then memories and registers
+take their new values together. As in the message model, a word plays as one
+byte. An SRAM read takes the memory contents before
+the edge's writes, and a read that meets a write to the same address at the
+same edge returns an undefined value, so using it is an error unless the
+specification's bypass or forwarding path supplies the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modeled
+   * - Arrival pipeline
+     - A3 with its page check against promised pages, last-page take, context
+       and circuit table writes, and its stalls on a full writer queue and an
+       empty prefetch; disables in their own slot
+   * - Payload writer
+     - One payload word per cycle, the middle page taken with its first word,
+       link entries in their order, the commit after the last word, the
+       new-stream context write once the link queue is empty and no
+       write-back needs the port, the hand-over of a disable
+   * - Page allocator
+     - Never-used counter, 2-page prefetch, chase with its one-edge delay,
+       4-entry free queue, 4-entry link queue, and the u_link port 0 arbiter
+       (chase, push, link entry)
+   * - Playout engine
+     - E1 to E6, the context bypass register, the compare with the port 0
+       write at E3, the payload read at E3, the second bank-0 read at E4, the
+       write-back and the free at E6, restart_pending
+   * - Walker
+     - Clear playout_active, wait seven cycles, head read in a cycle without
+       a u_ctx_playout port 0 write, link reads in cycles without an active
+       request's E3, one push every four cycles with room for two, the
+       acknowledge once the free queue is empty
+
+A0 to A2 are folded into the arrival of the descriptor, because nothing
+else writes what they read. Slots may therefore come closer than four cycles
+apart, which only adds behavior. Each cycle brings at most a descriptor and a
+request, a request alone, or one register write. Requests are at least four
+cycles apart and only for active circuits, since a request for an inactive
+circuit does nothing but answer. The choice of P against D is made at E5,
+where it is used.
+
+The size that shows the cross-circuit meetings (the walker against the other
+circuit's requests, the write-back against the new-stream write, a freed page
+against a walker push) is two circuits and three pages. The allocator's
+hazards need more free pages than that, so the same model also runs with one
+circuit and six pages. Each run leaves something out to stay inside five
+minutes: the two-circuit run makes no repeats or drops, and the six-page run
+sends no re-synchronizations. Every circuit carries 5-word packets, which
+span pages and need a middle page after a full tail.
+
+The covers in the logs show what each run reached, among them the context
+taken from the bypass register, a commit forwarded to a request at E3, a
+payload read meeting the write of its word, the second bank-0 read at a page
+change, a push and a chase waiting for a chase, both prefetch takes in one
+cycle, the writer waiting for a middle page, a new stream waiting behind a
+write-back, and the walker waiting for a request and for a context write.
+
+The pipeline model leaves out the lanes, the parser, the burst FIFO (the
+writer never waits for words), the delay tracker, drop commands, requests
+closer than four cycles, the resets and the register port's timing.
+
+Findings
+--------
+
+Each finding is a case that fails on the specification as written. The model
+keeps a constant for each rule that it needed, and ``model-decisions`` shows
+the counterexample without it. F1 and F2 were found on the first text and are
+settled in the specification (Butare-JBM design review, V2 and V7). F3 to F6 are open
+there, and the models follow the decision given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 30 20
+
+   * - Id
+     - Counterexample
+     - Decision
+     - Constant
+   * - F1
+     - The first packet of a circuit commits its playout context while its
+       pages' link entries still wait behind the chase in the link queue. A
+       request then reads a stale entry at the new head.
+     - The context write waits until every link entry queued before it has
+       landed (specification, Payload writer).
+     - messages: NEW_STREAM_WAITS_FOR_LINKS
+   * - F2
+     - An enabled circuit with no packet is disabled, and its slot passes a
+       tail page that was never written. The walker would free stale pages.
+     - Such a disable frees nothing (specification, Pages and ownership).
+     - messages: DISABLE_SKIPS_INACTIVE
+   * - F3
+     - A re-synchronization sets restart_pending, and the circuit is disabled
+       before the restart move. The walker frees the chain, restart link
+       included, and restart_pending stays set. After a re-enable the new
+       stream starts without waiting for D and never slips.
+     - The disable's slot clears restart_pending with enable and
+       arrival_active.
+     - messages: DISABLE_CLEARS_RESTART_PENDING
+   * - F4
+     - The free list holds 1, 4, 0. A chase takes page 1, and a take leaves
+       room in the prefetch in the same cycle. The next chase reads the free
+       head before page 1's read data has replaced it, and takes page 1
+       again. Page 0 is lost.
+     - A chase waits, like a push, until the previous chase's read data is
+       the free head.
+     - pipelines_pages: CHASE_WAITS_FOR_CHASE
+   * - F5
+     - A packet's A3 and the writer's middle page of the packet before it take
+       from the prefetch in the same cycle while it holds one page, and both
+       get it.
+     - A3 takes the first page, and the writer takes the second one if there
+       is one, else it waits a cycle.
+     - pipelines_pages: ARRIVAL_TAKES_FIRST
+   * - F6
+     - A request finds its circuit not active at E1 two edges before the new
+       stream's commit, then writes its stale context back at E6 over the
+       new one. The next request takes an undefined head.
+     - A request that found the circuit not active reads no memory, writes
+       nothing back, frees nothing and leaves restart_pending alone. The
+       design review states this as V8, but the specification's Playout
+       engine section does not.
+     - pipelines: INACTIVE_REQUEST_WRITES_NOTHING
+
+The pipeline model also shows that the rules it was given are needed. Without
+the context bypass register, two requests four cycles apart on one circuit
+take an undefined head (16 cycles). Without the compare at E3, a request
+reads an undefined link entry when a commit of its head lands at its E3 (36
+cycles). Without the wait of a push behind a chase (design review V3), a page
+freed by playout is pushed in the cycle after a chase and links to the page
+that the chase took (73 cycles).
+
+Decisions
+---------
+
+The specification leaves these points open, and the models take them as
+follows. None of them leads to a counterexample either way at the model
+sizes.
+
+- When A3 sets restart_pending and a restart move clears it in the same
+  cycle, the set wins, since it belongs to the newer re-synchronization.
+- A request one to three cycles after an accepted one makes no memory access
+  and writes nothing.
+- Link entry fields that the specification does not name for an entry are
+  written as 0. These are fill and restart of middle and last pages and of an
+  appended tail.
+- The middle page's entry may enter the link queue once the page is taken,
+  and the last page's entry at the start of the packet. Only the commit waits
+  for the last payload word, and it may enter the queue in that word's
+  cycle. The model uses this order because it gives the tightest timing.
+- The chased page enters the prefetch at the read edge, and the free list
+  length falls then. Its next field becomes the free head one edge later.
+- Only an active request's E3 keeps the walker off u_link port 1.
+
+Not reached
+-----------
+
+Some cases lie beyond the model sizes and are left to the testbench. The
+walker's rule of room for two in the free queue (design review V4) cannot
+matter with six pages or fewer. A3 never stalls on a full writer queue, and
+the writer never stalls on a full link queue, because every 5-word packet
+needs a page. Two re-synchronizations in flight, and so a set and a clear of
+restart_pending in one cycle, need five pages with two circuits. In the
+pipeline model the link queue always drains before a new stream's commit,
+so F1 shows only in the message model.
