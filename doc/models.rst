@@ -2,7 +2,7 @@ Butare-JBM models
 =================
 
 Two Murphi models check the page-ownership protocol of Butare-JBM and the
-pipelines that carry it, as Butare-JBM specification describes them. The
+pipelines that carry it, as the Butare-JBM specification describes them. The
 message model follows packets, commands and link entries as messages between
 the units, with no timing. The pipeline model follows the same units edge by
 edge, with every table, stall, bypass and forwarding path that the
@@ -18,8 +18,8 @@ cover, or when a run takes more than 300 s. The logs are in build/models/.
 The pipeline model runs twice, at two sizes (pipelines and pipelines_pages).
 The target also runs ``model-decisions``, which sets each rule constant of a
 model to false in turn and expects a counterexample, so every check is seen to
-fail once. The whole target takes about 11 minutes with the
-builds, and it is not part of CI.
+fail once. The whole target takes about 11 minutes with the builds, and it
+is not part of CI.
 
 .. list-table:: Results on the 15-core machine, 4 threads each
    :header-rows: 1
@@ -67,8 +67,8 @@ Both models check these properties in every state:
   play position.
 - Accepted packets always find their promised pages.
 - Deadlock freedom: from any state, once traffic stops and every circuit is
-  disabled, every page comes back to the free pages. A state that cannot make
-  progress on that way is reported as a deadlock.
+  disabled, every page comes back to the free pages. A state on that way
+  that cannot make progress is reported as a deadlock.
 
 An unexpected message is an error: a second circuit handed to a busy walker,
 a new stream for a circuit that plays, a link entry for a page that the
@@ -105,10 +105,10 @@ Pipeline model
 model/pipelines.m fires one rule per core clock edge. Every unit decides from
 the registers of the cycle that ends at the edge, then memories and registers
 take their new values together. As in the message model, a word plays as one
-byte. An SRAM read takes the memory contents before
-the edge's writes, and a read that meets a write to the same address at the
-same edge returns an undefined value, so using it is an error unless the
-specification's bypass or forwarding path supplies the data.
+byte. An SRAM read takes the memory contents before the edge's writes, and a
+read that meets a write to the same address at the same edge returns an
+undefined value. Using that value is an error, unless the specification's
+bypass or forwarding path supplies the data, so no read can use stale data.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ specification's bypass or forwarding path supplies the data.
    * - Arrival pipeline
      - A3 with its page check against promised pages, last-page take, context
        and circuit table writes, and its stalls on a full writer queue and an
-       empty prefetch; disables in their own slot
+       empty prefetch. Disables take a slot of their own.
    * - Payload writer
      - One payload word per cycle, the middle page taken with its first word,
        link entries in their order, the commit after the last word, the
@@ -172,8 +172,8 @@ Findings
 Each finding is a case that fails on the specification as written. The model
 keeps a constant for each rule that it needed, and ``model-decisions`` shows
 the counterexample without it. F1 and F2 were found on the first text and are
-settled in the specification (Butare-JBM design review, V2 and V7). F3 to F6 are open
-there, and the models follow the decision given.
+settled in the specification (Butare-JBM design review, V2 and V7). F3 to F6
+are open there, and the models follow the decision given.
 
 .. list-table::
    :header-rows: 1
