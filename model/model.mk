@@ -31,6 +31,8 @@ MODEL_DECISIONS := \
 .PHONY: model model-decisions $(addprefix model-,$(MODELS))
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c
 
+# Each verifier takes 4 threads, so the runs go one at a time even under -j.
+.NOTPARALLEL: model
 model: $(addprefix model-,$(MODELS)) model-decisions
 
 $(MODEL_DIR)/messages.m: model/messages.m
