@@ -913,6 +913,8 @@ begin
   -- free queue: the request's free and the walker's push
   cover "request and walker free pages in one cycle (two circuits)" request_free & walker_push;
   if request_free then
+    assert !arrival_active[request_free_circuit]
+           | arrival_context[request_free_circuit].tail != request_free_page "tail page freed";
     release_page(request_free_page, request_free_circuit);
   end;
   if walker_push then
