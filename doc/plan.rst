@@ -190,7 +190,8 @@ u_window0 holds bits 31:0, u_window1 bits 63:32 and u_window2 bits 95:64.
      - Read by
    * - enable
      - 1
-     - register port (set), arrival pipeline (clear, in the disable's slot)
+     - register port (set), arrival pipeline (clear, in the disable's slot,
+       which also clears restart_pending)
      - arrival pipeline, register port
    * - length
      - 5
@@ -410,8 +411,11 @@ pages. It is filled from the never-used counter while pages remain there,
 and otherwise by the free-list chase: a port-0 read of ``u_link[free_head]``,
 whose next field becomes the new free head one cycle later. A freed page is
 pushed by writing ``{next = free_head}`` into its entry and making it the free
-head; a push in the cycle before the chase's read data has updated the free
-head waits, so that it never links to a page that the chase has taken. Freed pages wait in a 4-entry free queue. The free count is the sum of
+head; a push or a second chase in the cycle before the chase's read data has
+updated the free head waits, so that neither links to nor takes a page that
+the chase has taken. When the arrival pipeline and the writer take a page in
+the same cycle, the arrival pipeline gets the first prefetched page and the
+writer the second, or the writer waits a cycle. Freed pages wait in a 4-entry free queue. The free count is the sum of
 never-used pages, the free list length and the prefetch. Port 0 of u_link
 serves, in this order of priority, the chase read, a push, and a link entry
 from the writer.
@@ -429,12 +433,15 @@ cycle n + 6.
    * - Edge
      - Work
    * - E1
-     - Register pl_req and pl_circuit. Check the spacing. Read
-       playout_active and desired from the circuit table
+     - Register pl_req and pl_circuit. Check the spacing. Address the
+       circuit table's playout read, which the table registers beside
+       itself
    * - E2
      - u_ctx_playout port 1 latches the circuit
    * - E3
-     - Take the context from the read data, or from the bypass register
+     - Register playout_active, restart_pending and desired from the
+       circuit table. Take the context from the read data, or from the
+       bypass register
        when the circuit was written back since (the bypass register holds
        the last context written to u_ctx_playout, by any unit). u_link port 1
        latches the head page; the payload bank ``offset[3:2]`` latches the
@@ -467,8 +474,10 @@ In the starting state the request answers an underrun unless P is at least D,
 in which case it leaves the starting state and plays as above. Repeats and
 drops follow Butare-JBM interface; a drop needs ``offset + 2 <= end``.
 
-The write-back on port 0 has priority over the writer's context write, which
-waits. Requests are at least four cycles apart, so at most two are in flight,
+A request that finds its circuit not active only answers: it reads no link
+entry or payload word, writes nothing back, frees nothing and leaves
+restart_pending alone. The write-back on port 0 has priority over the
+writer's context write, which waits. Requests are at least four cycles apart, so at most two are in flight,
 and the bypass register covers the one whose read is latched at the same
 edge as the other's write-back.
 
