@@ -202,17 +202,19 @@ report("keepout pins", not pins_in, f"{len(pins_in)} pins in the corner {pins_in
 
 # pins
 pin_targets = targets["pins"]
+# A pin's origin stands half a shape inside the die, so that its whole shape lies within the outline.
+edge_reach = 1.0
 sides = {}
 for port, pin in design.pins.items():
     if pin["x"] is None:
         sides.setdefault("unplaced", []).append(port)
-    elif pin["x"] <= die[0]:
+    elif pin["x"] <= die[0] + edge_reach:
         sides.setdefault("west", []).append(port)
-    elif pin["x"] >= die[2]:
+    elif pin["x"] >= die[2] - edge_reach:
         sides.setdefault("east", []).append(port)
-    elif pin["y"] <= die[1]:
+    elif pin["y"] <= die[1] + edge_reach:
         sides.setdefault("south", []).append(port)
-    elif pin["y"] >= die[3]:
+    elif pin["y"] >= die[3] - edge_reach:
         sides.setdefault("north", []).append(port)
     else:
         sides.setdefault("inside", []).append(port)
