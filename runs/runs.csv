@@ -4,3 +4,10 @@ run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,r
 3,23635d8,global placement,-0.338,-0.338,0.159,,,687472,runs/02_repair_after_placement.rst
 4,f9ab696,global placement,0.005,0.000,0.156,,,,runs/03_lane_fences.rst
 5,f9ab696,global placement and legalization,1.422,0.000,0.154,,,697515,runs/03_lane_fences.rst
+6,cd6305f,global route,-0.141,-0.282,0.100,23402,,,runs/04_global_route_congestion.rst
+7,cd6305f,global route,0.543,0.000,0.108,4208,,,runs/04_global_route_congestion.rst
+8,cd6305f,global route,1.314,0.000,0.101,3632,,682824,runs/04_global_route_congestion.rst
+9,cd6305f,detailed route,1.309,0.000,0.101,266,0,682771,runs/04_global_route_congestion.rst
+10,cd6305f,detailed route and GDS,1.670,0.000,0.106,237,0,692965,runs/05_clock_tree.rst
+11,cd6305f,full sign-off,-15.674,-46040.000,-0.024,1065,0,757991,runs/06_first_signoff.rst
+12,cd6305f,detailed route and GDS,-21.109,-56760.000,-0.043,94,0,820419,runs/06_first_signoff.rst
