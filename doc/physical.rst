@@ -53,6 +53,39 @@ the text of one of its inputs changes, so after you edit
    * - ``make early``
      - ``signoff run --early`` on the placed DEF
      - ``build/signoff/butare_jbm.early``
+   * - ``make stitch``
+     - ``flow/scan_stitch.tcl``
+     - ``6_stitch.odb``, ``6_stitch.def``, ``6_stitch.v``
+   * - ``make cts``
+     - ``flow/cts.tcl``
+     - ``7_cts.odb``, ``7_cts.def``
+   * - ``make shift``
+     - ``flow/shift_hold.tcl``
+     - ``8_shift.odb``, ``8_shift.def``
+   * - ``make groute``
+     - ``flow/groute.tcl``
+     - ``9_groute.odb``, ``9_groute.def``
+   * - ``make route``
+     - ``flow/route.tcl``
+     - ``10_route.odb``, ``10_route.def``, ``10_route.v``
+   * - ``make eco``
+     - ``flow/eco.tcl``
+     - ``11_final.odb``, ``11_final.def``, ``11_final.v``
+   * - ``make gds``
+     - ``flow/gds.py`` in KLayout
+     - ``11_final.gds``
+   * - ``make signoff``
+     - the sign-off command and the own scripts, on the final layout
+     - ``build/signoff/butare_jbm``, ``build/scripts``
+
+After placement the chains are stitched, the clock trees are built and
+timing is repaired at both corners, then shift hold is repaired with the
+shift constraints. Global routing repairs timing again and adds antenna
+diodes, and detailed routing fills the rows. The ECO stage times the routed
+design with the parasitics of the last sign-off run, where they are newer
+than the routed design, and mends any setup, hold, slew or load miss with
+incremental routing. Placement keeps out of the gaps between neighbouring
+SRAMs and 20 um beyond their ends, which the wires crossing a macro row need.
 
 Placement is timing driven, then the router's slew, load and fanout repair
 runs and the cells are legalized, so the placed DEF has every cell on a row.
@@ -108,19 +141,19 @@ the logic that consumes the ports facing it.
      - Height (um)
      - Contents
    * - C0
-     - 150
+     - 100
      - write registers of u_payload0, u_payload1 and u_ctx_playout, scan ports
    * - row 1
      - 416.54
      - u_payload0, u_payload1, u_ctx_playout, R0
    * - C1
-     - 280
+     - 250
      - playout engine, read registers of rows 1 and 2, east pins
    * - row 2
      - 416.54
      - u_payload2, u_payload3, u_link, MX
    * - C2
-     - 300
+     - 480
      - lanes and parser at the west end, burst FIFO, arrival pipeline, allocator, payload writer, circuit table
    * - row 3
      - 397.5
@@ -134,10 +167,12 @@ Port 0 (read-write) of every SRAM lies on its south edge in R0, and port 1
 their read ports toward C1, where the playout engine registers the read data
 half a cycle after the falling edge. Row 3 turns port 0 toward C2, where the
 arrival pipeline reads and writes back context and window words. C2 is the
-tallest channel because it holds most of the logic (about 17,000 of the
-planned cells). C1 carries the 192 read data and 54 read address nets of
-six macros, which take about 250 of its 410 met3 tracks. C0 carries the
-write data, mask and address of row 1 (about 135 nets in 220 tracks). If the
+tallest channel because it holds most of the logic, 42,500 of the 59,000
+placed cells. At 300 um it overflowed global routing by 23,400 tracks, so it
+took 170 um from the other channels (runs/ has the record). C1 carries the
+192 read data and 54 read address nets of six macros, which take about 250
+of its 367 met3 tracks. C0 carries the write data, mask and address of row 1
+(about 135 nets in 147 met3 tracks, with met1 beside them). If the
 outline comes out too low for these heights and 120 um of C3, the script
 scales C0 to C2 down together and says so.
 
@@ -296,14 +331,14 @@ they are stitched.
 What was run
 ------------
 
-The outline, rows and timing above come from the flow on RTL f9ab696.
-Placed and legalized timing at the slow corner, with 5% derates, 0.4 ns
-uncertainty and ideal clocks, was 1.42 ns of setup slack and 0.15 ns of hold
-slack, and the same RTL placed before legalization met setup by 0.005 ns
-only, so the margin moves by about a nanosecond from one placement to the
-next (runs/ has the paths). The placed netlist was proved equal to the RTL,
-the early sign-off run passed its constraint and tap checks in both modes,
-and the sign-off placement, macro and grid checks passed on the placed DEF. The SRAM views are typical
-only, so every figure that involves a macro arc is an estimate. The IR
-figures are estimates until the sign-off drop analysis runs on a routed
-database. The clock tree, routing and scan stitching are not built yet.
+The outline and rows above come from the flow on RTL cd6305f, taken to a
+routed database and GDS. Detailed routing and antenna repair leave no
+violation. The whole sign-off command ran once on that layout (runs/ has
+the record). Every functional-mode timing check passed at ss, tt and ff, as
+did equivalence, gate-level simulation, crossings, clocks, routing, DRC,
+LVS and the IR analysis (0.49% of drop on each rail, against about 0.53%
+estimated above). Shift-mode recovery and setup on the reset inputs fail because of
+the shift constraints, and a few shift hold and slew items failed on that
+layout. These stand in ``signoff/pending`` with their figures. The SRAM
+views are typical only, so every figure that involves a macro arc is an
+estimate.
