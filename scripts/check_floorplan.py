@@ -314,7 +314,7 @@ def source_port(net, depth=0, inverted=False):
             return f"~{pin}" if inverted else pin
     for inst, pin in design.nets.get(net, []):
         master = design.components.get(inst, {}).get("master", "")
-        if pin in ("X", "Y") and re.search(r"__(buf|clkbuf|inv|clkinv)_", master) and depth < 32:
+        if pin in ("X", "Y") and re.search(r"__(buf|clkbuf|inv|clkinv)_", master) and depth < 64:
             return source_port(pin_net.get((inst, "A")), depth + 1, inverted ^ (pin == "Y"))
     return None
 
