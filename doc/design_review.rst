@@ -336,3 +336,14 @@ Third review
      - minor
      - Corrected in the specification.
      - Specification
+   * - V24
+     - Found by the first sign-off run rather than by a reviewer. The plan
+       put the falling-edge lane registers at the head of their chain, but
+       scan_in may arrive half the shift period late, so a falling-edge
+       head has no time at all (-2.8 ns at ss in shift).
+     - minor
+     - A rising-edge register heads chain 0, and the falling-edge registers
+       follow it, ahead of the other rising-edge ones. The floorplan check
+       holds that order and fails on tests/cases/scan_order.def.
+     - Sign-off slack in shift mode; the floorplan check; scan shift
+       simulation

@@ -225,11 +225,16 @@ south edges, 10 um apart, in the order that ``flow/floorplan.toml`` lists.
 Clocks
 ------
 
-core_clk enters at the centre of the north edge. Its trunk runs down the
-middle gap of row 3 into C2, splits there to the two gaps of row 2, and runs
-on down the aligned gaps of rows 1 and 2 to C1 and C0. The trunk is about
-2.5 mm long, which takes about eight buffer stages at roughly 0.3 ns each at
-the slow corner, within the 3.5 ns insertion limit. The port budgets of
+core_clk enters at the centre of the north edge. The planned trunk runs down
+the middle gap of row 3 into C2, splits there to the two gaps of row 2, and
+runs on down the aligned gaps of rows 1 and 2 to C1 and C0. The trunk is
+about 2.5 mm long, which takes about eight buffer stages at roughly 0.3 ns
+each at the slow corner, within the 3.5 ns insertion limit. The flow does
+not place that trunk by hand: ``flow/cts.tcl`` lets the router's tree
+builder build the whole core_clk tree with a skew bound of 0.4 ns and a
+clkbuf_16 root, and the aligned gaps give it the straight path down the
+middle. On the final layout the own clock script reads 3.12 ns of insertion
+and 0.42 ns of skew at ss, within both limits. The port budgets of
 6.0 ns (east) and 7.0 ns (north) count from the mean clock arrival at the
 registers, so the insertion delay does not eat into them.
 
@@ -323,9 +328,13 @@ Scan
 After the grid, ``flow/scan_swap.tcl`` replaces every flip-flop with its
 scan twin of the same drive, ties its scan enable to scan_en and holds its
 scan input on its own output. Eight chains are stitched by location after
-the first global placement, each from scan_in[N] to scan_out[N], with the
-falling-edge lane registers at the head of their chains and no chain ending
-on a synchronizer's first stage. The floorplan check counts the chains once
+the first global placement, each from scan_in[N] to scan_out[N], and no
+chain ends on a synchronizer's first stage. The falling-edge lane registers
+follow the first register of chain 0, ahead of its other rising-edge
+registers, so that each shifts on the half cycle before the register behind
+it. The first register itself is a rising-edge one: scan_in may arrive half
+the shift period late, which would leave a falling-edge head no time (the
+first sign-off run read -2.8 ns on that path). The floorplan check counts the chains once
 they are stitched.
 
 What was run

@@ -383,17 +383,18 @@ else:
             current = following[0] if len(following) == 1 else None
         lengths.append(len(members))
 
-        # falling-edge flops first, then rising ones
+        # A rising-edge register heads the chain, because scan_in has half the shift period and would leave a
+        # falling-edge head nothing; the falling-edge registers follow it, ahead of the other rising ones.
         falling = [falling_edge(name) for name in members]
-        if falling != sorted(falling, reverse=True):
+        if falling and (falling[0] or falling[1:] != sorted(falling[1:], reverse=True)):
             misordered.append(chain)
         if members and scan_targets["sync_first_stage"] in members[-1]:
             bad_ends.append(members[-1])
     report("scan chains", all(lengths) and len(lengths) == chain_count,
            f"{len([length for length in lengths if length])} chains of {lengths}")
     report("scan coverage", chained == set(flops) - set(plain), f"{len(chained)} of {len(flops)} flops in chains")
-    report("scan chain order", not misordered, f"falling-edge flops lead every chain" if not misordered
-           else f"falling-edge flops after rising ones in chains {misordered}")
+    report("scan chain order", not misordered, f"each chain's falling-edge flops follow its rising-edge head" if not misordered
+           else f"falling-edge flops at the head or after rising ones in chains {misordered}")
     report("scan chain ends", not bad_ends, "no chain ends on a synchronizer's first stage" if not bad_ends
            else f"chains end on {bad_ends}")
 

@@ -19,9 +19,9 @@ END PINS
 NETS 7 ;
     - core_clk ( PIN core_clk ) ( rise_flop CLK ) ( clock_inverter A ) ( u_sync.first_stage CLK ) + USE SIGNAL ;
     - inverted_clock ( clock_inverter Y ) ( fall_flop CLK ) + USE SIGNAL ;
-    - scan_in[0] ( PIN scan_in[0] ) ( rise_flop SCD ) + USE SIGNAL ;
-    - rise_q ( rise_flop Q ) ( fall_flop SCD ) + USE SIGNAL ;
-    - fall_q ( fall_flop Q ) ( u_sync.first_stage SCD ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) ( fall_flop SCD ) + USE SIGNAL ;
+    - fall_q ( fall_flop Q ) ( rise_flop SCD ) + USE SIGNAL ;
+    - rise_q ( rise_flop Q ) ( u_sync.first_stage SCD ) + USE SIGNAL ;
     - sync_q ( u_sync.first_stage Q ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( rise_flop SCE ) ( fall_flop SCE ) ( u_sync.first_stage SCE ) + USE SIGNAL ;
 END NETS
