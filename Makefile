@@ -219,3 +219,6 @@ signoff: $(GDS) $(FLOW_DIR)/6_stitch.def
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/sums $(FLOW_DIR)/views $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/[0-9]_*
+
+# hand-off views
+-include flow/handoff.mk
