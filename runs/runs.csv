@@ -11,3 +11,6 @@ run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,r
 10,cd6305f,detailed route and GDS,1.670,0.000,0.106,237,0,692965,runs/05_clock_tree.rst
 11,cd6305f,full sign-off,-15.674,-46040.000,-0.024,1065,0,757991,runs/06_first_signoff.rst
 12,cd6305f,detailed route and GDS,-21.109,-56760.000,-0.043,94,0,820419,runs/06_first_signoff.rst
+13,cd6305f,quick sign-off (slack electrical),-1.753,-33.510,-0.056,,0,,runs/07_shift_mode_closure.rst
+14,cd6305f,quick sign-off (slack electrical),-2.806,-2.806,,,0,,runs/07_shift_mode_closure.rst
+15,cd6305f,quick sign-off (slack electrical clocks sdc),1.058,0.000,0.098,,0,,runs/07_shift_mode_closure.rst
