@@ -113,10 +113,11 @@ rx_rst_n high and then with rx_rst_n held low. Every bit must arrive
 intact, and exactly after the chain's latency, so an unknown bit, a lost
 flop or an extra flop fails.
 
-The latency is the chain's length in flops, less one where the chain starts
-with falling-edge lane registers. Those registers take scan_in at the
-falling edge and hand it to the first rising-edge flop behind them half a
-cycle later, so together they shift in one cycle fewer than their count.
+The latency is the chain's length in flops, less one where the chain holds
+falling-edge lane registers. Chain 0 starts with one rising-edge register,
+and the falling-edge registers behind it take each bit at the falling edge
+and hand it to the next rising-edge register half a cycle later, so together
+they shift in one cycle fewer than their count.
 ``build/scripts/scan/chains.txt`` lists each chain's flops in order with
 their edges.
 
@@ -196,10 +197,10 @@ item.
 What was run
 ------------
 
-The scripts were run on the routed layout of the flow
-(``build/flow/11_final.odb``, ``11_final.def`` and ``11_final.v``) before
-its first full sign-off run, with parasitics extracted by the timing script
-itself. Every bad case of the self-test failed on its expected item.
+The scripts were last run on the final layout of run 15 (Butare-JBM run
+record "Shift mode closure"), built by the flow at commit 0b1cc24 from the
+frozen RTL, with parasitics extracted by the timing script itself. Every bad
+case of the self-test failed on its expected item.
 
 .. list-table::
    :header-rows: 1
@@ -207,23 +208,23 @@ itself. Every bad case of the self-test failed on its expected item.
    * - Script
      - Result
    * - scan shift
-     - PASS on the final netlist and on the stitched one. Eight chains of
-       1,220 to 1,222 flops hold all 9,774 scan flops. Chain 0 leads with
-       the 20 falling-edge lane registers and shifts in 1,221 cycles, the
-       others in their length. Every bit arrived intact with rx_rst_n high
-       and with it low.
+     - PASS on the final netlist. Eight chains of 1,220 to 1,222 flops hold
+       all 9,774 scan flops. Chain 0 starts with a rising-edge register,
+       then the 20 falling-edge lane registers, and shifts in 1,221 cycles,
+       the others in their length. Every bit arrived intact with rx_rst_n
+       high and with it low.
    * - clock skew and insertion
-     - PASS. core_clk has 0.38 ns of skew and 3.06 ns of insertion at ss
-       (0.14 ns and 1.16 ns at ff). The lane clocks have at most 0.42 ns of
-       skew and 1.73 ns of insertion at ss.
+     - FAIL. core_clk has 0.569 ns of skew but 3.529 ns of insertion at ss,
+       at u_payload0's clock pin, against 3.5 ns. The lane clocks have at
+       most 0.416 ns of skew and 1.854 ns of insertion at ss. The miss is
+       listed in signoff/pending.
    * - lane table
-     - PASS. The least setup slack is 1.38 ns (lane 0, rise_nibble[0], ss)
-       and the least hold slack 1.23 ns (lane 3, fall_nibble[2], ss).
+     - PASS. The least setup slack is 2.156 ns and the least hold slack
+       1.254 ns over all lanes, registers and both corners.
        ``runs/lane_table.rst`` holds the table.
    * - outline
-     - FAIL on the frozen outline, which is not given yet. The die is
-       2783.92 x 2233.12 um as at the floorplan, the core is 1.249:1 and the
-       floorplan uses 45.95% of it.
+     - PASS. The die is 2783.92 x 2233.12 um as fixed at RTL freeze, the
+       core is 1.249:1 and the floorplan uses 45.97% of it.
 
 The first run on the final netlist failed chain 0 on every bit, because the
 trace took an inverting buffer (bufinv) for a plain one and so expected the
