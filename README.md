@@ -76,7 +76,7 @@ Closed:
 - The full RTL, frozen at cd6305f with the die at 2783.92 x 2233.12 um
   (`doc/plan.rst`, RTL freeze). Its nine testbench runs pass in about 12 s,
   with the figures above.
-- CI: the sign-off lock, design, bench and mutant checks, the flow through
+- CI: the sign-off lock, design, bench, coverage and mutant checks, the flow through
   placement with its own stops, equivalence of the placed netlist, the early
   sign-off run and the floorplan check with its bad cases.
 - The layout through scan stitching, clock trees, routing, the ECO stage and
@@ -114,7 +114,7 @@ names with their versions. `make model` also needs Debian's rumur.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | The test command, as CI runs it: sign-off lock, design, testbench and mutants; the flow through placement; equivalence; early sign-off; floorplan checks and their bad cases |
+| `bash .ci/run` | The test command, as CI runs it: sign-off lock, design, testbench, coverage and mutants; the flow through placement; equivalence; early sign-off; floorplan checks and their bad cases |
 | `make bench` | The nine testbench runs |
 | `make place` | Synthesis, floorplan, grid, scan swap and placement, in `build/flow` |
 | `make gds` | Scan stitching, clock trees, routing, the timing ECO and the GDS |
