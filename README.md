@@ -16,10 +16,10 @@ the register port on the north, and the process monitor corner clear at the
 top right.
 
 **Status: not signed off.** The full RTL passes its testbench, the Murphi models
-and the equivalence proof, and the routed layout is clean in DRC, LVS,
-antennas and routing, with every setup and hold check met in both modes at
-every corner. The last whole sign-off run (run 11) ended SIGNOFF FAIL on an
-earlier layout, and the quick sign-off run on the final layout (run 15) still
+and the equivalence proof. The last whole sign-off run (run 11) found the
+routed layout clean in DRC, LVS, antennas and routing but ended SIGNOFF FAIL
+on shift-mode timing and slew. The final layout meets every setup and hold
+check in both modes at every corner, and the quick sign-off run on the final layout (run 15) still
 fails on scan enable slew and five lane 1 port buffers; the own clock script
 reads core_clk insertion 29 ps over its limit. These misses stand in
 `signoff/pending`, and the release waits for a whole run that passes.
