@@ -211,9 +211,11 @@ SCAN_NETLIST := $(FLOW_DIR)/6_stitch.v
 -include scripts/scripts.mk
 
 # Rebuild to GDS, then run the sign-off command and every own script, each even after another fails.
+# SIGNOFF_ARGS passes options to the sign-off command, for example --record.
+SIGNOFF_ARGS ?=
 signoff: $(GDS) $(FLOW_DIR)/6_stitch.def
 	status=0; \
-	signoff run signoff/butare_jbm.toml || status=1; \
+	signoff run signoff/butare_jbm.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
