@@ -14,6 +14,7 @@ SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
 FROZEN_OUTLINE ?= 2783.92x2233.12
 
 SCRIPT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+SCRIPT_MODES := func shift
 CORNER_LIB_ss_100C_1v60 := $(SLOW_LIB)
 CORNER_LIB_ff_n40C_1v95 := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 CORNER_RC_ss_100C_1v60 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -42,34 +43,41 @@ $(SCRIPTS_DIR)/timing/layout: FORCE
 	@echo "$(abspath $(SIGNOFF_DB))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# clock and lane timing at each corner, one session a corner
+# clock and lane timing in each mode at each corner, one session each
 $(TIMING_FIGURES): $(SCRIPTS_DIR)/timing/layout $(SIGNOFF_DB) $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef) \
-		scripts/timing_figures.tcl $(FUNC_SDC) $(FLOW_DIR)/views/done
+		scripts/timing_figures.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/views/done
 	@rm -f $@
-	@mkdir -p $(@D)
-	@for corner in $(SCRIPT_CORNERS); do \
-		case $$corner in \
-			ss_100C_1v60) lib="$(CORNER_LIB_ss_100C_1v60)"; rc="$(CORNER_RC_ss_100C_1v60)" ;; \
-			ff_n40C_1v95) lib="$(CORNER_LIB_ff_n40C_1v95)"; rc="$(CORNER_RC_ff_n40C_1v95)" ;; \
+	@for mode in $(SCRIPT_MODES); do \
+		case $$mode in \
+			func) sdc=$(FUNC_SDC) ;; \
+			shift) sdc=$(SHIFT_SDC) ;; \
 		esac; \
-		spef=$(SIGNOFF_SPEF_DIR)/$$corner.spef; \
-		if [ ! -f "$$spef" ] || [ "$$spef" -ot "$(SIGNOFF_DB)" ]; then spef=; fi; \
-		SCRIPTS_DB=$(SIGNOFF_DB) SCRIPTS_LEFS="$(TECH_LEF) $(SCRIPT_LEFS)" SCRIPTS_CORNER=$$corner \
-		SCRIPTS_LIBS="$$lib $(SRAM_LIBS)" SCRIPTS_SDC=$(FUNC_SDC) SCRIPTS_SPEF=$$spef SCRIPTS_RC_RULES=$$rc \
-		SCRIPTS_OUT=$(SCRIPTS_DIR)/timing/$$corner \
-		$(PNR_RUN) -log $(SCRIPTS_DIR)/timing/$$corner.log scripts/timing_figures.tcl > /dev/null \
-		|| { tail -20 $(SCRIPTS_DIR)/timing/$$corner.log; exit 1; }; \
-		grep "^timing figures" $(SCRIPTS_DIR)/timing/$$corner.log; \
+		mkdir -p $(SCRIPTS_DIR)/timing/$$mode; \
+		for corner in $(SCRIPT_CORNERS); do \
+			case $$corner in \
+				ss_100C_1v60) lib="$(CORNER_LIB_ss_100C_1v60)"; rc="$(CORNER_RC_ss_100C_1v60)" ;; \
+				ff_n40C_1v95) lib="$(CORNER_LIB_ff_n40C_1v95)"; rc="$(CORNER_RC_ff_n40C_1v95)" ;; \
+			esac; \
+			spef=$(SIGNOFF_SPEF_DIR)/$$corner.spef; \
+			if [ ! -f "$$spef" ] || [ "$$spef" -ot "$(SIGNOFF_DB)" ]; then spef=; fi; \
+			log=$(SCRIPTS_DIR)/timing/$$mode/$$corner.log; \
+			SCRIPTS_DB=$(SIGNOFF_DB) SCRIPTS_LEFS="$(TECH_LEF) $(SCRIPT_LEFS)" SCRIPTS_CORNER=$$corner \
+			SCRIPTS_MODE=$$mode SCRIPTS_LIBS="$$lib $(SRAM_LIBS)" SCRIPTS_SDC=$$sdc SCRIPTS_SPEF=$$spef \
+			SCRIPTS_RC_RULES=$$rc SCRIPTS_OUT=$(SCRIPTS_DIR)/timing/$$mode/$$corner \
+			$(PNR_RUN) -log $$log scripts/timing_figures.tcl > /dev/null || { tail -20 $$log; exit 1; }; \
+			grep "^timing figures" $$log; \
+		done; \
 	done
 	@touch $@
 
 # skew and insertion of every clock
 clock-tree: $(TIMING_FIGURES)
-	python3 scripts/clock_tree.py --figures $(SCRIPTS_DIR)/timing --corners $(SCRIPT_CORNERS)
+	python3 scripts/clock_tree.py --figures $(SCRIPTS_DIR)/timing --modes $(SCRIPT_MODES) --corners $(SCRIPT_CORNERS) \
+		--table $(SCRIPTS_DIR)/clock_tree.rst
 
 # per-lane capture table, regenerated from the signed-off layout
 lane-table: $(TIMING_FIGURES)
-	python3 scripts/lane_table.py --figures $(SCRIPTS_DIR)/timing --corners $(SCRIPT_CORNERS) \
+	python3 scripts/lane_table.py --figures $(SCRIPTS_DIR)/timing/func --corners $(SCRIPT_CORNERS) \
 		--database $(SIGNOFF_DB) --table runs/lane_table.rst
 
 # outline and starting utilization
@@ -93,10 +101,14 @@ scripts-selftest: $(FLOW_DIR)/views/done
 		--simulator "$(GATE_SIM_RUN) scan_shift_tb" --out $(SCRIPTS_DIR)/selftest/scan > $(SCRIPTS_DIR)/selftest/scan.log 2>&1
 	grep -q "^FAIL chain 5 rx_rst_n low" $(SCRIPTS_DIR)/selftest/scan.log
 	@echo "scan shift fails on tests/cases/scan_lane_reset.v as it should"
-	! python3 scripts/clock_tree.py --figures tests/cases/clock_skew --corners ss_100C_1v60 \
+	! python3 scripts/clock_tree.py --figures tests/cases/clock_skew --modes $(SCRIPT_MODES) --corners $(SCRIPT_CORNERS) \
 		> $(SCRIPTS_DIR)/selftest/clock.log 2>&1
-	grep -q "^FAIL ss_100C_1v60 rx_lclk2 skew" $(SCRIPTS_DIR)/selftest/clock.log
-	@echo "clock tree fails on tests/cases/clock_skew as it should"
+	@for expected in "func ss_100C_1v60 rx_lclk2 skew" "func ff_n40C_1v95 parasitics" "func ff_n40C_1v95 rx_lclk\* present" \
+			"shift ss_100C_1v60 core_clk skew" "shift ss_100C_1v60 core_clk insertion" "shift ss_100C_1v60 unclocked" \
+			"shift ss_100C_1v60 rx_lclk0 limits" "shift ff_n40C_1v95 figures"; do \
+		grep -q "^FAIL $$expected" $(SCRIPTS_DIR)/selftest/clock.log || { echo "clock tree did not fail on $$expected"; exit 1; }; \
+	done
+	@echo "clock tree fails on each item of tests/cases/clock_skew as it should"
 	! python3 scripts/lane_table.py --figures tests/cases/lane_hold --corners ff_n40C_1v95 --lanes 1 \
 		--database tests/cases/lane_hold --table $(SCRIPTS_DIR)/selftest/lane_table.rst > $(SCRIPTS_DIR)/selftest/lane.log 2>&1
 	grep -q "^FAIL lane 1 fall_start ff_n40C_1v95" $(SCRIPTS_DIR)/selftest/lane.log

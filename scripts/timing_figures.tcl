@@ -2,8 +2,9 @@
 
 set out $::env(SCRIPTS_OUT)
 set corner $::env(SCRIPTS_CORNER)
+set mode $::env(SCRIPTS_MODE)
 file mkdir $out
-puts "timing figures: $corner from $::env(SCRIPTS_DB)"
+puts "timing figures: $mode $corner from $::env(SCRIPTS_DB)"
 
 # database
 set database $::env(SCRIPTS_DB)
@@ -49,35 +50,38 @@ if {$spef ne "" && [file exists $spef]} {
 }
 close $source
 
-# lane capture registers
-set lanes [open $out/lane_paths.tsv w]
-puts $lanes "lane\tregister\tcheck\tslack_ns\tarrival_ns\tinsertion_ns\tlaunch_ns"
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^g_lane\[(\d)\]\.u_capture\.(rise_nibble\[\d\]|rise_valid|fall_nibble\[\d\]|fall_start)} \
-            [string map {\\ ""} $name] -> lane register]} {
-        continue
-    }
-    set data_pin [get_pins $name/D]
-    set half_period [expr {[get_property [get_clocks rx_lclk$lane] period] / 2}]
-    foreach {check delay} {setup max hold min} {
-        set path_end [lindex [find_timing_paths -to $data_pin -path_delay $delay] 0]
-        if {$path_end eq ""} {
-            puts $lanes "$lane\t$register\t$check\tnone\tnone\tnone\tnone"
+# Time the lane capture registers in the functional mode only, since shift mode takes the lane pins out of timing.
+if {$mode eq "func"} {
+    set lanes [open $out/lane_paths.tsv w]
+    puts $lanes "lane\tregister\tcheck\tslack_ns\tarrival_ns\tinsertion_ns\tlaunch_ns"
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^g_lane\[(\d)\]\.u_capture\.(rise_nibble\[\d\]|rise_valid|fall_nibble\[\d\]|fall_start)} \
+                [string map {\\ ""} $name] -> lane register]} {
             continue
         }
-        # Count the arrival from the lane clock edge that launched the data, which is the last edge before it.
-        set arrival [expr {[$path_end data_arrival_time] * 1e9}]
-        set launch [expr {floor($arrival / $half_period) * $half_period}]
-        puts $lanes [format "%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.1f" $lane $register $check \
-            [expr {[$path_end slack] * 1e9}] [expr {$arrival - $launch}] \
-            [expr {[$path_end target_clk_delay] * 1e9}] $launch]
+        set data_pin [get_pins $name/D]
+        set half_period [expr {[get_property [get_clocks rx_lclk$lane] period] / 2}]
+        foreach {check delay} {setup max hold min} {
+            set path_end [lindex [find_timing_paths -to $data_pin -path_delay $delay] 0]
+            if {$path_end eq ""} {
+                puts $lanes "$lane\t$register\t$check\tnone\tnone\tnone\tnone"
+                continue
+            }
+            # Count the arrival from the lane clock edge that launched the data, which is the last edge before it.
+            set arrival [expr {[$path_end data_arrival_time] * 1e9}]
+            set launch [expr {floor($arrival / $half_period) * $half_period}]
+            puts $lanes [format "%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.1f" $lane $register $check \
+                [expr {[$path_end slack] * 1e9}] [expr {$arrival - $launch}] \
+                [expr {[$path_end target_clk_delay] * 1e9}] $launch]
+        }
     }
+    close $lanes
 }
-close $lanes
 
-# Count the inverters between a clock pin and its port, through buffers and the clock muxes, which pass A0 here.
-proc inversions {iterm} {
+# Count the inverters between a clock pin and its port. At a clock mux the trace takes the input that carries the
+# register's clock, which is A0 in the functional mode and A1 in shift.
+proc inversions {iterm clock_name} {
     set count 0
     for {set depth 0} {$depth < 100} {incr depth} {
         set net [$iterm getNet]
@@ -94,18 +98,21 @@ proc inversions {iterm} {
             return $count
         }
         set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match *inv* $master]} {
+        if {[string match *inv* [[$inst getMaster] getName]]} {
             incr count
         }
-        set iterm [$inst findITerm A]
-        if {[string match *mux2* $master]} {
-            set iterm [$inst findITerm A0]
+        set iterm ""
+        foreach candidate [$inst getITerms] {
+            if {![$candidate isInputSignal]} {
+                continue
+            }
+            set clocks [get_property [sta::db_to_sta_pin $candidate] clocks]
+            if {$clock_name in [lmap arriving $clocks {get_name $arriving}]} {
+                set iterm $candidate
+                break
+            }
         }
-        if {$iterm eq "NULL"} {
-            set iterm [$inst findITerm CLK]
-        }
-        if {$iterm eq "NULL"} {
+        if {$iterm eq ""} {
             return $count
         }
     }
@@ -125,8 +132,15 @@ foreach clock [all_clocks] {
             continue
         }
         puts $sinks [format "%s\t%s\t%s\t%d\t%s" $clock_name $period [get_full_name $pin] \
-            [expr {[inversions [sta::sta_to_db_pin $pin]] % 2}] [get_property $pin arrival_max_rise]]
+            [expr {[inversions [sta::sta_to_db_pin $pin] $clock_name] % 2}] [get_property $pin arrival_max_rise]]
+    }
+}
+
+# list clock pins that no clock reaches
+foreach pin [all_registers -clock_pins] {
+    if {![llength [get_property $pin clocks]]} {
+        puts $sinks [format "none\t0\t%s\t0\t0" [get_full_name $pin]]
     }
 }
 close $sinks
-puts "timing figures: $corner written to $out"
+puts "timing figures: $mode $corner written to $out"
