@@ -22,7 +22,7 @@ CORNER_RC_ff_n40C_1v95 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.s
 SCRIPT_LEFS = $(CELL_LEF) $(SRAM_LEFS)
 SCRIPT_SRAM_MODELS := $(foreach sram,$(SRAMS),$(SCRIPTS_DIR)/models/$(sram).v)
 
-SCRIPTS_TARGETS := scan-shift clock-tree lane-table outline signoff-scripts scripts-selftest
+SCRIPTS_TARGETS := scan-shift clock-tree lane-table outline xcheck-netlist signoff-scripts scripts-selftest
 TIMING_FIGURES := $(SCRIPTS_DIR)/timing/done
 .PHONY: $(SCRIPTS_TARGETS) FORCE
 $(SCRIPTS_TARGETS) $(TIMING_FIGURES): TOOL_THREADS = $(SCRIPTS_THREADS)
@@ -85,10 +85,20 @@ outline: $(FLOW_DIR)/views/done
 	python3 scripts/outline.py --def $(SIGNOFF_DEF) --start $(FLOW_DIR)/2_floorplan.def --lef $(SCRIPT_LEFS) \
 		--frozen "$(FROZEN_OUTLINE)"
 
+# four-state check of the control outputs on the final netlist
+xcheck-netlist: $(SCRIPT_SRAM_MODELS) $(SIGNOFF_NETLIST)
+	@mkdir -p $(SCRIPTS_DIR)/xcheck
+	@echo "xcheck: $(SIGNOFF_NETLIST)"
+	@$(GATE_SIM_RUN) xcheck_tb $(SCRIPT_SRAM_MODELS) $(SIGNOFF_NETLIST) tb/xcheck_tb.sv \
+		> $(SCRIPTS_DIR)/xcheck/netlist.log 2>&1; status=$$?; \
+	grep -E "^(xcheck|XCHECK|ERROR)" $(SCRIPTS_DIR)/xcheck/netlist.log; \
+	test $$status -eq 0 && grep -q "^XCHECK PASS" $(SCRIPTS_DIR)/xcheck/netlist.log \
+		|| { tail -20 $(SCRIPTS_DIR)/xcheck/netlist.log; exit 1; }
+
 # every script, each one run even after another fails
 signoff-scripts:
 	@failed=; \
-	for target in scan-shift clock-tree lane-table outline; do \
+	for target in scan-shift clock-tree lane-table outline xcheck xcheck-netlist; do \
 		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own sign-off scripts FAIL:$$failed"; exit 1; fi; \
