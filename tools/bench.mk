@@ -51,6 +51,8 @@ bench-selftest: $(BENCH_DIR)/obj/bench
 XCHECK_SOURCES := tb/xcheck_tb.sv
 XCHECK_FLAGS := --top xcheck_tb --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --seed 1
 
+xcheck xcheck-selftest: TOOL_THREADS = $(BENCH_THREADS)
+
 xcheck: $(BENCH_SRAM_MODELS)
 	@mkdir -p $(BENCH_DIR)/xcheck
 	$(SIM_TOOL) sim $(XCHECK_FLAGS) -f $(BENCH_RTL_LIST) $(BENCH_SRAM_MODELS) \
@@ -58,10 +60,19 @@ xcheck: $(BENCH_SRAM_MODELS)
 		$(XCHECK_SOURCES) > $(BENCH_DIR)/xcheck/run.log 2>&1; status=$$?; \
 	cat $(BENCH_DIR)/xcheck/run.log; test $$status -eq 0 && grep -q "^XCHECK PASS" $(BENCH_DIR)/xcheck/run.log
 
-# The same check must fail on a stand-in whose outputs come from registers without reset.
+# The same check must fail on stand-ins whose outputs are unknown or never answer, in RTL and at gate level.
 xcheck-selftest:
 	@mkdir -p $(BENCH_DIR)/xcheck
 	! $(SIM_TOOL) sim $(XCHECK_FLAGS) tests/cases/xcheck_unreset.sv $(XCHECK_SOURCES) \
 		> $(BENCH_DIR)/xcheck/selftest.log 2>&1
 	grep -q "^XCHECK FAIL" $(BENCH_DIR)/xcheck/selftest.log
 	@echo "xcheck fails on tests/cases/xcheck_unreset.sv as it should"
+	! $(SIM_TOOL) sim $(XCHECK_FLAGS) tests/cases/xcheck_silent.sv $(XCHECK_SOURCES) \
+		> $(BENCH_DIR)/xcheck/selftest_silent.log 2>&1
+	grep -q "^xcheck: 0 of 3 register accesses acknowledged, 0 of 8 playout requests answered" \
+		$(BENCH_DIR)/xcheck/selftest_silent.log
+	@echo "xcheck fails on tests/cases/xcheck_silent.sv as it should"
+	! $(GATE_SIM_RUN) xcheck_tb tests/cases/xcheck_unreset_netlist.v $(XCHECK_SOURCES) \
+		> $(BENCH_DIR)/xcheck/selftest_netlist.log 2>&1
+	grep -q "^xcheck: unknown control output at .* pl_underrun x" $(BENCH_DIR)/xcheck/selftest_netlist.log
+	@echo "xcheck fails on tests/cases/xcheck_unreset_netlist.v at gate level as it should"
