@@ -20,8 +20,9 @@ project root:
 .. code-block:: sh
 
    signoff run signoff/butare_jbm.toml     # every check of the command
-   make signoff-scripts                    # the four own scripts below
-   make scripts-selftest                   # each own script on its bad case
+   make signoff-scripts                    # the own scripts below
+   make scripts-selftest                   # each own script on its bad cases
+   make xcheck-selftest                    # the four-state check on its bad cases
 
 The command writes ``build/signoff/butare_jbm/report.json`` and the logs of
 each tool. The own scripts work in ``build/scripts``. Each prints its
@@ -72,9 +73,10 @@ Own scripts
      - every bit intact after the chain's latency
    * - ``make clock-tree``
      - ``clock_tree.py``, ``timing_figures.tcl``
-     - skew and insertion of every clock at both corners, on the routed
-       layout with extracted parasitics
-     - core_clk 0.7 ns and 3.5 ns, each rx_lclkN 0.5 ns and 3.0 ns
+     - skew and insertion of every clock in the functional and the shift
+       mode at both corners, on the routed layout
+     - core_clk 0.7 ns and 3.5 ns in both modes, each rx_lclkN 0.5 ns and
+       3.0 ns
    * - ``make lane-table``
      - ``lane_table.py``, ``timing_figures.tcl``
      - setup and hold slack of every lane capture register at both corners,
@@ -85,11 +87,11 @@ Own scripts
      - die kept at the outline fixed at RTL freeze, core aspect, utilization
        at the floorplan
      - 1.25:1 within 0.02, 46% within 0.5 points
-   * - ``make xcheck``
-     - testbench make include in ``tools/``
-     - four-state simulation in which no control output is unknown after
-       reset
-     - no unknown control output
+   * - ``make xcheck``, ``make xcheck-netlist``
+     - ``tb/xcheck_tb.sv``
+     - four-state simulation of the RTL and of the final netlist after
+       reset, with register accesses and playout requests
+     - no unknown control output, every request answered
 
 The Makefile names the final layout, DEF and netlist in ``SIGNOFF_DB``,
 ``SIGNOFF_DEF`` and ``SIGNOFF_NETLIST`` before it includes
@@ -124,18 +126,61 @@ their edges.
 Clock skew and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``timing_figures.tcl`` reads the layout in one session for each corner with
-the functional constraints and propagated clocks. It takes the parasitics
-from the sign-off run (``build/signoff/butare_jbm/parasitics``) when they
-are newer than the layout, and otherwise extracts them with the kit's
-maximum (ss) or minimum (ff) RC rules. A layout without routing only gets
-placement estimates, and both timing scripts then fail. The insertion of a
-clock is the latest arrival at any of its register and macro clock pins,
-and its skew is the spread of those arrivals. The arrivals are taken
-without the 5% derates, because the skew judges the tree's balance and the
-command's timing already derates every path. Registers that the case
-analysis moves to another clock, such as the lane registers in test mode,
-are left out of that clock.
+``timing_figures.tcl`` reads the layout in one session for each mode and
+corner, four in all, with that mode's constraints and propagated clocks. It
+takes the parasitics from the sign-off run
+(``build/signoff/butare_jbm/parasitics``) when they are newer than the
+layout, and otherwise extracts them with the kit's maximum (ss) or minimum
+(ff) RC rules. A layout without routing only gets placement estimates, and
+both timing scripts then fail. The insertion of a clock is the latest
+arrival at any of its register and macro clock pins, and its skew is the
+spread of those arrivals. The arrivals are taken without the 5% derates,
+because the skew judges the tree's balance and the command's timing already
+derates every path.
+
+In the functional mode each lane's registers are on its rx_lclkN, and the
+case analysis takes them off core_clk. In shift mode test_mode is 1, so
+core_clk reaches every register and SRAM clock pin (9,794 in all) and is
+held to the same limits. A falling-edge register is measured from the
+falling edge of its clock. The script finds it by counting the inverters
+between the clock pin and the port, and at a lane clock mux it follows the
+input that carries the register's clock (A0 in the functional mode, A1 in
+shift). The check fails on a clock pin that no clock reaches, on a clock
+that has no limit in its mode and on a missing lane clock.
+
+``make clock-tree`` ends with a table of every clock in both modes at both
+corners, which it also writes to ``build/scripts/clock_tree.rst``. The
+table can be quoted as it stands.
+
+The command's skew figure
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command also reports one ``clock_skew_ns`` figure in
+``report.json``, the largest spread of arrivals at register clock pins over
+every clock, mode and corner. It does not judge it against a limit. On the
+final layout it reads 0.848 ns. That is core_clk in shift mode at ss,
+between ``u_playout_engine.byte_4[5]`` (3.139 ns) and the five falling-edge
+capture registers of lane 3, ``g_lane[3].u_capture.fall_nibble[0]`` to
+``[3]`` and ``fall_start`` (3.987 ns). The own script read 0.569 ns on the
+same layout for three reasons:
+
+- It measured the functional mode only, where those registers are on
+  rx_lclk3. This accounts for most of the difference.
+- That figure came from the script's own extraction. With the command's
+  parasitics the functional figure is 0.594 ns, and with the script's
+  extraction the shift figure is 0.875 ns.
+- It counts the 20 SRAM clock pins, which the command leaves out. They set
+  the functional insertion but not the shift skew.
+
+Where both measure the same mode, corner and parasitics they agree within
+1 ps (0.847 ns from the script in shift at ss).
+
+The spread is real. In shift mode core_clk reaches each lane tree through
+the lane clock mux, a mux2_1 at the root of the tree, which at ss passes
+the falling edge in 0.77 ns and the rising edge in 0.38 ns. Lanes 1 and 3
+also hang on the later branch of the core_clk tree (2.31 ns at the mux
+input, against 1.82 ns for lanes 0 and 2). The script therefore fails
+core_clk in shift mode at ss on skew and on insertion.
 
 Lane table
 ~~~~~~~~~~
@@ -166,12 +211,48 @@ Butare-JBM has no hardened partitions, and the command already times the
 whole flat layout in one session per mode and corner. There is no
 hierarchy to time across, so this block needs no script for it.
 
+Four-state check
+----------------
+
+``tb/xcheck_tb.sv`` holds both resets for 16 core cycles, releases rx_rst_n
+and then core_rst_n, reads and writes a register, and sends eight playout
+requests, with the lane clocks running and no lane traffic. From the first
+cycle after core_rst_n rises it samples the control outputs in the middle
+of every cycle. It fails when any of them is unknown, when a register
+access goes unacknowledged or when a playout request goes unanswered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Judged
+   * - pl_valid, pl_underrun, cfg_ack
+     - never unknown
+   * - cfg_ack
+     - 3 acknowledges for 3 accesses
+   * - pl_valid
+     - 8 answers for 8 requests
+   * - pl_data, cfg_rdata
+     - not judged, data qualified by pl_valid and cfg_ack
+   * - scan_out
+     - not judged
+
+scan_out is left out because in the stitched netlist each bit is the last
+flop of a chain, and six of those flops hold data without a reset. In
+functional operation scan_out carries no information. With it included the
+netlist run fails on scan_out alone.
+
+``make xcheck`` runs the RTL with the kit's SRAM models. ``make
+xcheck-netlist`` runs the final netlist (``SIGNOFF_NETLIST``) with the same
+gate-level set-up as the scan shift simulation: the kit's cell models in
+zero delay from an unknown start. Each run takes about a second.
+
 Self-test
 ---------
 
 ``make scripts-selftest`` runs each script on a bad input in
 ``tests/cases`` and passes only if the script fails there on the expected
-item.
+items. ``make xcheck-selftest`` does the same for the four-state check.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +265,12 @@ item.
        flop keeps rx_rst_n as its reset in test mode
      - chain 5 with rx_rst_n low
    * - ``clock_tree.py``
-     - ``clock_skew/``, clock figures with 0.62 ns of skew on rx_lclk2
-     - rx_lclk2 skew at ss
+     - ``clock_skew/``, clock figures by mode and corner: 0.62 ns of skew on
+       rx_lclk2 at ss, estimated parasitics and a missing lane clock at ff,
+       0.85 ns of skew and 3.99 ns of insertion on core_clk in shift at ss
+       with a clock pin that no clock reaches and a lane clock left on, and
+       no shift figures at ff
+     - each of these items
    * - ``lane_table.py``
      - ``lane_hold/``, lane 1 figures with 0.21 ns of hold slack on
        fall_start at ff
@@ -193,14 +278,28 @@ item.
    * - ``outline.py``
      - ``outline_square.def``, a square core
      - aspect
+   * - ``xcheck_tb.sv``
+     - ``xcheck_unreset.sv``, a stand-in whose outputs come from registers
+       without reset
+     - unknown control outputs
+   * - ``xcheck_tb.sv``
+     - ``xcheck_silent.sv``, a stand-in that never answers
+     - 0 of 3 accesses and 0 of 8 requests answered
+   * - ``xcheck_tb.sv``
+     - ``xcheck_unreset_netlist.v``, a gate-level stand-in with an unreset
+       underrun flag, run as the final netlist is
+     - pl_underrun unknown
+
+CI runs both self-tests and ``make xcheck`` on every landing. They take
+about 3 s on an empty build folder.
 
 What was run
 ------------
 
-The scripts were last run on the final layout of run 15 (Butare-JBM run
-record "Shift mode closure"), built by the flow at commit 0b1cc24 from the
-frozen RTL, with parasitics extracted by the timing script itself. Every bad
-case of the self-test failed on its expected item.
+The scripts were last run on the final layout that the last sign-off run
+judged, with that run's parasitics. The scan shift simulation ran on its
+stitched netlist (``6_stitch.v``) and the four-state check on its final
+netlist. Every bad case of the self-tests failed on its expected items.
 
 .. list-table::
    :header-rows: 1
@@ -208,23 +307,48 @@ case of the self-test failed on its expected item.
    * - Script
      - Result
    * - scan shift
-     - PASS on the final netlist. Eight chains of 1,220 to 1,222 flops hold
-       all 9,774 scan flops. Chain 0 starts with a rising-edge register,
-       then the 20 falling-edge lane registers, and shifts in 1,221 cycles,
-       the others in their length. Every bit arrived intact with rx_rst_n
-       high and with it low.
+     - PASS. Eight chains of 1,220 to 1,222 flops hold all 9,774 scan
+       flops. Chain 0 starts with a rising-edge register, then the 20
+       falling-edge lane registers, and shifts in 1,221 cycles, the others
+       in their length. Every bit arrived intact with rx_rst_n high and
+       with it low.
    * - clock skew and insertion
-     - FAIL. core_clk has 0.569 ns of skew but 3.529 ns of insertion at ss,
-       at u_payload0's clock pin, against 3.5 ns. The lane clocks have at
-       most 0.416 ns of skew and 1.854 ns of insertion at ss. The miss is
-       listed in signoff/pending.
+     - FAIL. In the functional mode core_clk has 0.594 ns of skew but
+       3.733 ns of insertion at ss, at u_payload0's clock pin. In shift
+       mode core_clk has 0.847 ns of skew and 3.987 ns of insertion at ss,
+       at the falling-edge capture registers of lane 3. The lane clocks
+       have at most 0.422 ns of skew and 1.848 ns of insertion.
    * - lane table
-     - PASS. The least setup slack is 2.156 ns and the least hold slack
-       1.254 ns over all lanes, registers and both corners.
-       ``runs/lane_table.rst`` holds the table.
+     - PASS. The least setup slack is 2.162 ns and the least hold slack
+       1.233 ns over all lanes, registers and both corners.
    * - outline
      - PASS. The die is 2783.92 x 2233.12 um as fixed at RTL freeze, the
        core is 1.249:1 and the floorplan uses 45.97% of it.
+   * - four-state check
+     - PASS on the RTL and on the final netlist. No control output was
+       unknown in 500 cycles, and 3 of 3 accesses and 8 of 8 requests were
+       answered.
+
+``make clock-tree`` printed:
+
+.. code-block:: text
+
+   ========  =====  ============  ====  =========  =====  ==============  =====  ======
+   Clock     Mode   Corner        Pins  Skew (ns)  Limit  Insertion (ns)  Limit  Result
+   ========  =====  ============  ====  =========  =====  ==============  =====  ======
+   core_clk  func   ss_100C_1v60  9346  0.594      0.7    3.733           3.5    FAIL
+   rx_lclk0  func   ss_100C_1v60  112   0.405      0.5    1.833           3.0    pass
+   rx_lclk1  func   ss_100C_1v60  112   0.397      0.5    1.473           3.0    pass
+   rx_lclk2  func   ss_100C_1v60  112   0.402      0.5    1.848           3.0    pass
+   rx_lclk3  func   ss_100C_1v60  112   0.422      0.5    1.706           3.0    pass
+   core_clk  func   ff_n40C_1v95  9346  0.245      0.7    1.444           3.5    pass
+   rx_lclk0  func   ff_n40C_1v95  112   0.072      0.5    0.609           3.0    pass
+   rx_lclk1  func   ff_n40C_1v95  112   0.065      0.5    0.467           3.0    pass
+   rx_lclk2  func   ff_n40C_1v95  112   0.077      0.5    0.623           3.0    pass
+   rx_lclk3  func   ff_n40C_1v95  112   0.069      0.5    0.555           3.0    pass
+   core_clk  shift  ss_100C_1v60  9794  0.847      0.7    3.987           3.5    FAIL
+   core_clk  shift  ff_n40C_1v95  9794  0.245      0.7    1.444           3.5    pass
+   ========  =====  ============  ====  =========  =====  ==============  =====  ======
 
 The first run on the final netlist failed chain 0 on every bit, because the
 trace took an inverting buffer (bufinv) for a plain one and so expected the
