@@ -2,120 +2,598 @@ Butare-JBM integration notes
 ============================
 
 Butare-JBM is delivered as one hardened block in sky130hd with its ten SRAMs
-inside. You place it as a macro, connect its ports to the lanes of the
-classifier, the TDM mapper, the configuration bus and the chip's scan
-controller, and join its grid from met5. The behaviour at the ports is in
-Butare-JBM interface. This page gives what you need beside it.
+inside, on a die of 2783.92 x 2233.12 um fixed at RTL freeze. You place it
+as a macro, connect its lanes to the classifier, its playout port to the TDM
+mapper, its register port to the configuration bus and its scan ports to the
+chip's scan controller, and join its supply at the ends of its met5 straps.
+The behaviour at the ports is given in Butare-JBM interface. This page gives
+what you need beside it to build the chip around the block.
+
+Figures that will change with the final layout are kept in tables, each
+with the run of ``runs/runs.csv`` that it comes from. Every figure that
+depends on an SRAM rests on the SRAMs' typical-only timing view and is an
+estimate.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the committed sources into
-``build/handoff``.
+``make handoff`` writes the views of the signed-off layout into
+``build/handoff``. It takes the final database, GDS and DEF of the flow and
+the parasitics that the sign-off command extracted from them, and it never
+rebuilds the layout. It stops if any of these is missing, or if the
+parasitics are older than the database, which means that the layout changed
+after its sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - How it is made
+     - What it leaves out
    * - Layout
      - ``butare_jbm.gds``
+     - The GDS of the flow, merged from the final DEF and the cells' and
+       SRAMs' own layouts. Pin shapes stand on the pin and the drawing
+       datatypes, with a label for each port and for VDD and VSS.
+     - Metal density fill. The rows hold filler cells, and the chip adds
+       the fill of the metal layers.
    * - Abstract
      - ``butare_jbm.lef``
+     - Written from the final database with every used layer blocked over
+       the die, then opened over the process monitor corner on nwell,
+       pwell, li1 and met1 to met3. The pins carry their antenna figures.
+       VDD and VSS are the met5 straps, each across the full width.
+     - The met4 straps and the routing, which the obstructions cover.
    * - Timing, one file for each corner
      - ``butare_jbm_ss_100C_1v60.lib``, ``butare_jbm_tt_025C_1v80.lib``,
        ``butare_jbm_ff_n40C_1v95.lib``
+     - Each in a session of its own with that corner's cell library and the
+       sign-off parasitics of that corner, from the functional constraints
+       without the driving cells.
+     - Scan shift, the derates, and any arc on test_mode and scan_en, which
+       the functional mode holds at 0.
    * - Netlist
      - ``butare_jbm.v``
+     - Written from the final database.
+     - Fill and tap cells and the supply connections.
    * - Parasitics, one file for each corner
      - ``butare_jbm_CORNER.spef``
-   * - Constraints by mode
+     - The sign-off command's extraction of the final layout, with the kit's
+       maximum, nominal and minimum rules for ss, tt and ff, coupling
+       capacitance included.
+     - Nothing is left out.
+   * - Constraints of each mode
      - ``butare_jbm_func.sdc``, ``butare_jbm_shift.sdc``
+     - The block's constraints read on the final layout at ss and written
+       out again, so that the mean clock arrival is resolved to the register
+       clock pin that stands for it and no helper script is needed.
+     - Nothing is left out. The register that stands for the mean arrival
+       is a pin of the netlist, so the constraints serve with the netlist
+       and parasitics, not with the timing views.
    * - Pin order
-     - ``butare_jbm_pins.csv``
+     - ``butare_jbm_pins.toml``
+     - Read from the final DEF by ``flow/pin_order.py``. Each edge lists its
+       ports in the form of the ``[pins]`` tables of ``flow/floorplan.toml``,
+       followed by each pin's layer and its point on the die edge.
+     - Nothing is left out.
    * - Lane table
      - ``lane_table.rst``
+     - A copy of ``runs/lane_table.rst``, which ``make lane-table`` writes
+       from the same layout.
+     - Nothing is left out.
 
-Each timing view is written in a session with one corner loaded, because
-with several loaded the fast view takes the slow corner's delays.
+``SHA256SUMS`` in the same folder lists every file with its checksum.
 
-Pins
-----
+Timing views
+~~~~~~~~~~~~
 
-Pins stand on met2 (north and south edges) and met3 (west and east edges) at
-a 10 um pitch. Their order is part of the hand-off and follows the data flow:
+With several corners loaded in one session, the fast view would take the
+slow corner's clock-to-output and hide hold misses at the chip level, so each
+corner has a session of its own. A driving cell on the clock ports would be
+counted into every arc, so the views are written without one.
+
+The views carry no derate. The block was signed off with 5% on every cell
+and net and 10% on every SRAM arc, but the timing model takes derates into
+its setup and hold checks and not into its delays, so a derated view would
+mix the two. You apply the chip's own derate to the block's cell as to any
+other. Without it, the views read more slack at the ports than the block's
+own timing with its derates, by the difference of the two port slack tables
+under Pins and port timing.
+
+Each rx_dataN and rx_ctlN pin has setup and hold checks against both edges of
+its own rx_lclkN. The rising-edge checks belong to the high nibble and the
+valid bit, and the falling-edge checks to the low nibble and the start bit.
+Each clock pin carries its insertion delay as a minimum and a maximum clock
+tree path, so the views time correctly only with propagated clocks. Each
+clock pin also carries a minimum period and a minimum pulse width.
+
+No path from an input or to an output passes an SRAM, so the port arcs do
+not rest on the SRAM views. The minimum period of core_clk, the block's
+internal slack, its power and its IR drop do, and are estimates.
+
+The reset inputs are asynchronous. Their checks in the views include the
+clock latency inside the block, while the block's constraints bound them
+apart from that latency. Do not time them against core_clk at the chip
+level.
+
+Trying the views
+----------------
+
+``make handoff-check`` tries the views as a user of the block would, and
+``make handoff-selftest`` runs it on bad inputs, each of which must make it
+fail. Both run each session with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What is checked
+   * - Views against each other
+     - ``scripts/handoff_views.py`` reads every view. The netlist, abstract,
+       timing views, parasitics, pin order and GDS labels must name the same
+       144 ports, and the constraints no other. The abstract and the GDS
+       must lie inside the outline fixed at RTL freeze, the abstract must be
+       open over the process monitor corner on nwell, pwell, li1 and met1 to
+       met3, and the GDS must hold no shape up to met3 and via3 there, in its
+       cells included. Each timing view must be made at the conditions of
+       its corner name, and every clock-to-output must fall from ss to tt to
+       ff. Each pin of the pin order must lie on its abstract pin, and the
+       west, north and east edges must keep the order of
+       ``flow/floorplan.toml``.
+   * - Abstract and netlist
+     - A new session reads the kit's LEF, the SRAM LEF, the block's
+       abstract and the slow cell library, then links the netlist. Every
+       master must have a layout and a timing view, and every netlist port
+       must match an abstract pin by name and direction.
+   * - Timing views
+     - ``scripts/handoff_timing.py`` writes a wrapper top that instantiates
+       the block's cell, and adapts the functional constraints to it. The
+       wrapper's budgets count from a virtual clock whose latency is the
+       block's mean core_clk arrival at that corner, and the derates and
+       driving cells are left out. A new session at each corner times the
+       wrapper with that corner's view alone. The setup and hold slack at
+       every port but the clocks, the resets, test_mode and scan_en must lie
+       within 0.02 ns of the flat timing of the layout without derates.
+   * - Netlist, parasitics and constraints
+     - A new session at each corner and mode reads the netlist, the kit's
+       and the SRAMs' timing views, the handed-off parasitics and the
+       handed-off constraints. Timing must meet at every corner, and at ss
+       must equal the layout's within 0.02 ns.
+
+.. list-table:: Bad inputs of the self-test
+   :header-rows: 1
+
+   * - Input
+     - Expected failure
+   * - ``tests/cases/handoff_missing_pin.lef``, the abstract without rx_ctl1
+     - rx_ctl1 missing from the abstract, in the views check and in the new
+       session
+   * - ``tests/cases/handoff_closed_keepout.lef``, the abstract with its
+       obstructions over the whole die
+     - met1 obstruction in the process monitor corner
+   * - The ss timing view given as the ff one
+     - wrong corner conditions, and ff hold in the wrapper far from the flat
+       timing
+
+What was run
+~~~~~~~~~~~~
+
+``make handoff``, ``make handoff-check`` and ``make handoff-selftest`` ran on
+the layout of run 15 with the parasitics of that run's sign-off. Every view
+was written, every check passed, and each bad input failed on its expected
+item.
+
+.. list-table:: Results on the layout of run 15
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Views against each other
+     - 144 ports in every view, inside 2783.92 x 2233.12 um, corner clear,
+       pin order kept
+   * - Abstract and netlist
+     - 227 masters for 74,052 instances, each with a layout and a timing
+       view, and 144 ports matched
+   * - Timing views in the wrapper
+     - 135 ports at each corner within 0.006 ns of flat timing
+   * - Netlist, parasitics and constraints, functional
+     - setup 1.137 ns at ss, hold 0.098 ns at ff, equal to the layout's
+   * - Netlist, parasitics and constraints, scan shift
+     - setup 1.056 ns at ss, hold 0.282 ns at ff, equal to the layout's
+   * - Self-test, slow view as the fast one
+     - fails, and the wrapper reads 4.2 ns more hold slack at scan_out[0]
+       than flat timing, which is the hold miss that such a view hides
+
+The GDS was not put through DRC or LVS as a macro of a chip, and no chip
+top has used the abstract yet. The block's own DRC and LVS are those of
+its sign-off (Butare-JBM sign-off, What was run).
+
+Pins and port timing
+--------------------
+
+Pins stand on met2 on the north and south edges and on met3 on the west and
+east edges, about 10 um apart. ``butare_jbm_pins.toml`` gives their order
+and positions.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Order
+     - Ports, in order
+     - Clock
    * - West, north to south
      - rx_lclk0, rx_data0[3:0], rx_ctl0, then lanes 1, 2 and 3 alike, then
        rx_rst_n
+     - rx_lclkN, both edges
    * - East, north to south
      - pl_frame, pl_req, pl_circuit[7:0], pl_valid, pl_data[7:0],
        pl_underrun
+     - core_clk
    * - North, west to east
      - cfg_wdata[31:0], cfg_addr[11:0], cfg_write, cfg_req, core_rst_n,
        core_clk at the centre, cfg_ack, cfg_rdata[31:0], all west of the
        process monitor corner
-   * - South
-     - test_mode and scan_en at the centre, scan_in and scan_out of each
-       chain side by side
+     - core_clk
+   * - South, west to east
+     - scan_in[N] and scan_out[N] side by side for chains 0 to 3,
+       test_mode and scan_en at the centre, then chains 4 to 7
+     - core_clk
 
-The die's northeast corner, 200 um square, holds no cells and no met1 to
-met3 shapes, and the block's met4 and met5 straps cross it without vias
-down. The chip's process monitor goes there.
+What the chip must meet
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Clocks and port timing
-----------------------
+The port budgets on core_clk count from the block's mean clock arrival at
+its registers, not from the core_clk pin. An input delay of 6.0 ns means
+that the input must arrive at the pin no later than 6.0 ns after the clock
+edge reaches the block's registers on average, and an input delay of 0 ns
+means that it must not change before that edge. An output delay of 6.0 ns
+leaves the chip 6.0 ns of the period from the pin to its register, and the
+block holds the output until after the edge. Balance the chip's clock tree
+so that the registers facing the block are clocked at about the block's
+mean arrival, and their paths to and from the block then get these
+budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay, max / min (ns)
+     - Output delay, max / min (ns)
+     - Counted from
+   * - East (pl_*)
+     - 6.0 / 0
+     - 6.0 / 0
+     - mean core_clk arrival
+   * - North (cfg_*)
+     - 7.0 / 0
+     - 7.0 / 0
+     - mean core_clk arrival
+   * - scan_in, scan_out in functional mode
+     - 6.667 / 0
+     - 6.667 / 0
+     - mean core_clk arrival
+   * - scan_in, scan_out in scan shift
+     - 20.0 / 0
+     - 20.0 / 0
+     - mean core_clk arrival
+   * - rx_dataN, rx_ctlN, each edge of rx_lclkN
+     - 5.6 / 2.4
+     -
+     - the lane clock at the pin
+   * - core_rst_n, rx_rst_n
+     - 0, bounded to 13.333 ns inside
+     -
+     - core_clk at its source
+
+The lane inputs must be valid 2.4 ns before and after each edge of their
+lane clock at the block's pins, so the chip's routing of a lane must keep
+its data and clock within that window of each other. The lanes may arrive
+up to one lane cycle apart.
+
+.. list-table:: Mean core_clk arrival at the registers (ns)
+   :header-rows: 1
+
+   * - Corner
+     - With the constraints' buf_2 driver (run 15)
+     - From an ideal edge at the pin (run 15, ``make handoff``)
+     - Insertion range in the timing view, ideal edge
+   * - ss_100C_1v60
+     - 3.403
+     - 3.181
+     - 2.917 to 3.511
+   * - tt_025C_1v80
+     - 1.918
+     - 1.796
+     - 1.656 to 2.005
+   * - ff_n40C_1v95
+     - 1.296
+     - 1.215
+     - 1.119 to 1.364
+
+At ss with an ideal edge, for example, an east input must therefore arrive
+within 9.18 ns of the core_clk edge at the block's pin.
+
+.. list-table:: Least slack at the ports with the block's constraints and derates, ideal clock edges (ns, run 15, ``make handoff-check``)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, ss
+     - Hold, ss
+     - Setup, ff
+     - Hold, ff
+   * - Lane inputs
+     - 2.181
+     - 1.220
+     - 2.159
+     - 1.914
+   * - East inputs
+     - 1.998
+     - 1.318
+     - 5.253
+     - 0.395
+   * - East outputs
+     - 3.883
+     - 1.742
+     - 5.855
+     - 0.521
+   * - North inputs
+     - 2.866
+     - 0.955
+     - 4.900
+     - 0.283
+   * - North outputs
+     - 2.028
+     - 1.765
+     - 4.694
+     - 0.619
+   * - Scan inputs, functional
+     - 2.133
+     - 1.403
+     - 4.874
+     - 0.427
+   * - Scan outputs, functional
+     - 2.337
+     - 2.043
+     - 4.915
+     - 0.655
+   * - Resets
+     - 8.614
+     - not checked
+     - 11.644
+     - not checked
+
+.. list-table:: Least slack at the ports without derates, as the timing views give it (ns, run 15, ``make handoff-check``)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, ss
+     - Hold, ss
+     - Setup, ff
+     - Hold, ff
+   * - Lane inputs
+     - 2.266
+     - 1.324
+     - 2.190
+     - 1.944
+   * - East inputs
+     - 2.514
+     - 1.712
+     - 5.447
+     - 0.544
+   * - East outputs
+     - 4.188
+     - 2.013
+     - 5.987
+     - 0.640
+   * - North inputs
+     - 3.307
+     - 1.336
+     - 5.066
+     - 0.426
+   * - North outputs
+     - 2.426
+     - 2.095
+     - 4.777
+     - 0.681
+   * - Scan inputs, functional
+     - 2.623
+     - 1.792
+     - 5.051
+     - 0.574
+   * - Scan outputs, functional
+     - 2.736
+     - 2.330
+     - 5.037
+     - 0.781
+
+``runs/lane_table.rst`` gives each lane capture register's insertion,
+arrivals and slack at ss and ff, against the least slack of 0.3 ns.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Source
      - Period
-     - Budget at the pins
+     - Edges used
    * - core_clk
-     - 13.333 ns (func), 40 ns (shift)
-     - East ports 6.0 ns, north ports 7.0 ns of input and output delay,
-       counted from the mean clock arrival at the block's registers
+     - the chip PLL
+     - 13.333 ns (75 MHz), 40 ns (25 MHz) in scan shift
+     - rising
    * - rx_lclk0 to rx_lclk3
-     - 16 ns, both edges
-     - Data valid 2.4 ns either side of each edge at the pins
+     - forwarded by the classifier with each lane's data
+     - 16 ns (62.5 MHz)
+     - both
 
-The lane clocks are asynchronous to core_clk and must not be timed against
-it at the chip level. Inside the block each crossing is bounded by
-set_max_delay -ignore_clock_latency 13.333 ns.
+The four lane clocks are mesochronous with each other and asynchronous to
+core_clk. Declare them asynchronous to core_clk and to each other at the
+chip level. Inside
+the block every crossing goes through a lane FIFO with Gray pointers or a
+reset synchronizer, and each is bounded to one core period. In scan shift
+test_mode switches every lane register onto core_clk, and the lane clocks
+are not used.
 
-Resets and bring-up
--------------------
+.. list-table:: Clock trees at ss (run 15, own clock script)
+   :header-rows: 1
 
-Assert core_rst_n and rx_rst_n together at power-up, for at least two lane
-cycles and three core cycles, with both clocks running. Configure CONTROL,
-then enable the circuits with their lengths. After a lane reset with skewed
-lanes, the classifier must send at least four lane cycles with the valid bit
-at 0 before the first word (Butare-JBM interface, Resets).
+   * - Clock
+     - Insertion (ns)
+     - Skew (ns)
+     - Limits (ns)
+   * - core_clk
+     - 3.529 at an SRAM clock pin, mean 3.40 at the registers
+     - 0.569
+     - 3.5 and 0.7
+   * - rx_lclk0 to rx_lclk3
+     - at most 1.854
+     - at most 0.416
+     - 3.0 and 0.5
 
-Hold test_mode and scan_en at 0 in functional operation. In scan shift both
-are 1, core_clk runs at 25 MHz and clocks every register of the block, lane
-registers included.
+The core_clk insertion is over its limit and stands in the pending list of
+the block's sign-off.
+
+Resets
+------
+
+core_rst_n and rx_rst_n are asserted low, asynchronously, and released
+through synchronizers inside the block. You may assert either alone, at any
+time, and they need no timing at the chip level beyond being free of
+glitches. rx_rst_n must stay asserted for at least two lane cycles and three
+core cycles. The core leaves reset two core cycles after core_rst_n rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does alone
+   * - core_rst_n
+     - Every circuit is disabled, every page is freed and the counters and
+       CONTROL return to their reset values. cfg_ack stays low and no
+       register request is taken. A playout request is still answered six
+       cycles later with the idle byte and pl_underrun high. The lane FIFOs
+       keep draining all four lanes together and discard what they hold.
+   * - rx_rst_n
+     - The lanes stop taking words. The core drops the packet in flight as
+       truncated and discards what the lane FIFOs hold. Circuits, pages and
+       playout go on unaffected.
+   * - both
+     - As core_rst_n, and the lane FIFOs are emptied.
+
+At power-up, assert both together with both clocks running, configure
+CONTROL, then enable the circuits. After a lane reset with skewed lanes the
+classifier must send at least four lane cycles with the valid bit at 0
+before the first word (Butare-JBM interface, Resets).
+
+Scan
+----
+
+The block has eight scan chains, each from scan_in[N] to scan_out[N], which
+hold all 9,774 registers. In scan shift test_mode and scan_en are 1, core_clk
+runs at 25 MHz and every reset synchronizer takes core_rst_n, so you hold
+core_rst_n high while shifting. In functional operation both must be 0, and
+test_mode is static.
+
+.. list-table:: Chains (run 15, scan shift script)
+   :header-rows: 1
+
+   * - Chain
+     - Registers
+     - Shift cycles from scan_in to scan_out
+   * - 0
+     - 1,222, of which 20 falling-edge lane registers
+     - 1,221
+   * - 1 to 6
+     - 1,222 each
+     - 1,222
+   * - 7
+     - 1,220
+     - 1,220
+
+Chain 0 starts with a rising-edge register, followed by the falling-edge
+lane registers, which hand each bit on half a cycle later, so it shifts in
+one cycle fewer than its length. In scan shift the scan ports have half the
+40 ns period as input and output delay against the mean core_clk arrival,
+and the lane pins are not timed.
+
+.. list-table:: Scan shift timing (run 15)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Input and output delay of scan_in and scan_out
+     - 20.0 ns max, 0 ns min
+   * - Setup slack at ss
+     - 1.058 ns
+   * - Hold slack at ff
+     - 0.282 ns
+
+Process monitor corner
+----------------------
+
+The die's northeast corner, from (2583.92, 2033.12) to (2783.92, 2233.12) um,
+is left for the chip's process monitor. It holds no cell, no well and no
+shape on li1 or met1 to met3, and no via up to via3, which the GDS check
+confirms. The abstract's obstructions are open there on nwell, pwell, li1
+and met1 to met3. The block's met4 and met5 straps cross the corner with no
+via below met4, so the abstract keeps met4 and met5 obstructed there. You
+place the monitor inside the corner and reach it across the north or east
+edge of the die on met1 to met3. The straps belong to the block's grid, and
+a via from them to the monitor would be a chip change that the block's drop
+analysis did not include.
+
+Power
+-----
+
+The block has one supply, VDD at 1.8 V, with VSS. It is fed at the west and
+east ends of its horizontal met5 straps, 3.2 um wide at a pitch of 54.4 um,
+where the chip grid joins them. The abstract gives each strap as a pin across
+the full width, and ``signoff/butare_jbm.sources.toml``, written by
+``flow/power_sources.py``, lists the feed points that the sign-off drop
+analysis used.
+
+.. list-table:: Supply (run 11, the last whole sign-off run)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - met5 straps
+     - 40 VDD and 41 VSS
+   * - Static drop of the block, each rail
+     - 0.49% (8.9 mV) of the 3% limit
+   * - Left for the chip grid
+     - 2.51% (45 mV) of each rail
+   * - Power on the workload run, functional mode at tt
+     - 171.6 mW
+   * - of which SRAMs
+     - 120.3 mW
+   * - of which registers
+     - 30.8 mW
+   * - of which clock tree
+     - 18.3 mW
+   * - of which other logic
+     - 2.3 mW
+   * - Leakage, within the figures above
+     - 0.14 mW
+
+The power comes from the testbench's sustained workload run at line rate,
+with its activity taken without cell delays, so glitch power is left out.
+The SRAM power rests on their typical-only views and is an estimate, as is
+the drop analysis, which takes 10 mW for each 512x32 and 7 mW for each
+256x32 SRAM. The drop limit of 3% is shared between the block and the chip,
+since their drops add, so the chip grid must keep its own drop to the
+feed points within the 2.51% that the block leaves.
 
 Page budget
 -----------
 
 The block has 512 pages of 16 bytes for all circuits together, and no limit
-per circuit. A circuit holds about its desired playout delay D in bytes plus
-one packet, rounded up to pages, so 256 circuits fit only with small delays:
-at 16-word packets and a spread of a few frames about 85 circuits fill the
+per circuit. A circuit holds about its desired playout delay in bytes plus
+one packet, rounded up to pages, so 256 circuits fit only with small delays.
+At 16-word packets and a spread of a few frames about 85 circuits fill the
 memory. A circuit that the mapper never requests keeps its pages until it is
-disabled. The mapper must therefore request every enabled circuit once per
-frame, and software should watch PAGES and NOPAGE.
-
-Power
------
-
-The supply enters the block's met5 straps at their west and east ends, where
-the chip grid joins them. The static drop limit of 3% per rail applies to the
-block alone; the chip's own drop comes on top of it.
+disabled, so the mapper must request every enabled circuit once per frame,
+and software should watch PAGES and NOPAGE.
