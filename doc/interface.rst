@@ -177,6 +177,24 @@ either side of each lane clock edge at the pins.
 A packet is one control word followed by exactly as many payload words as its
 length field says. Lane cycles with the valid bit at 0 may appear anywhere.
 
+Each lane holds up to eight lane cycles that the core has not taken yet. The
+core takes a lane cycle from all four lanes together, one in each cycle, so
+while core_clk runs at its frequency and all four lane clocks run, these lane
+FIFOs never fill. They fill when core_clk stops or runs slower than a lane
+clock, or when one lane clock stops while the others run. A valid lane cycle
+that finds its lane's FIFO full is lost on that lane and is not counted. With
+core_clk stopped, every lane keeps the first eight lane cycles and loses the
+ones after them.
+
+The core takes the lane cycles that remain as if the classifier had sent only
+those, and Packet checks decide their fate. A packet that lost words is cut
+short by the next control word and counted in TRUNCATED. Payload words whose
+control word was lost are counted in FRAMING. A packet that lost its last words
+together with the next control word takes its missing words from the packet
+after that. Where the lanes lost different lane cycles, the words up to the
+next control word can join bytes of different lane cycles, and the lanes are
+realigned there as when they disagree on the start bit.
+
 .. list-table:: Control word
    :header-rows: 1
 
