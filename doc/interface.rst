@@ -285,6 +285,26 @@ words and each payload word outside a packet, so it can step by two in one
 cycle. At line rate, packets of three words or more are taken without loss;
 one- and two-word packets fill the arrival queue and are dropped as OVERFLOW.
 
+Lanes that disagree on the start bit are taken for lanes that arrive apart.
+The aligner holds the lanes that show the start bit and discards the lane
+cycles of the others, one FRAMING for each, until they show it too, and then
+passes the four heads as one control word. A lone start bit on one lane
+outside a control word is therefore joined to the next control word of the
+other three lanes. The aligner counts one FRAMING for each lane cycle that the
+other lanes carry from the lone start bit up to that control word, and one for
+each payload word of its packet, which it discards on those lanes. From then on
+the lane with the lone start bit runs one packet behind. Every later word
+combines that lane's byte of the previous packet with the other lanes' bytes
+of the current one, and Packet checks decide the fate of each such packet. The
+aligner counts one FRAMING for each word by which two consecutive packets
+differ in length, so with packets of equal length it stops counting while
+packets are accepted with one wrong byte in every word. The parser counts its
+own FRAMING as for any packet. Only rx_rst_n realigns the lanes.
+The outcome is fixed while the held lane is at most three lane cycles ahead
+of the others, which holds for packets of one and two words. A lane further
+ahead fills its lane FIFO, whose two sides see each other's pointers two clock
+edges late, and loses lane cycles as described in Lanes.
+
 The expected sequence number is the last accepted one plus one. A packet
 dropped for lack of pages leaves it unchanged, so the next packet sees a gap
 and the dropped packet's bytes are played as the idle byte.

@@ -5,6 +5,7 @@ import collections
 PAGES = 512
 CIRCUITS = 256
 PAGE_BYTES = 16
+HELD_LANE_LIMIT = 3
 ID_VALUE = 0x4A424D01
 CONTROL_RESET = 0xFF | (8 << 8) | (2 << 16) | (4 << 20) | (10 << 24)
 
@@ -205,6 +206,11 @@ class Model:
                     if not starts[lane]:
                         self.lanes[lane].popleft()
                 self.count("FRAMING")
+        # A lane held further ahead can fill its FIFO, whose sides see each other's pointers two edges late,
+        # and which lane cycles it then loses is not fixed.
+        lead = max(len(lane) for lane in self.lanes)
+        if lead > HELD_LANE_LIMIT:
+            raise ValueError("a held lane is %d lane cycles ahead of the others" % lead)
 
     def parse(self, start, word):
         if self.discarding:
