@@ -347,6 +347,16 @@ the others are kept. At age 4 or more, on the first packet and on a
 re-synchronization all four slots are set to the delay. The tag becomes W.
 Extremes are compared as signed 12-bit differences from the current delay.
 
+The tag alone would take a silence of 8k + j sub-windows for one of j, and
+keep extremes from before the silence. The pipeline therefore also holds a
+3-bit silence count for each circuit in flip-flops. Every change of the
+sub-window index raises each count that is below four, and a write of the
+circuit's context in A3 sets its count to zero. A count of four in A1 sets
+all four slots to the delay, whatever the age. A context write in the same
+cycle as an index change wins, so a count can only lag the true number of
+sub-windows, and a slot is never cleared early. A change of K also moves the
+index, and counts as one sub-window. After reset every count is four.
+
 Writer commands
 ~~~~~~~~~~~~~~~
 
