@@ -6,6 +6,7 @@ PAGES = 512
 CIRCUITS = 256
 PAGE_BYTES = 16
 HELD_LANE_LIMIT = 3
+SILENCE_LIMIT = 4
 ID_VALUE = 0x4A424D01
 CONTROL_RESET = 0xFF | (8 << 8) | (2 << 16) | (4 << 20) | (10 << 24)
 
@@ -83,6 +84,7 @@ class Circuit:
         self.tail = None
         self.slots = [(0, 0)] * 4
         self.tag = 0
+        self.silence = SILENCE_LIMIT
         self.desired = None
         self.head = None
         self.offset = 0
@@ -183,8 +185,18 @@ class Model:
     # frame strobe
 
     def frame_strobe(self):
+        window = self.subwindow()
         self.frame = (self.frame + 1) & 0xFFF
         self.wide_frame += 1
+        self.count_silence(window)
+
+    def count_silence(self, window):
+        """Raise every circuit's silence count below the limit once the sub-window index has moved."""
+        if self.subwindow() == window:
+            return
+        for circuit in self.circuits:
+            if circuit.silence < SILENCE_LIMIT:
+                circuit.silence += 1
 
     def subwindow(self):
         return (self.wide_frame >> self.window_shift) & 7
@@ -302,7 +314,7 @@ class Model:
 
     def track(self, circuit, delay, clear):
         window = self.subwindow()
-        if clear:
+        if clear or circuit.silence >= SILENCE_LIMIT:
             circuit.slots = [(delay, delay)] * 4
         else:
             age = (window - circuit.tag) & 7
@@ -319,6 +331,7 @@ class Model:
             else:
                 circuit.slots = [(delay, delay)] * 4
         circuit.tag = window
+        circuit.silence = 0
         smallest = min((low for low, _ in circuit.slots), key=lambda value: signed12(value - delay))
         largest = max((high for _, high in circuit.slots), key=lambda value: signed12(value - delay))
         spread = signed12(largest - smallest)
@@ -456,7 +469,9 @@ class Model:
     def write(self, address, data):
         data &= 0xFFFFFFFF
         if address == ADDRESS["CONTROL"]:
+            window = self.subwindow()
             self.control = data & 0x0FFFFFFF
+            self.count_silence(window)
             return
         if CIRCUIT_BASE <= address < CIRCUIT_BASE + CIRCUITS:
             circuit = self.circuits[address - CIRCUIT_BASE]
