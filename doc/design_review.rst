@@ -7,7 +7,9 @@ that fails on the plan as it then stood. The plan was fixed for every finding
 below, and no requirement was eased. The first review (R) covered the first
 version of the architecture. The second (S) is a set of cases found by
 reading the plan and the requirements. The third (V) hunted faults in the
-changed plan, that is this specification and Butare-JBM interface.
+changed plan, that is this specification and Butare-JBM interface. The
+fourth (X) hunted faults in the plan once the silence counts had changed
+it, and also lists what the testbench found after the RTL freeze.
 
 Each row names the bench run (``test=NAME``), model or flow check that covers
 it. The Murphi models are described in Butare-JBM models.
@@ -107,9 +109,12 @@ First review
      - A 2-bit sub-window tag misses stale sub-windows after silences.
      - minor
      - A 3-bit tag, and every stale sub-window is cleared in the same write.
-       A silence of exactly a multiple of eight sub-windows still aliases,
-       and is listed as a known weakness.
-     - test=recenter (silences of 1, 2, 4 and 5 sub-windows)
+       A silence of 8k + j sub-windows (j from 0 to 3) still aliased to one
+       of j. The bench later showed that this kept old extremes in D and
+       gave 13 drops and 13 underruns in the recenter run, so each circuit
+       now also has a silence count that clears all four sub-windows after
+       four sub-windows or more (finding X1).
+     - test=recenter (silences of 1 to 5 and 8 to 12 sub-windows)
    * - R13
      - With the lanes at the core period a control word costs a lane cycle,
        so payload alone cannot reach one word per cycle.
@@ -347,3 +352,88 @@ Third review
        holds that order and fails on tests/cases/scan_order.def.
      - Sign-off slack in shift mode; the floorplan check; scan shift
        simulation
+
+Fourth review and testbench findings
+------------------------------------
+
+X1 and X9 were found by the testbench after the outline was fixed, X2 to X8
+by a fault hunt on the plan with the silence counts. Rows marked open stay
+as known weaknesses of this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A stream paused for 8 sub-windows resumes with the 3-bit tag's age at
+       0, so D keeps the extremes from before the pause. In the recenter
+       run that gave 13 drops, 13 underruns and 3 repeats.
+     - major
+     - A 3-bit silence count for each circuit clears all four sub-windows
+       after four sub-windows or more (RTL change at ce54940).
+     - test=recenter (silences of 8 to 12 sub-windows)
+   * - X2
+     - Butare-JBM interface still described the alias after the change, so
+       a bench written from it would expect the old D.
+     - major
+     - The interface's tag section was rewritten to the silence count.
+     - test=recenter
+   * - X3
+     - The plan said any context write clears the count. If a duplicate or
+       a NOPAGE drop wrote the context, the count would clear while the tag
+       stayed old, and the alias would come back.
+     - minor
+     - The context is written only for an accepted or a late packet, both
+       of which write the tag. Stated in the specification.
+     - test=recenter; mutants
+   * - X4
+     - At line rate with 3-word packets that each open a new page, a disable
+       walk of a circuit holding 200 pages asks u_link port 0 for 16 cycles
+       in 16. The plan's 15/16 figure covers in-order streams only.
+     - minor
+     - Open. Not measured by the bench, whose longest disable walk runs
+       beside traffic slower than line rate.
+     - Not covered
+   * - X5
+     - Four writes of K within one sub-window raise every silence count to
+       four and clear every circuit's extremes, so a stream re-centers once.
+     - minor
+     - Accepted: a write of K moves the sub-window index and counts as one
+       sub-window, as the specification says. K is a setting for start-up.
+     - Specification
+   * - X6
+     - Where pages start in a stream follows packing, gaps and restarts, so
+       "one slip per page of 16 bytes" is not a fixed rate in positions.
+     - minor
+     - Open in the interface's wording. The bench checks slips against the
+       model, which follows the pages.
+     - test=recenter
+   * - X7
+     - Which cycle's sub-window index applies to an arrival was open: a
+       descriptor that waits in the queue across a boundary is aged from
+       the later index.
+     - minor
+     - W is the index as the slot enters A1, the same that the tag takes.
+       Stated in the specification.
+     - Specification
+   * - X8
+     - The planned size did not count the silence counts.
+     - minor
+     - Size and RTL freeze sections give 44,061 cells.
+     - Synthesis
+   * - X9
+     - A lone start bit on one lane is joined to the next control word of
+       the other three, and that lane then stays one packet behind until
+       rx_rst_n. With packets of equal length FRAMING stops counting and
+       the mixed packets are accepted.
+     - major
+     - Open. The interface states the behaviour and the FRAMING count, and
+       the lane reset recovers. Realigning on a lone start bit needs a
+       change to lane_align that this release does not make.
+     - test=resets
+

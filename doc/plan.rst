@@ -351,7 +351,9 @@ The tag alone would take a silence of 8k + j sub-windows for one of j, and
 keep extremes from before the silence. The pipeline therefore also holds a
 3-bit silence count for each circuit in flip-flops. Every change of the
 sub-window index raises each count that is below four, and a write of the
-circuit's context in A3 sets its count to zero. A count of four in A1 sets
+circuit's context in A3 sets its count to zero. The context, and with it the
+tag, is written only for an accepted packet and for a late one. W is the
+index as the slot enters A1, the same index that the tag takes. A count of four in A1 sets
 all four slots to the delay, whatever the age. A context write in the same
 cycle as an index change wins, so a count can only lag the true number of
 sub-windows, and a slot is never cleared early. A change of K also moves the
@@ -629,11 +631,13 @@ Size
 
 The requirements plan about 35,000 cells, and the first plan estimated
 25,000 before BURST_DEPTH was set. Synthesis of the full design counts about
-40,300 cells, of which 9,800 are registers, with BURST_DEPTH at 40 (RTL at
-the commit that set it). The circuit table alone holds 21 bits for each of
-256 circuits in flip-flops (enable, length, two active bits, restart_pending
-and the 12-bit desired delay), about 5,400 registers with three 256:1 read
-selects, against the first estimate of 14 bits and 5,500 cells.
+44,100 cells, of which 10,500 are registers, with BURST_DEPTH at 40. The
+circuit table alone holds 21 bits for each of 256 circuits in flip-flops
+(enable, length, two active bits, restart_pending and the 12-bit desired
+delay), about 5,400 registers with three 256:1 read selects, against the
+first estimate of 14 bits and 5,500 cells. The arrival pipeline's silence
+counts add 3 bits for each circuit and a fourth 256:1 select, about 3,800
+cells (40,258 before them).
 
 BURST_DEPTH was set to the smallest depth that keeps the line rate, since no
 value within 32 to 56 comes near 35,000 (32 gives about 40,800 cells at the
@@ -642,17 +646,23 @@ next control word finds the FIFO holding the packet just committed (16
 words) and the tail of the one before it, which the writer is still popping
 because its command comes about six cycles after its last word. That needs
 at least 36 words, and the linerate bench run drops packets at 36 and none at
-40. The corrected planned size is therefore about 40,300 cells.
+40. The corrected planned size is therefore about 44,100 cells.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit cd6305f, the commit that set BURST_DEPTH to 40.
-Synthesis of it counts 40,258 cells (9,774 registers) with a cell area of
-430,010 um2, and the ten SRAMs add 2,376,255 um2. At 46% utilization and a
-1.25:1 outline this gives a core of 2761.84 x 2211.36 um and a die of
+The outline was fixed at commit cd6305f, the commit that set BURST_DEPTH to
+40. Synthesis of it counted 40,258 cells (9,774 registers) with a cell area
+of 430,010 um2, and the ten SRAMs add 2,376,255 um2. At 46% utilization and
+a 1.25:1 outline this gives a core of 2761.84 x 2211.36 um and a die of
 2783.92 x 2233.12 um (6,216,829 um2). The die is fixed from here on, and
-the outline check holds the layout to it. A later change to the RTL needs a
+the outline check holds the layout to it.
+
+The RTL changed once after that, at commit ce54940, which added the silence
+counts of the arrival pipeline because the testbench showed the 3-bit tag's
+alias slipping streams (design review X1). Synthesis of it counts 44,061
+cells (10,546 registers) with a cell area of 463,957 um2, which the fixed
+core holds at 46.5% utilization. A later change to the RTL needs a
 reason from a report, a review or a failing test.
 
 Verification
