@@ -323,9 +323,8 @@ modulo 4096. Differences of positions, delays and frame counts are taken as sign
 The delay tracker keeps, for each circuit, the smallest and largest delay in
 each of four sub-windows. A sub-window lasts ``2**K`` frames, with K from the
 CONTROL register: the sub-window index is bits K+2 to K of an 18-bit count of
-frames. An arrival in a new sub-window clears every sub-window that
-went stale since the circuit's last arrival. After each accepted or late
-packet the circuit's desired playout delay is set to
+frames, and sub-window n is held in slot n modulo 4. After each accepted or
+late packet the circuit's desired playout delay is set to
 
 ``D = Dmin + min(Dmax - Dmin + GUARD, 255)``
 
@@ -333,40 +332,28 @@ where Dmin is the smallest and Dmax the largest delay held over the four
 sub-windows, and GUARD is the guard band in bytes. A re-synchronization or the
 first packet of a circuit clears all four sub-windows first.
 
-The circuit keeps the sub-window index of its last arrival in a 3-bit tag, so
-silences are measured modulo eight sub-windows. An arrival 8k + j sub-windows
-after the circuit's last one (k at least 1, j from 0 to 3) is taken as an
-arrival j sub-windows later. The sub-windows that a silence of j would keep
-still hold extremes from before the silence, and with j = 0 the new delay is
-merged into the last arrival's sub-window. Silences of 8k + 4 to 8k + 7
-sub-windows clear all four, as they should. The old extremes stay in D for
-every arrival up to the end of the sub-window 3 - j after the first one, that
-is for at most four sub-windows (``4 * 2**K`` frames). Sequence checks, pages
-and stream positions do not use the tag.
+The silence of a circuit is the number of changes of the sub-window index
+since its last accepted or late packet. Other packets of the circuit, such as
+a duplicate or one dropped for lack of pages, leave it as it is. A packet in
+the same sub-window as the last one adds its delay to that sub-window's
+extremes. After a silence of one to three sub-windows the packet first clears
+the sub-windows that followed the last packet's one, up to and including its
+own, and keeps the others. After a silence of four sub-windows or more,
+however long, it clears all four, and D then follows the new delay alone.
+Sequence checks, pages and stream positions do not depend on the sub-windows.
 
-Re-centering then steers the stream towards that D and back, with at most one
-repeat or drop per page of 16 bytes as always. The outcome depends on the old
-delays:
+A write of CONTROL that gives the index a new value counts as one sub-window
+of silence, however far the index moves, and a write that leaves the index as
+it was counts as none. The next packet then clears the sub-windows that follow
+the last packet's index, up to and including the new one, counted modulo 8. A
+distance of four or more clears all four, and a distance of zero clears none
+unless the silence has reached four.
 
-- If none is above the new delay and the spread stays within 255 - GUARD, D is
-  the same as with the sub-windows cleared, and nothing changes.
-- If an old delay is above the new one, D is higher by the difference. A
-  stream that plays near the new D repeats bytes towards the higher one, and
-  drops as many again once the old extremes have left.
-- If the new delay exceeds the smallest old one by more than 255 - GUARD, D is
-  clamped at Dmin + 255, below the new delay plus GUARD. A stream that resumes
-  after a pause plays with P at about its new delay. Where that is more than H
-  above D, the stream drops a byte and then underruns once in every page until
-  the old extremes have left, and then repeats its way up to the new D.
-
-A silence in which packets are lost ends in a re-synchronization, which clears
-the sub-windows, whenever the gap exceeds G or 63 words. With the delay about
-unchanged that is always the case for K of 6 or more. At the reset value K =
-10 the alias therefore shows only when a stream pauses and resumes in order, or
-when the first packet after the silence is late. A pause taken for none is
-then about 8192 frames, twice the range of the frame count, so the new delay
-differs from the old one by the pause less 8192 frames, up to 1023 either way,
-and the wrong D can last 4096 frames, that is 256 pages.
+The sub-window of a packet is taken after its delay, while the packet is
+checked. An index change between the packet's last word and its commit can
+place the packet in the sub-window before or after the change, and can be left
+out of the circuit's silence. The silence then falls short of the number of
+changes by one, but it never exceeds it, so no sub-window is cleared early.
 
 Playout
 -------
