@@ -166,7 +166,7 @@ equiv: $(FLOW_DIR)/5_place.def
 # checks of the placed design
 FLOW_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 check-floorplan: $(FLOW_DIR)/5_place.def
-	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/2_floorplan.def --lef $(FLOW_LEFS)
+	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/2_floorplan.def --lef $(FLOW_LEFS) --pending signoff/pending
 
 # the check must fail on each bad case: FLOORPLAN_CASE names it
 FLOORPLAN_CASE ?= tests/cases/keepout_rows.def

@@ -13,13 +13,33 @@ parser.add_argument("--start", help="floorplan DEF, for the starting utilization
 parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
 parser.add_argument("--floorplan", default="flow/floorplan.toml")
 parser.add_argument("--settings", default="flow/settings.tcl")
+parser.add_argument("--pending", help="pending list: a row KEY/ITEM with its reason keeps a failing item open")
 args = parser.parse_args()
 
 targets = tomllib.loads(pathlib.Path(args.floorplan).read_text())
 failures = []
 
 
+# Items listed as open in the pending list, by name with spaces as underscores, with their reasons
+pending = {}
+if args.pending:
+    for line in pathlib.Path(args.pending).read_text().splitlines():
+        words = line.split(None, 1)
+        if words and words[0].startswith("check-floorplan/"):
+            pending[words[0][len("check-floorplan/"):]] = words[1].strip() if len(words) > 1 else ""
+seen = set()
+
+
 def report(name, ok, detail):
+    key = name.replace(" ", "_")
+    if key in pending:
+        seen.add(key)
+        if ok:
+            print(f"FAIL {name}: {detail}; nothing fails under its pending row, which must go", flush=True)
+            failures.append(name)
+        else:
+            print(f"OPEN {name}: {detail} [pending: {pending[key]}]", flush=True)
+        return
     print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
     if not ok:
         failures.append(name)
@@ -414,5 +434,14 @@ grid_layers = {layer for layer, _, shape in design.special_wires if shape != "DR
 report("grid layers", {"met4", "met5"} <= grid_layers and grid_layers <= {"met1", "met4", "met5"},
        f"supply straps and rails on {sorted(grid_layers)}, via fill aside")
 
-print(f"{len(failures)} of the floorplan checks failed" if failures else "floorplan: every check passed", flush=True)
+# A pending row must name an item that this run reports.
+for name in sorted(set(pending) - seen):
+    print(f"FAIL {name}: the pending list names an item that this check does not report", flush=True)
+    failures.append(name)
+if failures:
+    print(f"{len(failures)} of the floorplan checks failed", flush=True)
+elif seen:
+    print(f"floorplan: every check passed but {len(seen)} open in the pending list", flush=True)
+else:
+    print("floorplan: every check passed", flush=True)
 sys.exit(1 if failures else 0)

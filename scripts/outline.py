@@ -13,6 +13,7 @@ parser.add_argument("--start", required=True, help="floorplan DEF, for the start
 parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
 parser.add_argument("--frozen", default="", help="die width and height fixed at RTL freeze, as WIDTHxHEIGHT in um")
 parser.add_argument("--floorplan", default="flow/floorplan.toml", help="outline targets")
+parser.add_argument("--pending", help="pending list: a row KEY/ITEM with its reason keeps a failing item open")
 args = parser.parse_args()
 
 targets = tomllib.loads(pathlib.Path(args.floorplan).read_text())["outline"]
@@ -23,7 +24,26 @@ row_height = targets["row_height"]
 failures = []
 
 
+# Items listed as open in the pending list, by name with spaces as underscores, with their reasons
+pending = {}
+if args.pending:
+    for line in pathlib.Path(args.pending).read_text().splitlines():
+        words = line.split(None, 1)
+        if words and words[0].startswith("outline/"):
+            pending[words[0][len("outline/"):]] = words[1].strip() if len(words) > 1 else ""
+seen = set()
+
+
 def report(name, ok, detail):
+    key = name.replace(" ", "_")
+    if key in pending:
+        seen.add(key)
+        if ok:
+            print(f"FAIL {name}: {detail}; nothing fails under its pending row, which must go", flush=True)
+            failures.append(name)
+        else:
+            print(f"OPEN {name}: {detail} [pending: {pending[key]}]", flush=True)
+        return
     print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
     if not ok:
         failures.append(name)
@@ -102,5 +122,10 @@ final_used = sum(sizes.get(master, 0.0) for master in masters)
 print(f"info: {100 * final_used / (core_width * core_height):.1f}% of the core is used in the final layout, "
       f"every component included", flush=True)
 
-print(f"outline {'FAIL' if failures else 'PASS'}", flush=True)
+# A pending row must name an item that this run reports.
+for name in sorted(set(pending) - seen):
+    print(f"FAIL {name}: the pending list names an item that this check does not report", flush=True)
+    failures.append(name)
+opened = len(seen) if not failures else 0
+print(f"outline {'FAIL' if failures else 'OPEN' if opened else 'PASS'}" + (f": {opened} item pending" if opened else ""), flush=True)
 sys.exit(1 if failures else 0)

@@ -83,7 +83,7 @@ lane-table: $(TIMING_FIGURES)
 # outline and starting utilization
 outline: $(FLOW_DIR)/views/done
 	python3 scripts/outline.py --def $(SIGNOFF_DEF) --start $(FLOW_DIR)/2_floorplan.def --lef $(SCRIPT_LEFS) \
-		--frozen "$(FROZEN_OUTLINE)"
+		--frozen "$(FROZEN_OUTLINE)" --pending signoff/pending
 
 # four-state check of the control outputs on the final netlist
 xcheck-netlist: $(SCRIPT_SRAM_MODELS) $(SIGNOFF_NETLIST)
@@ -102,7 +102,8 @@ signoff-scripts:
 		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own sign-off scripts FAIL:$$failed"; exit 1; fi; \
-	echo "own sign-off scripts PASS"
+	if grep -q "^[^:[:space:]]*/" signoff/pending 2>/dev/null; then echo "own sign-off scripts PASS but for the open items of signoff/pending"; \
+	else echo "own sign-off scripts PASS"; fi
 
 # Each script must fail on its bad case in tests/cases.
 scripts-selftest: $(FLOW_DIR)/views/done
@@ -127,4 +128,9 @@ scripts-selftest: $(FLOW_DIR)/views/done
 		--lef $(SCRIPT_LEFS) --frozen 400x400 > $(SCRIPTS_DIR)/selftest/outline.log 2>&1
 	grep -q "^FAIL aspect" $(SCRIPTS_DIR)/selftest/outline.log
 	@echo "outline fails on tests/cases/outline_square.def as it should"
+	! python3 scripts/outline.py --def tests/cases/outline_square.def --start tests/cases/outline_square.def \
+		--lef $(SCRIPT_LEFS) --frozen 400x400 --pending tests/cases/pending_stale_rows > $(SCRIPTS_DIR)/selftest/pending.log 2>&1
+	grep -q "^FAIL cell views: .*nothing fails under its pending row" $(SCRIPTS_DIR)/selftest/pending.log
+	grep -q "^FAIL no_such_item: the pending list names" $(SCRIPTS_DIR)/selftest/pending.log
+	@echo "outline fails on the stale pending rows of tests/cases/pending_stale_rows as it should"
 	@echo "scripts selftest PASS"
