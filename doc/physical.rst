@@ -233,10 +233,24 @@ each at the slow corner, within the 3.5 ns insertion limit. The flow does
 not place that trunk by hand: ``flow/cts.tcl`` lets the router's tree
 builder build the whole core_clk tree with a skew bound of 0.4 ns and a
 clkbuf_16 root, and the aligned gaps give it the straight path down the
-middle. On the final layout the own clock script reads 3.12 ns of insertion
-and 0.42 ns of skew at ss, within both limits. The port budgets of
-6.0 ns (east) and 7.0 ns (north) count from the mean clock arrival at the
+middle. The SRAM clock pins are sinks of that tree like the registers, so
+the builder balances them at the registers' level. Leaves hold at most 14
+sinks: leaves of 16, the fanout limit, made the tree 0.3 ns later and its
+skew twice as large at the placement estimate. The port budgets of 6.0 ns
+(east) and 7.0 ns (north) count from the mean clock arrival at the
 registers, so the insertion delay does not eat into them.
+
+Each lane tree starts at its lane's clock mux. In shift the mux passes
+core_clk, and the lane registers must then sit near the core registers'
+mean arrival. ``flow/cts.tcl`` therefore feeds the mux's core_clk input from
+the core_clk tree through a trim cell and a clkbuf_16 at the tap and one
+repeater on the way to the west edge. It tries each trim cell with the tap
+whose arrival suits it, and keeps the pair that leaves the lane registers
+nearest the core mean in shift, measured with test_mode held at 1. The
+mux2_1 passes a falling edge about 0.4 ns slower than a rising one at ss, so
+the inverter that clocks the five falling-edge capture registers of a lane
+hangs on the net up the lane tree that brings them nearest the rising-edge
+registers in the worse of the two modes.
 
 Each lane clock feeds only its own capture registers and the write side of
 its FIFO, so its tree stays within about 150 um of the west pins. The data
@@ -336,6 +350,26 @@ it. The first register itself is a rising-edge one: scan_in may arrive half
 the shift period late, which would leave a falling-edge head no time (the
 first sign-off run read -2.8 ns on that path). The floorplan check counts the chains once
 they are stitched.
+
+scan_en reaches its 10,546 pins through a tree of its own, built at
+stitching by splitting the pins into quarters by place down to groups of
+16, with buf_8 above the leaves and buf_4 at them. Its long wires get
+repeaters every 250 um, none weaker than buf_4, since routed wires came out
+up to a third longer than the placement estimate and a buf_2 on such a wire
+missed the 0.5 ns slew limit at ss. The functional constraints hold scan_en
+at 0, which hides the tree's slew from the timer, so each slew repair after
+stitching lifts that case analysis and the hold on the tree while it runs.
+
+Shift paths run from a flop's output straight into the next scan input, so
+only hold can fail there. ``flow/shift_hold.tcl`` repairs shift hold with a
+margin of 0.2 ns. On the scan paths, hold from extracted wires read at most
+0.18 ns below the placement estimate, and 0.08 ns below it for 99.9% of
+them. The earlier margin of 0.45 ns had put a delay cell on almost every scan
+path (9,950 cells, 97,700 um2), where 0.2 ns takes 303 (1,640 um2) on the
+final layout.
+
+Every input port has a buffer of its own from placement on, and every load
+of a tie cell has its own tie cell, placed beside it.
 
 What was run
 ------------
