@@ -360,6 +360,12 @@ missed the 0.5 ns slew limit at ss. The functional constraints hold scan_en
 at 0, which hides the tree's slew from the timer, so each slew repair after
 stitching lifts that case analysis and the hold on the tree while it runs.
 
+The core reset net is built the same way at stitching, from the bypass mux
+of the core reset synchronizer (340 buffers for 3,840 pins). In shift,
+core_rst_n reaches every register through that mux within one period, and
+the repair after placement had strung the net into a chain of about 55
+buffers that met the 13.333 ns bound by 7.5 ps.
+
 Shift paths run from a flop's output straight into the next scan input, so
 only hold can fail there. ``flow/shift_hold.tcl`` repairs shift hold with a
 margin of 0.2 ns. On the scan paths, hold from extracted wires read at most
