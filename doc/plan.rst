@@ -5,10 +5,10 @@ Butare-JBM is the jitter buffer manager of a mobile backhaul chip. It takes
 the packets of up to 256 TDM circuits from four DDR lanes, stores their
 payload in pages of SRAM, tracks each circuit's packet delay, and plays each
 circuit out one byte per TDM frame to the mapper. It is one flat block in
-sky130hd, timed at 75 MHz on core_clk, with ten SRAM macros. What is seen at
-the ports is in Butare-JBM interface; this document describes how the block
-works inside. The floorplan, clock trees and power grid are in Butare-JBM
-physical design.
+sky130hd, timed at 75 MHz on core_clk, with ten SRAM macros. This
+specification describes how the block works inside. The behaviour at the
+ports is given in Butare-JBM interface, and the floorplan, clock trees and
+power grid in Butare-JBM physical design.
 
 Units
 -----
@@ -21,26 +21,27 @@ Units
      - Job
    * - lane_capture (x4)
      - rx_lclkN
-     - Rising-edge and falling-edge capture registers beside the pins; writes
-       valid lane cycles into the lane FIFO
+     - Rising-edge and falling-edge capture registers beside the pins, which
+       write valid lane cycles into the lane FIFO
    * - lane_fifo (x4)
      - rx_lclkN to core_clk
      - 8 entries of {start, byte}, Gray pointers, two-flop synchronizers
    * - lane_align
      - core_clk
-     - Pops all four lanes together; discards lanes that lack a start bit
+     - Pops all four lanes together and discards lanes that lack a start bit
        that others show
    * - packet_parser
      - core_clk
-     - Framing, length range, truncation, overflow; pushes payload words to
-       the burst FIFO and a descriptor to the arrival queue
+     - Checks framing, length range, truncation and overflow, and pushes
+       payload words to the burst FIFO and a descriptor to the arrival queue
    * - burst_fifo
      - core_clk
      - BURST_DEPTH payload words with a speculative write pointer
    * - arrival_pipeline
      - core_clk
-     - Four-cycle slot per arrival: sequence check, delay tracker, page
-       reservation, accept or drop, tail page; also carries disables
+     - Runs each arrival in a four-cycle slot (sequence check, delay
+       tracker, page reservation, accept or drop, tail page), and also
+       carries disables
    * - page_allocator
      - core_clk
      - Never-used counter, linked free list in u_link, two prefetched pages,
@@ -51,12 +52,13 @@ Units
        context of a new stream
    * - playout_engine
      - core_clk
-     - Mapper requests, six-cycle pipeline, re-centering, the only unit that
-       frees pages; chain walker for disables
+     - Serves mapper requests in a six-cycle pipeline and re-centers
+       streams. It is the only unit that frees pages, and its chain walker
+       handles disables
    * - circuit_table
      - core_clk
-     - Per-circuit flip-flops: enable, length, both active bits, desired
-       delay
+     - Per-circuit flip-flops for enable, length, both active bits and the
+       desired delay
    * - register_port
      - core_clk
      - Four-phase handshake, CONTROL, counters, circuit readback, disables
@@ -88,7 +90,7 @@ drives the address of another macro directly with at most a compare or a
      - Word N of every page in bank N, addressed by page
    * - u_link
      - 512x32
-     - Link entry of every page; the free list
+     - Link entry of every page, which also forms the free list
    * - u_ctx_playout
      - 256x32
      - Playout context of every circuit
@@ -107,11 +109,11 @@ drives the address of another macro directly with at most a compare or a
      - Meaning
    * - 8:0
      - next
-     - Next page of the chain, valid when next_valid is 1; next free page on
-       the free list
+     - Next page of the chain, valid when next_valid is 1, or the next free
+       page on the free list
    * - 9
      - next_valid
-     - The page is not the tail: next and fill are valid
+     - The page is not the tail, so next and fill are valid
    * - 10
      - restart
      - The next page starts a re-synchronized stream
@@ -217,23 +219,23 @@ u_window0 holds bits 31:0, u_window1 bits 63:32 and u_window2 bits 95:64.
 
 core_rst_n clears enable, length, both active bits and restart_pending.
 desired has no reset, because nothing reads it while the circuit is not
-active; the register port reads it as 0 then.
+active, and the register port reads it as 0 then.
 
 Pages and ownership
 -------------------
 
 A circuit's payload is packed word by word into a chain of 16-byte pages, in
-stream order. A page belongs to exactly one of: the never-used counter, the
-free list, the allocator's prefetch, the allocator's free queue, a packet
-that the payload writer is writing, or one circuit's chain from its head to
-its tail. Only the playout
-engine frees pages, and never the tail of a chain that is still active.
+stream order. At any time a page has a single owner, which is one of these:
+the never-used counter, the free list, the allocator's prefetch, the
+allocator's free queue, a packet that the payload writer is writing, or one
+circuit's chain from its head to its tail. Only the playout engine frees
+pages, and it does not free the tail of a chain that is still active.
 
 An in-order packet continues in the tail page's unused slots and then in new
-pages. A gap of lost packets closes the tail page: its link entry gets the
+pages. A gap of lost packets closes the tail page. Its link entry gets the
 missing words as fill, and the packet starts a new page. A
-re-synchronization also closes the tail page, with restart set, and the packet
-starts a new page. The first packet of a circuit starts a new chain.
+re-synchronization also closes the tail page, with restart set, and the
+packet starts a new page. The first packet of a circuit starts a new chain.
 
 The arrival pipeline counts the new pages that a packet needs and accepts it
 only if the free pages, less those promised to packets already accepted,
@@ -273,8 +275,8 @@ through reset synchronizers in each domain, so they only ever move one Gray
 step at a time.
 
 lane_align pops all four lanes in the same cycle when all four are not empty.
-If some heads show the start bit and others don't, it pops only those that
-don't, counts FRAMING, and passes nothing. While the lane reset is seen
+If some heads show the start bit and others do not, it pops only those that
+do not, counts FRAMING, and passes nothing. While the lane reset is seen
 (rx_rst_n through a synchronizer into core_clk) it pops every lane that is not
 empty and passes nothing. While the core alone is in reset, the read side of
 the lane FIFOs, which only the two resets together clear, keeps popping all
@@ -286,23 +288,23 @@ Parser and burst FIFO
 ~~~~~~~~~~~~~~~~~~~~~
 
 packet_parser takes one aligned word per cycle. A start word is a control
-word. If the length field is outside 1 to 16 the packet is dropped
-(MALFORMED) and its words are skipped by count. If the burst FIFO's free
-space is below the length, or the arrival queue (4 descriptors) is full, the
-packet is dropped (OVERFLOW) and skipped. Both are counted at the control
-word, and a skipped packet also ends at the next control word, which starts a
-new packet. Otherwise its payload words are
-written behind burst_fifo's speculative write pointer. When the last word is
-written the pointer is committed and the descriptor {circuit, sequence,
-length, timestamp} is pushed to the arrival queue, where the timestamp is
-the frame count of that cycle. A start word before the last word, or the lane
-reset, rolls the speculative pointer back and counts TRUNCATED. The
-timestamp comes from frame_timer, whose 18-bit frame count gives the 12-bit
-frame count and the sub-window index, bits K+2 to K. A word that is
-not a start word outside a packet is discarded and counted as FRAMING.
+word. Unless the packet is dropped as described below, its payload words
+are written behind burst_fifo's speculative write pointer. When the last word is written the pointer is
+committed and the descriptor {circuit, sequence, length, timestamp} is
+pushed to the arrival queue. The timestamp is the frame count of that cycle.
+It comes from frame_timer, whose 18-bit frame count gives the 12-bit frame
+count and the sub-window index (bits K+2 to K). The payload writer pops
+committed words only. burst_fifo is built from flip-flops, BURST_DEPTH words
+of 32 bits.
 
-The payload writer pops committed words only. burst_fifo is built from
-flip-flops, BURST_DEPTH words of 32 bits.
+If the length field is outside 1 to 16 the packet is dropped (MALFORMED)
+and its words are skipped by count. If the burst FIFO's free space is below
+the length, or the arrival queue (4 descriptors) is full, the packet is
+dropped (OVERFLOW) and skipped. Both are counted at the control word, and a
+skipped packet also ends at the next control word, which starts a new
+packet. A start word before the last word, or the lane reset, rolls the
+speculative pointer back and counts TRUNCATED. A word outside a packet that
+is not a start word is discarded and counted as FRAMING.
 
 Arrival pipeline
 ~~~~~~~~~~~~~~~~
@@ -317,8 +319,8 @@ else the next descriptor.
    * - Cycle
      - Work
    * - A0
-     - Address u_ctx_arrival and u_window0..2 on port 1 with the circuit;
-       read enable, length and arrival_active from the circuit table
+     - Address u_ctx_arrival and u_window0..2 on port 1 with the circuit.
+       Read enable, length and arrival_active from the circuit table
    * - A1
      - Register the read data. Compute the packet's position ``4*L*S``,
        the expected position ``4*L*E``, the sequence difference ``S - E``,
@@ -335,12 +337,12 @@ else the next descriptor.
    * - A0 of the next slot
      - Its port 1 read is latched after the A3 write, so it sees it
 
-Pages needed: with ``u`` words in the tail page, an in-order packet of L words
-needs ``ceil(max(0, L - (4 - u)) / 4)`` new pages; a packet after a gap, a
-re-synchronization or the first packet needs ``ceil(L / 4)``.
+With ``u`` words in the tail page, an in-order packet of L words needs
+``ceil(max(0, L - (4 - u)) / 4)`` new pages. A packet after a gap, a
+re-synchronization and the first packet of a circuit need ``ceil(L / 4)``.
 
-Sub-windows: with W the current 3-bit sub-window index and T the circuit's
-tag, the age is ``(W - T) mod 8``. Slot ``W mod 4`` is the current slot. At
+For the sub-windows, let W be the current 3-bit sub-window index and T the
+circuit's tag. The age is then ``(W - T) mod 8``. Slot ``W mod 4`` is the current slot. At
 age 0 the current slot's extremes take the delay in. At age 1 to 3 every slot
 from ``T + 1`` to ``W`` (modulo 4) is set to the delay for both extremes, and
 the others are kept. At age 4 or more, on the first packet and on a
@@ -353,8 +355,8 @@ keep extremes from before the silence. The pipeline therefore also holds a
 sub-window index raises each count that is below four, and a write of the
 circuit's context in A3 sets its count to zero. The context, and with it the
 tag, is written only for an accepted packet and for a late one. W is the
-index as the slot enters A1, the same index that the tag takes. A count of four in A1 sets
-all four slots to the delay, whatever the age. A context write in the same
+index as the slot enters A1, the same index that the tag takes. A count of
+four in A1 sets all four slots to the delay, whatever the age. A context write in the same
 cycle as an index change wins, so a count can only lag the true number of
 sub-windows, and a slot is never cleared early. A change of K also moves the
 index, and counts as one sub-window. After reset every count is four.
@@ -392,8 +394,8 @@ Payload writer
 
 The writer writes one payload word per cycle on port 0 of bank ``slot`` at
 address ``page``. In append mode the first ``4 - used`` words go to the old
-tail's free slots. The remaining words fill new pages: middle pages popped
-from the prefetch, then last_page. The writer stalls while the prefetch is
+tail's free slots. The remaining words fill new pages, first the middle
+pages popped from the prefetch and then last_page. The writer stalls while the prefetch is
 empty.
 
 Link entries go to a 4-entry queue in front of the allocator's port 0
@@ -401,14 +403,26 @@ arbiter, in this order: each middle page once its successor is known
 (``next_valid``, words 4), then last_page (tail, its word count), and last
 the old tail page, whose entry commits the packet. No reader can reach a new
 page before the commit, so only the commit needs every other entry of the
-packet to have landed. The commit is: in append mode its new
-word count and, if new pages were used, next and next_valid; in gap mode
-next, next_valid and fill; in restart mode next, next_valid and restart. All
-payload words are written before the commit, and every new page's entry is
-written before the entry that links it. For the first packet (new mode) the
-commit is the write of the playout context {head = first page, offset 0,
-starting 1} on u_ctx_playout port 0, with playout_active set in the same
-cycle, once every link entry queued before it has landed.
+packet to have landed. All payload words are written before the commit, and
+each new page's entry is written before the entry that links it. The commit
+depends on the mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Commit
+   * - append
+     - The old tail's entry with its new word count, and with next and
+       next_valid if new pages were used
+   * - gap
+     - The old tail's entry with next, next_valid and fill
+   * - restart
+     - The old tail's entry with next, next_valid and restart
+   * - new (first packet)
+     - The write of the playout context {head = first page, offset 0,
+       starting 1} on u_ctx_playout port 0, with playout_active set in the
+       same cycle, once every link entry queued before it has landed
 
 A disable command waits until every link entry queued before it has landed
 and hands {circuit, tail} to the playout engine's walker. A disable of a
@@ -420,23 +434,25 @@ Page allocator
 
 After core_rst_n pages 0 to 511 are never used. The prefetch holds up to two
 pages. It is filled from the never-used counter while pages remain there,
-and otherwise by the free-list chase: a port-0 read of ``u_link[free_head]``,
-whose next field becomes the new free head one cycle later. A freed page is
-pushed by writing ``{next = free_head}`` into its entry and making it the free
-head; a push or a second chase in the cycle before the chase's read data has
-updated the free head waits, so that neither links to nor takes a page that
-the chase has taken. When the arrival pipeline and the writer take a page in
+and otherwise by the free-list chase. The chase is a port-0 read of
+``u_link[free_head]``, whose next field becomes the new free head one cycle
+later. The free count is the sum of never-used pages, the free list length
+and the prefetch. When the arrival pipeline and the writer take a page in
 the same cycle, the arrival pipeline gets the first prefetched page and the
-writer the second, or the writer waits a cycle. Freed pages wait in a 4-entry free queue. The free count is the sum of
-never-used pages, the free list length and the prefetch. Port 0 of u_link
-serves, in this order of priority, the chase read, a push, and a link entry
-from the writer.
+writer the second, or the writer waits a cycle.
+
+Freed pages wait in a 4-entry free queue. A freed page is pushed by writing
+``{next = free_head}`` into its entry and making it the free head. A push or
+a second chase in the cycle before the chase's read data has updated the
+free head waits, so that it neither links to nor takes a page that the chase
+has taken. Port 0 of u_link serves, in this order of priority, the chase
+read, a push, and a link entry from the writer.
 
 Playout engine
 ~~~~~~~~~~~~~~
 
 A request runs through a fixed pipeline. pl_req in cycle n is registered at
-the edge that ends cycle n (E1); pl_valid is registered at E6 and is high in
+the edge that ends cycle n (E1). pl_valid is registered at E6 and is high in
 cycle n + 6.
 
 .. list-table::
@@ -453,12 +469,11 @@ cycle n + 6.
    * - E3
      - Register playout_active, restart_pending and desired from the
        circuit table. Take the context from the read data, or from the
-       bypass register
-       when the circuit was written back since (the bypass register holds
-       the last context written to u_ctx_playout, by any unit). u_link port 1
-       latches the head page; the payload bank ``offset[3:2]`` latches the
-       head page. Compare the head page with the address of the u_link port 0
-       write landing at E3
+       bypass register when the circuit was written back since (the bypass
+       register holds the last context written to u_ctx_playout, by any
+       unit). u_link port 1 latches the head page, and so does the payload
+       bank ``offset[3:2]``. Compare the head page with the address of the
+       u_link port 0 write landing at E3
    * - E4
      - Register the link entry (or the port 0 write data on a hit) and the
        payload word. Bank 0 port 1 latches the link entry's next page
@@ -470,28 +485,39 @@ cycle n + 6.
        u_ctx_playout port 0, and update the bypass register. Push the freed
        page to the free queue
 
-With end = ``4*words + 4*fill`` and P the playout delay ``frame count -
-(position + offset)``, the decision at E5 is:
+Let end be ``4*words + 4*fill`` and P the playout delay ``frame count -
+(position + offset)``. The decision at E5 follows the offset and the link
+entry, and the first row that applies decides.
 
-- offset below ``4*words``: the byte is ``offset[1:0]`` of the head word;
-- offset below end: the idle byte, not an underrun;
-- offset at end and next_valid set, restart clear: byte 0 of bank 0's word;
-  the head becomes next, offset 1, slipped clear, and the old head is freed;
-- offset at end and next_valid and restart set: the head becomes next,
-  offset 0, starting set, the old head is freed, and the answer is an
-  underrun;
-- offset at end, next_valid clear: an underrun.
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Decision
+   * - offset below ``4*words``
+     - The byte is ``offset[1:0]`` of the head word
+   * - offset below end
+     - The idle byte, not an underrun
+   * - offset at end, next_valid set and restart clear
+     - Byte 0 of bank 0's word. The head becomes next, offset 1, slipped
+       clear, and the old head is freed
+   * - offset at end, next_valid and restart set
+     - The head becomes next, offset 0, starting set, the old head is
+       freed, and the answer is an underrun
+   * - offset at end, next_valid clear
+     - An underrun
 
 In the starting state the request answers an underrun unless P is at least D,
 in which case it leaves the starting state and plays as above. Repeats and
-drops follow Butare-JBM interface; a drop needs ``offset + 2 <= end``.
+drops follow Butare-JBM interface, Playout. A drop needs
+``offset + 2 <= end``.
 
-A request that finds its circuit not active only answers: it reads no link
+A request that finds its circuit not active only answers. It reads no link
 entry or payload word, writes nothing back, frees nothing and leaves
 restart_pending alone. The write-back on port 0 has priority over the
-writer's context write, which waits. Requests are at least four cycles apart, so at most two are in flight,
-and the bypass register covers the one whose read is latched at the same
-edge as the other's write-back.
+writer's context write, which waits. Requests are at least four cycles
+apart, so at most two are in flight, and the bypass register covers the one
+whose read is latched at the same edge as the other's write-back.
 
 The walker clears playout_active for the circuit, waits seven cycles, reads
 the head page on u_ctx_playout port 0 in a cycle without a write there, and
@@ -574,7 +600,7 @@ playout request every 4 cycles.
      - write
      - 1/4
 
-u_link port 0 stays below one access per cycle in all: with 3-word packets
+u_link port 0 stays below one access per cycle in all. With 3-word packets
 and a walk under way it peaks at 3/16 + 1/16 + 1/4 + 7/16 = 15/16.
 
 Clocks, resets and modes
@@ -629,9 +655,10 @@ core_rst_n is still answered.
 Size
 ----
 
-The requirements plan about 35,000 cells, and the first plan estimated
-25,000 before BURST_DEPTH was set. Synthesis of the full design counts about
-44,100 cells, of which 10,500 are registers, with BURST_DEPTH at 40. The
+The block was planned at about 35,000 cells, and the first estimate, made
+before BURST_DEPTH was set, was 25,000 cells. Synthesis of the full design
+counts about 44,100 cells, of which 10,500 are registers, with BURST_DEPTH
+at 40. The
 circuit table alone holds 21 bits for each of 256 circuits in flip-flops
 (enable, length, two active bits, restart_pending and the 12-bit desired
 delay), about 5,400 registers with three 256:1 read selects, against the
@@ -668,9 +695,10 @@ reason from a report, a review or a failing test.
 Verification
 ------------
 
-The Python reference model in model/ follows this document and Butare-JBM
-interface at transaction level: it computes each circuit's stream, the
-packet check outcomes and the expected playout bytes. The self-checking
-testbench in tb/ is written from Butare-JBM interface. Two Murphi models in
-model/ check page ownership, order and deadlock, and the arrival and playout
-pipelines cycle by cycle; ``make model`` runs them.
+The Python reference model in model/ follows this specification and
+Butare-JBM interface at transaction level. It computes each circuit's
+stream, the packet check outcomes and the expected playout bytes. The
+self-checking testbench in tb/ is written from Butare-JBM interface. Two
+Murphi models in model/ check page ownership, order and deadlock, and the
+arrival and playout pipelines cycle by cycle. You run them with
+``make model``, and Butare-JBM models gives their sizes and results.
