@@ -5,8 +5,8 @@ Butare-JBM buffers the packets of up to 256 TDM circuits and plays each circuit
 out one byte per TDM frame. Packets arrive from the classifier on four
 source-synchronous lanes. The TDM mapper asks for one byte of one circuit at a
 time and gets it back exactly six core cycles later. Software configures the
-circuits through a four-phase register port. This document gives everything
-that can be seen at the ports, and is the reference for the testbench.
+circuits through a four-phase register port. This guide describes what you
+can see at the ports, and the testbench is written from it.
 
 All signals are active high unless the name ends in ``_n``. A cycle means a
 core_clk cycle unless a lane cycle is named.
@@ -28,7 +28,7 @@ Ports
      - 1
      -
      - north
-     - Core clock, 75 MHz (13.333 ns); 25 MHz in scan shift
+     - Core clock, 75 MHz (13.333 ns), or 25 MHz in scan shift
    * - core_rst_n
      - in
      - 1
@@ -94,7 +94,7 @@ Ports
      - 1
      - core_clk
      - east
-     - No stream byte was available; pl_data holds the idle byte
+     - No stream byte was available, and pl_data holds the idle byte
    * - cfg_req
      - in
      - 1
@@ -174,7 +174,7 @@ The classifier drives the same word on all four lanes in the same lane cycle.
 The lanes may arrive up to one lane cycle apart. Inputs are valid 2.4 ns
 either side of each lane clock edge at the pins.
 
-A packet is one control word followed by exactly as many payload words as its
+A packet is one control word followed by as many payload words as its
 length field says. Lane cycles with the valid bit at 0 may appear anywhere.
 
 Each lane holds up to eight lane cycles that the core has not taken yet. The
@@ -250,14 +250,15 @@ its fate. Each outcome has a counter (see Registers).
      - Packet dropped
      - MALFORMED
    * - First packet of a circuit since it was enabled
-     - Accepted, if pages allow (see NOPAGE below); it starts the circuit's
-       stream
+     - Accepted if pages allow (see NOPAGE below), and it starts the
+       circuit's stream
      - ACCEPTED
    * - Sequence number one below the expected one
      - Packet dropped as a duplicate
      - DUPLICATE
    * - Sequence number 2 to 32768 below the expected one
-     - Packet dropped as late; its delay still updates the delay tracker
+     - Packet dropped as late, but its delay still updates the delay
+       tracker
      - LATE
    * - Not enough free pages for the whole packet, counting pages promised to
        packets already accepted (this applies to every accepted case,
@@ -269,45 +270,47 @@ its fate. Each outcome has a counter (see Registers).
      - ACCEPTED
    * - Sequence number 1 to G above the expected one, with G the gap limit,
        and the missing words (gap times length) at most 63
-     - Accepted; the missing packets are counted as lost and played as the
+     - Accepted. The missing packets are counted as lost and played as the
        idle byte
      - ACCEPTED, LOST (by the number of missing packets)
    * - Any other sequence number
-     - Accepted as a re-synchronization: the circuit's stream restarts with
+     - Accepted as a re-synchronization. The circuit's stream restarts with
        this packet after the bytes already buffered are played
      - ACCEPTED, RESYNC
 
 The duplicate and late rules apply only to a circuit that has started its
-stream. A skipped packet's control word is counted at once; a control word
-inside a skipped packet starts a new packet, and the skipped one counts no
+stream. The expected sequence number is the last accepted one plus one. A
+packet dropped for lack of pages leaves it unchanged, so the next packet
+sees a gap and the dropped packet's bytes are played as the idle byte.
+
+At line rate, packets of three words or more are taken without loss. One-
+and two-word packets fill the arrival queue and are dropped as OVERFLOW. A
+skipped packet's control word is counted at once. A control word inside a
+skipped packet starts a new packet, and the skipped one counts no
 TRUNCATED. FRAMING counts each cycle in which the lane aligner discards lane
 words and each payload word outside a packet, so it can step by two in one
-cycle. At line rate, packets of three words or more are taken without loss;
-one- and two-word packets fill the arrival queue and are dropped as OVERFLOW.
+cycle.
 
 Lanes that disagree on the start bit are taken for lanes that arrive apart.
 The aligner holds the lanes that show the start bit and discards the lane
 cycles of the others, one FRAMING for each, until they show it too, and then
-passes the four heads as one control word. A lone start bit on one lane
-outside a control word is therefore joined to the next control word of the
-other three lanes. The aligner counts one FRAMING for each lane cycle that the
-other lanes carry from the lone start bit up to that control word, and one for
-each payload word of its packet, which it discards on those lanes. From then on
-the lane with the lone start bit runs one packet behind. Every later word
-combines that lane's byte of the previous packet with the other lanes' bytes
-of the current one, and Packet checks decide the fate of each such packet. The
-aligner counts one FRAMING for each word by which two consecutive packets
-differ in length, so with packets of equal length it stops counting while
-packets are accepted with one wrong byte in every word. The parser counts its
-own FRAMING as for any packet. Only rx_rst_n realigns the lanes.
-The outcome is fixed while the held lane is at most three lane cycles ahead
-of the others, which holds for packets of one and two words. A lane further
-ahead fills its lane FIFO, whose two sides see each other's pointers two clock
-edges late, and loses lane cycles as described in Lanes.
+passes the four heads as one control word.
 
-The expected sequence number is the last accepted one plus one. A packet
-dropped for lack of pages leaves it unchanged, so the next packet sees a gap
-and the dropped packet's bytes are played as the idle byte.
+A lone start bit on one lane outside a control word is therefore joined to the
+next control word of the other three lanes. The aligner counts one FRAMING for
+each lane cycle that the other lanes carry from the lone start bit up to that
+control word, and one for each payload word of its packet, which it discards
+on those lanes. From then on the lane with the lone start bit runs one packet
+behind. Every later word combines that lane's byte of the previous packet with
+the other lanes' bytes of the current one, and Packet checks decide the fate
+of each such packet. The aligner counts one FRAMING for each word by which two
+consecutive packets differ in length, so with packets of equal length it stops
+counting while packets are accepted with one wrong byte in every word. The
+parser adds its FRAMING counts as for any packet. Only rx_rst_n realigns the
+lanes. The outcome is fixed while the held lane is at most three lane cycles
+ahead of the others, which holds for packets of one and two words. A lane
+further ahead fills its lane FIFO, whose two sides see each other's pointers
+two clock edges late, and loses lane cycles as described in Lanes.
 
 Stream positions and delay
 --------------------------
@@ -322,8 +325,8 @@ modulo 4096. Differences of positions, delays and frame counts are taken as sign
 
 The delay tracker keeps, for each circuit, the smallest and largest delay in
 each of four sub-windows. A sub-window lasts ``2**K`` frames, with K from the
-CONTROL register: the sub-window index is bits K+2 to K of an 18-bit count of
-frames, and sub-window n is held in slot n modulo 4. After each accepted or
+CONTROL register. The sub-window index is bits K+2 to K of an 18-bit count
+of frames, and sub-window n is held in slot n modulo 4. After each accepted or
 late packet the circuit's desired playout delay is set to
 
 ``D = Dmin + min(Dmax - Dmin + GUARD, 255)``
@@ -368,8 +371,8 @@ and pl_underrun high, and it is counted in SPACING.
 
 The play position of a circuit is the stream position of the next byte to
 play. The playout delay P is the frame count in the request's cycle minus the
-play position. P and D are compared as the signed 12-bit difference P - D. A served
-request of an active circuit gives one of these answers:
+play position. P and D are compared as the signed 12-bit difference P - D.
+A served request gives one of these answers, by the state of its circuit:
 
 .. list-table::
    :header-rows: 1
@@ -382,15 +385,15 @@ request of an active circuit gives one of these answers:
      - idle byte
      - 1
      - unchanged
-   * - Starting: the stream (or a re-synchronized stream) has bytes, but the
-       playout delay is below the desired delay D
+   * - Starting, where the stream (or a re-synchronized stream) has bytes
+       but the playout delay is below the desired delay D
      - idle byte
      - 1
      - unchanged
    * - Byte at the play position is buffered
      - that byte
      - 0
-     - +1, or +0 (repeat) or +2 (drop), see below
+     - +1, or +0 (repeat) or +2 (drop) as described below
    * - Play position lies in a gap of lost packets
      - idle byte
      - 0
@@ -410,10 +413,10 @@ not move (a repeat, counted in REPEATS). If ``P > D + H`` the byte is played
 and the play position moves by two (a drop, counted in DROPS), unless that
 would move it past the end of the page that holds the byte. H is the
 hysteresis. A circuit makes at most one repeat or drop per page of 16 bytes
-that it plays: the limit is re-armed when the play position moves to the next
-page. Only a request that plays a byte of the page it starts in can slip; the
-request that moves to the next page plays that page's first byte and does not
-slip. A jitter-free stream, and a stream whose jitter stays inside the delay
+that it plays, and the limit is re-armed when the play position moves to the
+next page. Only a request that plays a byte of the page it starts in can
+slip. The request that moves to the next page plays that page's first byte
+and does not slip. A jitter-free stream, and a stream whose jitter stays inside the delay
 window, never slips.
 
 After a re-synchronization the bytes buffered before it are played first,
@@ -551,7 +554,8 @@ A write to CIRCUIT[c] acts as follows:
      - Effect
    * - disabled
      - 1, length 1 to 16
-     - Circuit enabled with that length; its next packet starts its stream
+     - Circuit enabled with that length, and its next packet starts its
+       stream
    * - disabled
      - 1, length 0 or above 16
      - Ignored
@@ -560,10 +564,10 @@ A write to CIRCUIT[c] acts as follows:
      - Length stored, circuit stays disabled
    * - enabled
      - 1
-     - Ignored: disable a circuit before changing its length
+     - Ignored. You must disable a circuit before you change its length
    * - enabled
      - 0
-     - Disable: later packets are dropped at once, packets already accepted
+     - Disable. Later packets are dropped at once, packets already accepted
        are written, then every page of the circuit is freed and the write is
        acknowledged
 
@@ -587,18 +591,18 @@ fixed as follows.
      - The second sees the first one's play position
    * - A register write that disables a circuit, against an arrival or a
        request for it
-     - Packets taken by the arrival pipeline before the disable are written;
-       later ones are dropped (DISABLED). Requests made once the disable has
+     - Packets taken by the arrival pipeline before the disable are
+       written, and later ones are dropped (DISABLED). Requests made once the disable has
        reached the playout engine answer as not active.
    * - A register read of CIRCUIT[c] against an arrival on c
-     - The read returns the value before or after the arrival; the order is
+     - The read returns the value before or after the arrival. The order is
        free
    * - A page freed by playout and a page taken by the allocator in one cycle
-     - Both happen; a freed page can be taken again at the earliest one cycle
-       after it is on the free list
+     - Both happen. A freed page can be taken again one cycle after it is on
+       the free list at the earliest
    * - Free pages run out
-     - New packets are dropped whole (NOPAGE); accepted packets always get
-       their pages
+     - New packets are dropped whole (NOPAGE), while accepted packets always
+       get their pages
 
 Resets
 ------
@@ -612,8 +616,9 @@ asynchronous on assertion and released synchronously inside the block.
    * - Reset
      - Effect
    * - core_rst_n alone
-     - The core forgets every circuit: all circuits disabled and not active,
-       all pages free, counters and CONTROL at their reset values. cfg_ack
+     - The core forgets every circuit. All circuits are disabled and not
+       active, all pages are free, and the counters and CONTROL are at their
+       reset values. cfg_ack
        stays low. A playout request is still answered six cycles later, with
        the idle byte 0xFF and pl_underrun high. The lane FIFOs keep draining
        all four lanes together and discard what they hold. After the
@@ -629,8 +634,8 @@ asynchronous on assertion and released synchronously inside the block.
      - As core_rst_n, and the lane FIFOs are emptied.
 
 The core releases its reset two cycles after core_rst_n rises. A request made
-before then is answered as during reset; a request in the first cycle after
-that is served normally. A register request that is high when the core leaves
+before then is answered as during reset, and a request in the first cycle
+after that is served normally. A register request that is high when the core leaves
 reset is served. rx_rst_n must stay asserted for at least two lane cycles and
 three core cycles. Packets whose last word the core has taken before the lane
 reset reaches it are kept. With the four lanes in phase, the first lane cycle
@@ -642,7 +647,7 @@ packet may be lost or combined off by one word.
 Scan
 ----
 
-In scan shift test_mode and scan_en are 1 and core_clk runs at 25 MHz. Every
-register, the lane registers included, is clocked by core_clk, and every
-reset synchronizer takes core_rst_n. There are eight chains, scan_in[i] to
+For scan shift you drive test_mode and scan_en to 1 and run core_clk at
+25 MHz. Every register, the lane registers included, is then clocked by
+core_clk, and each reset synchronizer takes core_rst_n. There are eight chains, scan_in[i] to
 scan_out[i].
