@@ -12,9 +12,10 @@ size at which requests collide.
 Running the models
 ------------------
 
-``make model`` builds each model with Rumur, compiles the verifier with
-``-O2 -mcx16``, runs it on 4 threads and fails on any error, on an unreached
-cover, or when a run takes more than 300 s. The logs are in build/models/.
+You run the models with ``make model``. It builds each model with Rumur,
+compiles the verifier with ``-O2 -mcx16``, runs it on 4 threads and fails on
+any error, on an unreached cover, or when a run takes more than 300 s. The
+logs are in build/models/.
 The pipeline model runs twice, at two sizes (pipelines and pipelines_pages).
 The target also runs ``model-decisions``, which sets each rule constant of a
 model to false in turn and expects a counterexample, so every check is seen to
@@ -52,11 +53,11 @@ is not part of CI.
 
 Both models check these properties in every state:
 
-- Every page has exactly one owner: the never-used counter, the free list,
-  the prefetch, the free queue (pipeline model), a packet being written, or
-  one circuit's chain. The free list, prefetch and chains are walked and
-  compared with that owner, so a page on two lists is found.
-- A page is freed only from its own circuit's chain, never twice, and never
+- Every page has a single owner, which is the never-used counter, the free
+  list, the prefetch, the free queue (pipeline model), a packet being
+  written, or one circuit's chain. The free list, prefetch and chains are
+  walked and compared with that owner, so a page on two lists is found.
+- A page is freed only from the chain of its circuit, at most once, and not
   while it is the tail of an active chain.
 - Every active chain runs from the playout head through committed link
   entries to its tail, with no loop.
@@ -66,13 +67,14 @@ Both models check these properties in every state:
 - restart_pending is set only while a re-synchronization lies ahead of the
   play position.
 - Accepted packets always find their promised pages.
-- Deadlock freedom: from any state, once traffic stops and every circuit is
-  disabled, every page comes back to the free pages. A state on that way
-  that cannot make progress is reported as a deadlock.
+- No state deadlocks. From any state, once traffic stops and all circuits
+  are disabled, every page comes back to the free pages. A state on that
+  way that cannot make progress is reported as a deadlock.
 
-An unexpected message is an error: a second circuit handed to a busy walker,
-a new stream for a circuit that plays, a link entry for a page that the
-packet does not own, or an acknowledge with no disable waiting.
+An unexpected message is an error. Such messages are a second circuit
+handed to a busy walker, a new stream for a circuit that plays, a link entry
+for a page that the packet does not own, and an acknowledge with no disable
+waiting.
 
 Message model
 -------------
@@ -82,8 +84,8 @@ check against promised pages, the last-page take and its stalls), the
 register port (enable, disable), the writer with its command queue and link
 queue, the new-stream commit, the allocator (never-used counter, prefetch,
 free list), the playout engine as one atomic step per request, and the
-walker. Descriptors come in any order for either circuit: in order, after a
-gap of one packet, re-synchronized, late, or duplicate. Requests make any
+walker. Descriptors come in any order for either circuit, and each may be in
+order, after a gap of one packet, re-synchronized, late, or a duplicate. Requests make any
 choice of P against D, so a stream may start, repeat or drop wherever the
 specification allows it.
 
@@ -151,7 +153,7 @@ circuit's requests, the write-back against the new-stream write, a freed page
 against a walker push) is two circuits and three pages. The allocator's
 hazards need more free pages than that, so the same model also runs with one
 circuit and six pages. Each run leaves something out to stay inside five
-minutes: the two-circuit run makes no repeats or drops, and the six-page run
+minutes. The two-circuit run makes no repeats or drops, and the six-page run
 sends no re-synchronizations. Every circuit carries 5-word packets, which
 span pages and need a middle page after a full tail.
 
@@ -171,9 +173,9 @@ Findings
 
 Each finding is a case that fails on the specification as written. The model
 keeps a constant for each rule that it needed, and ``model-decisions`` shows
-the counterexample without it. F1 and F2 were found on the first text and are
-settled in the specification (Butare-JBM design review, V2 and V7). F3 to F6
-are open there, and the models follow the decision given.
+the counterexample without it. F1 and F2 were found on the first version of
+the specification and are settled in it (Butare-JBM design review, V2 and
+V7). F3 to F6 are open there, and the models follow the decision given.
 
 .. list-table::
    :header-rows: 1
