@@ -5,27 +5,27 @@ Butare-JBM is signed off as one flat block. The installed ``signoff``
 command judges the design, the testbench, the netlists and the routed layout
 against ``signoff/butare_jbm.toml``, in the functional and the scan shift
 mode, at the slow (ss_100C_1v60) and fast (ff_n40C_1v95) corners and at the
-typical one. A few targets of the specification are not measured by the
-command, and the project's own scripts in ``scripts/`` check those. The
+typical one. The command does not measure a few targets of the
+specification, and the project's scripts in ``scripts/`` check those. The
 block is signed off when one run of the command ends in SIGNOFF PASS and
-every own script passes on the same layout.
+each of those scripts passes on the same layout.
 
 Running the sign-off
 --------------------
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS, runs the
-command and then the own scripts. You can also run the parts alone from the
-project root:
+command and then the project's scripts. You can also run the parts alone
+from the project root:
 
 .. code-block:: sh
 
    signoff run signoff/butare_jbm.toml     # every check of the command
-   make signoff-scripts                    # the own scripts below
-   make scripts-selftest                   # each own script on its bad cases
+   make signoff-scripts                    # the project's scripts below
+   make scripts-selftest                   # each script on its bad cases
    make xcheck-selftest                    # the four-state check on its bad cases
 
 The command writes ``build/signoff/butare_jbm/report.json`` and the logs of
-each tool. The own scripts work in ``build/scripts``. Each prints its
+each tool. The project's scripts work in ``build/scripts``. Each prints its
 progress and one PASS or FAIL line per item, ends with a PASS or FAIL
 verdict and exits non-zero on a failure. A script that cannot run, for
 example because its layout or netlist is missing, fails as well. Every miss
@@ -106,7 +106,7 @@ The script traces each chain in the netlist from scan_in[N] through the
 scan inputs (SCD) of its flops to scan_out[N], through any buffers and
 inverters, and fails on a fork, a loop, a wrong end, a flop left out of
 every chain, or a flop whose clock does not come from core_clk in test mode.
-It then simulates the netlist with the kit's cell models in four states and
+It then simulates the netlist with the PDK's cell models in four states and
 zero delay, from an unknown start, with test_mode and scan_en at 1,
 core_rst_n held high and core_clk at 25 MHz. The lane clocks run at their
 own rate, so a clock mux that passes them breaks the chain. A random pattern
@@ -130,7 +130,7 @@ Clock skew and insertion
 corner, four in all, with that mode's constraints and propagated clocks. It
 takes the parasitics from the sign-off run
 (``build/signoff/butare_jbm/parasitics``) when they are newer than the
-layout, and otherwise extracts them with the kit's maximum (ss) or minimum
+layout, and otherwise extracts them with the PDK's maximum (ss) or minimum
 (ff) RC rules. A layout without routing only gets placement estimates, and
 both timing scripts then fail. The insertion of a clock is the latest
 arrival at any of its register and macro clock pins, and its skew is the
@@ -161,8 +161,8 @@ every clock, mode and corner. It does not judge it against a limit. On the
 final layout it reads 0.848 ns. That is core_clk in shift mode at ss,
 between ``u_playout_engine.byte_4[5]`` (3.139 ns) and the five falling-edge
 capture registers of lane 3, ``g_lane[3].u_capture.fall_nibble[0]`` to
-``[3]`` and ``fall_start`` (3.987 ns). The own script read 0.569 ns on the
-same layout for three reasons:
+``[3]`` and ``fall_start`` (3.987 ns). The project's clock script read
+0.569 ns on the same layout, for three reasons:
 
 - It measured the functional mode only, where those registers are on
   rx_lclk3. This accounts for most of the difference.
@@ -242,17 +242,18 @@ flop of a chain, and six of those flops hold data without a reset. In
 functional operation scan_out carries no information. With it included the
 netlist run fails on scan_out alone.
 
-``make xcheck`` runs the RTL with the kit's SRAM models. ``make
+``make xcheck`` runs the RTL with the PDK's SRAM models. ``make
 xcheck-netlist`` runs the final netlist (``SIGNOFF_NETLIST``) with the same
-gate-level set-up as the scan shift simulation: the kit's cell models in
-zero delay from an unknown start. Each run takes about a second.
+gate-level set-up as the scan shift simulation, which uses the PDK's cell
+models in zero delay from an unknown start. Each run takes about a second.
 
 Self-test
 ---------
 
-``make scripts-selftest`` runs each script on a bad input in
-``tests/cases`` and passes only if the script fails there on the expected
-items. ``make xcheck-selftest`` does the same for the four-state check.
+Before you trust a change to one of these scripts, run ``make
+scripts-selftest``. It runs each script on a bad input in ``tests/cases``
+and passes only if the script fails there on the expected items. ``make
+xcheck-selftest`` does the same for the four-state check.
 
 .. list-table::
    :header-rows: 1
@@ -265,11 +266,11 @@ items. ``make xcheck-selftest`` does the same for the four-state check.
        flop keeps rx_rst_n as its reset in test mode
      - chain 5 with rx_rst_n low
    * - ``clock_tree.py``
-     - ``clock_skew/``, clock figures by mode and corner: 0.62 ns of skew on
-       rx_lclk2 at ss, estimated parasitics and a missing lane clock at ff,
-       0.85 ns of skew and 3.99 ns of insertion on core_clk in shift at ss
-       with a clock pin that no clock reaches and a lane clock left on, and
-       no shift figures at ff
+     - ``clock_skew/``, clock figures by mode and corner with 0.62 ns of
+       skew on rx_lclk2 at ss, estimated parasitics and a missing lane clock
+       at ff, 0.85 ns of skew and 3.99 ns of insertion on core_clk in shift
+       at ss with a clock pin that no clock reaches and a lane clock left
+       on, and no shift figures at ff
      - each of these items
    * - ``lane_table.py``
      - ``lane_hold/``, lane 1 figures with 0.21 ns of hold slack on
