@@ -6,8 +6,8 @@ inside, on a die of 2783.92 x 2233.12 um fixed at RTL freeze. You place it
 as a macro, connect its lanes to the classifier, its playout port to the TDM
 mapper, its register port to the configuration bus and its scan ports to the
 chip's scan controller, and join its supply at the ends of its met5 straps.
-The behaviour at the ports is given in Butare-JBM interface. This page gives
-what you need beside it to build the chip around the block.
+The behaviour at the ports is given in Butare-JBM interface, and the rest
+of what you need to build the chip around the block is given here.
 
 Figures that will change with the final layout are kept in tables, each
 with the run of ``runs/runs.csv`` that it comes from. Every figure that
@@ -59,7 +59,7 @@ after its sign-off run.
      - Fill and tap cells and the supply connections.
    * - Parasitics, one file for each corner
      - ``butare_jbm_CORNER.spef``
-     - The sign-off command's extraction of the final layout, with the kit's
+     - The sign-off command's extraction of the final layout, with the PDK's
        maximum, nominal and minimum rules for ss, tt and ff, coupling
        capacitance included.
      - Nothing is left out.
@@ -67,7 +67,7 @@ after its sign-off run.
      - ``butare_jbm_func.sdc``, ``butare_jbm_shift.sdc``
      - The block's constraints read on the final layout at ss and written
        out again, so that the mean clock arrival is resolved to the register
-       clock pin that stands for it and no helper script is needed.
+       clock pin that stands for it and no extra script is needed.
      - Nothing is left out. The register that stands for the mean arrival
        is a pin of the netlist, so the constraints serve with the netlist
        and parasitics, not with the timing views.
@@ -142,7 +142,7 @@ fail. Both run each session with four threads.
        west, north and east edges must keep the order of
        ``flow/floorplan.toml``.
    * - Abstract and netlist
-     - A new session reads the kit's LEF, the SRAM LEF, the block's
+     - A new session reads the PDK's LEF, the SRAM LEF, the block's
        abstract and the slow cell library, then links the netlist. Every
        master must have a layout and a timing view, and every netlist port
        must match an abstract pin by name and direction.
@@ -156,7 +156,7 @@ fail. Both run each session with four threads.
        every port but the clocks, the resets, test_mode and scan_en must lie
        within 0.02 ns of the flat timing of the layout without derates.
    * - Netlist, parasitics and constraints
-     - A new session at each corner and mode reads the netlist, the kit's
+     - A new session at each corner and mode reads the netlist, the PDK's
        and the SRAMs' timing views, the handed-off parasitics and the
        handed-off constraints. Timing must meet at every corner, and at ss
        must equal the layout's within 0.02 ns.
@@ -431,13 +431,12 @@ Clocks
 
 The four lane clocks are mesochronous with each other and asynchronous to
 core_clk. Declare them asynchronous to core_clk and to each other at the
-chip level. Inside
-the block every crossing goes through a lane FIFO with Gray pointers or a
-reset synchronizer, and each is bounded to one core period. In scan shift
+chip level. Inside the block each crossing goes through a lane FIFO with
+Gray pointers or a reset synchronizer, and is bounded to one core period. In scan shift
 test_mode switches every lane register onto core_clk, and the lane clocks
 are not used.
 
-.. list-table:: Clock trees at ss (run 15, own clock script)
+.. list-table:: Clock trees at ss (run 15, the project's clock script)
    :header-rows: 1
 
    * - Clock
@@ -493,8 +492,8 @@ Scan
 
 The block has eight scan chains, each from scan_in[N] to scan_out[N], which
 hold all 9,774 registers. In scan shift test_mode and scan_en are 1, core_clk
-runs at 25 MHz and every reset synchronizer takes core_rst_n, so you hold
-core_rst_n high while shifting. In functional operation both must be 0, and
+runs at 25 MHz and every reset synchronizer takes core_rst_n, so you must
+hold core_rst_n high while shifting. In functional operation both must be 0, and
 test_mode is static.
 
 .. list-table:: Chains (run 15, scan shift script)
