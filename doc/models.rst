@@ -171,11 +171,13 @@ closer than four cycles, the resets and the register port's timing.
 Findings
 --------
 
-Each finding is a case that fails on the specification as written. The model
-keeps a constant for each rule that it needed, and ``model-decisions`` shows
-the counterexample without it. F1 and F2 were found on the first version of
-the specification and are settled in it (Butare-JBM design review, V2 and
-V7). F3 to F6 are open there, and the models follow the decision given.
+Each finding is a case that failed on the specification as it then stood.
+The model keeps a constant for each rule that it needed, and
+``model-decisions`` shows the counterexample without it. F1 and F2 were
+found on the first version of the specification (Butare-JBM design review,
+V2 and V7). F3 to F6 came later, and the specification now states each of
+them: F3 in the circuit table's enable row, F4 and F5 in Page allocator, and
+F6 in Playout engine.
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +227,8 @@ V7). F3 to F6 are open there, and the models follow the decision given.
        stream's commit, then writes its stale context back at E6 over the
        new one. The next request takes an undefined head.
      - A request that found the circuit not active reads no memory, writes
-       nothing back, frees nothing and leaves restart_pending alone. The
-       design review states this as V8, but the specification's Playout
-       engine section does not.
+       nothing back, frees nothing and leaves restart_pending alone (design
+       review V8, and the specification's Playout engine section).
      - pipelines: INACTIVE_REQUEST_WRITES_NOTHING
 
 The pipeline model also shows that the rules it was given are needed. Without
