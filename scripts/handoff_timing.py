@@ -103,6 +103,10 @@ def wrapper(args):
         if re.match(r"\s*source\s", line) or "set_driving_cell" in line or "set_timing_derate" in line:
             continue
         kept.append(line)
+        # Paths between clocks that the block bounds by set_max_delay start at ports on the mean-arrival clock here, so bound those too.
+        for clock in referenced:
+            if re.match(r"\s*set_(max_delay|false_path)\b", line) and f"[get_clocks {clock}]" in line:
+                kept.append(line.replace(f"[get_clocks {clock}]", f"[get_clocks {clock}_mean]"))
     for corner in args.corners:
         means, _ = read_figures(pathlib.Path(args.flat) / f"flat_{corner}.txt")
         lines = [f"# {top} wrapper constraints at {corner}, adapted from {args.sdc} by scripts/handoff_timing.py",
