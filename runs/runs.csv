@@ -14,3 +14,12 @@ run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,r
 13,cd6305f,quick sign-off (slack electrical),-1.753,-33.510,-0.056,,0,,runs/07_shift_mode_closure.rst
 14,cd6305f,quick sign-off (slack electrical),-2.806,-2.806,,,0,,runs/07_shift_mode_closure.rst
 15,cd6305f,quick sign-off (slack electrical clocks sdc),1.058,0.000,0.098,,0,,runs/07_shift_mode_closure.rst
+16,cd6305f,full sign-off from an empty build folder,1.058,0.000,0.098,,0,762302,runs/08_closure.rst
+17,cd6305f,quick sign-off (slack electrical structure clocks),1.671,0.000,0.092,,,,runs/08_closure.rst
+18,cd6305f,quick sign-off (slack electrical structure clocks),1.742,0.000,0.094,,,,runs/08_closure.rst
+19,ce54940,quick sign-off (slack electrical structure clocks equiv),1.155,0.000,0.086,,,,runs/08_closure.rst
+20,ce54940,quick sign-off (slack electrical clocks),0.295,0.000,0.092,,,,runs/08_closure.rst
+21,ce54940,quick sign-off (slack electrical clocks),-0.110,-0.499,0.090,,,,runs/08_closure.rst
+22,ce54940,quick sign-off (slack electrical clocks),0.242,0.000,0.091,,,,runs/08_closure.rst
+23,ce54940,quick sign-off (slack electrical clocks structure),0.008,0.000,0.094,,,,runs/08_closure.rst
+24,ce54940,full sign-off from a clean checkout (commit 8915735),0.804,0.000,0.088,,0,700524,runs/08_closure.rst
