@@ -371,7 +371,7 @@ only hold can fail there. ``flow/shift_hold.tcl`` repairs shift hold with a
 margin of 0.2 ns. On the scan paths, hold from extracted wires read at most
 0.18 ns below the placement estimate, and 0.08 ns below it for 99.9% of
 them. The earlier margin of 0.45 ns had put a delay cell on almost every scan
-path (9,950 cells, 97,700 um2), where 0.2 ns takes 303 (1,640 um2) on the
+path (9,950 cells, 97,700 um2), where 0.2 ns takes 274 (1,393 um2) on the
 final layout.
 
 Every input port has a buffer of its own from placement on, and every load
@@ -380,14 +380,13 @@ of a tie cell has its own tie cell, placed beside it.
 What was run
 ------------
 
-The outline and rows above come from the flow on RTL cd6305f, taken to a
-routed database and GDS. Detailed routing and antenna repair leave no
-violation. The whole sign-off command ran once on that layout (runs/ has
-the record). Every functional-mode timing check passed at ss, tt and ff, as
-did equivalence, gate-level simulation, crossings, clocks, routing, DRC,
-LVS and the IR analysis (0.49% of drop on each rail, against about 0.53%
-estimated above). Shift-mode recovery and setup on the reset inputs fail because of
-the shift constraints, and a few shift hold and slew items failed on that
-layout. These stand in ``signoff/pending`` with their figures. The SRAM
-views are typical only, so every figure that involves a macro arc is an
-estimate.
+The outline and rows above were fixed on RTL cd6305f. The final layout comes
+from RTL ce54940 and the flow of commit 8915735, built from a clean checkout
+and taken through the whole sign-off command (run 24 in ``runs/``), which
+gave SIGNOFF PASS. Detailed routing and antenna repair leave no violation,
+and DRC, LVS, antennas, the IR analysis (0.49% of drop on each rail, against
+about 0.53% estimated above), setup and hold in both modes at ss, tt and ff,
+slew, equivalence, gate-level simulation and crossings pass. The project's
+own scripts pass on that layout but for one open item, the starting
+utilization of 46.50% against 46% (``signoff/pending``). The SRAM views are
+typical only, so every figure that involves a macro arc is an estimate.
