@@ -75,10 +75,11 @@ clock-tree: $(TIMING_FIGURES)
 	python3 scripts/clock_tree.py --figures $(SCRIPTS_DIR)/timing --modes $(SCRIPT_MODES) --corners $(SCRIPT_CORNERS) \
 		--table $(SCRIPTS_DIR)/clock_tree.rst
 
-# per-lane capture table, regenerated from the signed-off layout
+# per-lane capture table, regenerated from the signed-off layout; LAYOUT_NAME names its commit and run
+LAYOUT_NAME ?= built from commit $(shell git rev-parse --short HEAD 2>/dev/null)
 lane-table: $(TIMING_FIGURES)
 	python3 scripts/lane_table.py --figures $(SCRIPTS_DIR)/timing/func --corners $(SCRIPT_CORNERS) \
-		--database $(SIGNOFF_DB) --table runs/lane_table.rst
+		--database $(SIGNOFF_DB) --table runs/lane_table.rst --layout "$(LAYOUT_NAME)"
 
 # outline and starting utilization
 outline: $(FLOW_DIR)/views/done
