@@ -63,6 +63,19 @@ whole run in `runs/08_closure.rst`, and the command's recorded figures in
 | Scan shift | every chain intact | 8 chains of 1,319 flops (1,313 in chain 7), also with rx_rst_n low | own |
 | Unknown control outputs after reset | none | none, on RTL and on the final netlist | own, four-state check |
 
+Clock trees in both modes at both corners (own clock script, run 24):
+
+| Clock | Mode | Skew / insertion at ss (ns) | Skew / insertion at ff (ns) | Limits (ns) |
+| --- | --- | --- | --- | --- |
+| core_clk | func | 0.293 / 2.926 | 0.111 / 1.147 | 0.7 / 3.5 |
+| core_clk | shift | 0.548 / 3.116 | 0.291 / 1.167 | 0.7 / 3.5 |
+| rx_lclk0 | func | 0.055 / 1.407 | 0.122 / 0.533 | 0.5 / 3.0 |
+| rx_lclk1 | func | 0.022 / 1.577 | 0.090 / 0.587 | 0.5 / 3.0 |
+| rx_lclk2 | func | 0.172 / 1.579 | 0.028 / 0.535 | 0.5 / 3.0 |
+| rx_lclk3 | func | 0.040 / 1.802 | 0.084 / 0.660 | 0.5 / 3.0 |
+
+In shift every register is on core_clk, so the lane clocks have no row there.
+
 The SRAMs have typical-only timing views, so every path and power figure
 through a macro is an estimate. The measured size is above the planned
 35,000 cells because the circuit table keeps 21 bits for each of 256
