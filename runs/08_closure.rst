@@ -140,9 +140,12 @@ more. That added 3,803 cells and 33,947 um2 of cell area (44,061 cells).
 In the outline fixed at RTL freeze the starting utilization is now 46.50%,
 against the specification's 46% held to within 0.5 points by the floorplan
 and outline checks. The die cannot grow, since the outline is part of the
-locked limits. Two other forms of the count synthesized larger: without a
-reset (+3,460 um2) and reset to zero (+3,769 um2). The item stays open in
-``signoff/pending``.
+locked limits. Three other forms of the count, each a well-founded way to
+a smaller netlist, all synthesized larger: without a reset, since a count
+is read only while its circuit is active (+3,460 um2), reset to zero
+(+3,769 um2), and cleared through one shared 8-to-256 decode (+312 um2).
+The item stays open in ``signoff/pending`` with the figure of the committed
+form.
 
 The final run
 -------------
