@@ -179,12 +179,14 @@ fail. Both run each session with four threads.
 What was run
 ~~~~~~~~~~~~
 
-``make handoff``, ``make handoff-check`` and ``make handoff-selftest`` ran on
-the layout of run 15 with the parasitics of that run's sign-off. Every view
-was written, every check passed, and each bad input failed on its expected
-item.
+``make handoff`` and ``make handoff-check`` ran on the layout of run 24
+with the parasitics of that run's sign-off. Every view was written, and
+every check passed except the timing views at scan_in[0], so ``make
+handoff-check`` fails.
+``make handoff-selftest`` was not run on this layout. On the layout of run
+15 each of its bad inputs failed on its expected item.
 
-.. list-table:: Results on the layout of run 15
+.. list-table:: Results on the layout of run 24
    :header-rows: 1
 
    * - Check
@@ -193,17 +195,34 @@ item.
      - 144 ports in every view, inside 2783.92 x 2233.12 um, corner clear,
        pin order kept
    * - Abstract and netlist
-     - 227 masters for 74,052 instances, each with a layout and a timing
+     - 216 masters for 68,991 instances, each with a layout and a timing
        view, and 144 ports matched
    * - Timing views in the wrapper
-     - 135 ports at each corner within 0.006 ns of flat timing
+     - FAIL. 134 of 135 ports at each corner lie within 0.006 ns of flat
+       timing. The setup slack at scan_in[0] is 5.855 ns in the view
+       against 1.916 ns in flat timing at ss, 6.285 against 4.033 ns at tt
+       and 6.443 against 4.902 ns at ff.
    * - Netlist, parasitics and constraints, functional
-     - setup 1.137 ns at ss, hold 0.098 ns at ff, equal to the layout's
+     - setup 0.803 ns at ss, hold 0.088 ns at ff, equal to the layout's
    * - Netlist, parasitics and constraints, scan shift
-     - setup 1.056 ns at ss, hold 0.282 ns at ff, equal to the layout's
-   * - Self-test, slow view as the fast one
-     - fails, and the wrapper reads 4.2 ns more hold slack at scan_out[0]
-       than flat timing, which is the hold miss that such a view hides
+     - setup 1.795 ns at ss, hold 0.124 ns at ff, equal to the layout's
+
+The miss at scan_in[0] is a fault of the views, and it stays open. In the
+functional mode scan_in[0] reaches the first register of chain 0, which is
+a lane 2 register (``g_lane[2].u_fifo.entries[6][3]``). The block's
+constraints bound that path by the set_max_delay of one core period from
+core_clk to rx_lclk2, as every path between core_clk and a lane clock. The
+timing view does not carry that bound. It carries a setup check against
+rx_lclk2 instead, which reads 3.9 ns more slack than the bound at ss. The
+wrapper bounds paths from its virtual clock to the lane clocks as the block
+does. Before it did so, it timed the path as a synchronous crossing and
+read -10.493 ns.
+
+For the chip this means that the views give no usable figure at scan_in[0].
+scan_in is only used with scan_en high, in scan shift, and the views do not
+model that mode. Time the scan ports at the chip level in scan shift with
+the netlist, the parasitics and ``butare_jbm_shift.sdc``, which meet with
+the slack given in the table above.
 
 The GDS was not put through DRC or LVS as a macro of a chip, and no chip
 top has used the abstract yet. The block's own DRC and LVS are those of
@@ -295,26 +314,26 @@ up to one lane cycle apart.
    :header-rows: 1
 
    * - Corner
-     - With the constraints' buf_2 driver (run 15)
-     - From an ideal edge at the pin (run 15, ``make handoff``)
+     - With the constraints' buf_2 driver (run 24)
+     - From an ideal edge at the pin (run 24, ``make handoff``)
      - Insertion range in the timing view, ideal edge
    * - ss_100C_1v60
-     - 3.403
-     - 3.181
-     - 2.917 to 3.511
+     - 2.814
+     - 2.617
+     - 2.436 to 2.729
    * - tt_025C_1v80
-     - 1.918
-     - 1.796
-     - 1.656 to 2.005
+     - 1.619
+     - 1.510
+     - 1.404 to 1.561
    * - ff_n40C_1v95
-     - 1.296
-     - 1.215
-     - 1.119 to 1.364
+     - 1.114
+     - 1.040
+     - 0.962 to 1.073
 
 At ss with an ideal edge, for example, an east input must therefore arrive
-within 9.18 ns of the core_clk edge at the block's pin.
+within 8.62 ns of the core_clk edge at the block's pin.
 
-.. list-table:: Least slack at the ports with the block's constraints and derates, ideal clock edges (ns, run 15, ``make handoff-check``)
+.. list-table:: Least slack at the ports with the block's constraints and derates, ideal clock edges (ns, run 24, ``make handoff-check``)
    :header-rows: 1
 
    * - Ports
@@ -323,47 +342,47 @@ within 9.18 ns of the core_clk edge at the block's pin.
      - Setup, ff
      - Hold, ff
    * - Lane inputs
-     - 2.181
-     - 1.220
-     - 2.159
-     - 1.914
+     - 2.308
+     - 1.121
+     - 2.084
+     - 1.890
    * - East inputs
-     - 1.998
-     - 1.318
-     - 5.253
-     - 0.395
+     - 1.891
+     - 0.714
+     - 5.173
+     - 0.170
    * - East outputs
-     - 3.883
-     - 1.742
-     - 5.855
-     - 0.521
+     - 3.953
+     - 1.189
+     - 5.923
+     - 0.372
    * - North inputs
-     - 2.866
-     - 0.955
-     - 4.900
-     - 0.283
+     - 2.528
+     - 0.808
+     - 4.803
+     - 0.218
    * - North outputs
-     - 2.028
-     - 1.765
-     - 4.694
-     - 0.619
+     - 1.769
+     - 1.831
+     - 4.536
+     - 0.541
    * - Scan inputs, functional
-     - 2.133
-     - 1.403
-     - 4.874
-     - 0.427
+     - 1.706
+     - 1.066
+     - 4.821
+     - 0.307
    * - Scan outputs, functional
-     - 2.337
-     - 2.043
-     - 4.915
-     - 0.655
+     - 2.002
+     - 1.906
+     - 4.773
+     - 0.637
    * - Resets
-     - 8.614
+     - 8.956
      - not checked
-     - 11.644
+     - 11.746
      - not checked
 
-.. list-table:: Least slack at the ports without derates, as the timing views give it (ns, run 15, ``make handoff-check``)
+.. list-table:: Least slack at the ports without derates, as the timing views give it (ns, run 24, ``make handoff-check``)
    :header-rows: 1
 
    * - Ports
@@ -372,40 +391,44 @@ within 9.18 ns of the core_clk edge at the block's pin.
      - Setup, ff
      - Hold, ff
    * - Lane inputs
-     - 2.266
-     - 1.324
-     - 2.190
-     - 1.944
+     - 2.429
+     - 1.206
+     - 2.126
+     - 1.922
    * - East inputs
-     - 2.514
-     - 1.712
-     - 5.447
-     - 0.544
+     - 2.356
+     - 1.030
+     - 5.348
+     - 0.292
    * - East outputs
-     - 4.188
-     - 2.013
-     - 5.987
-     - 0.640
+     - 4.207
+     - 1.429
+     - 6.002
+     - 0.465
    * - North inputs
-     - 3.307
-     - 1.336
-     - 5.066
-     - 0.426
+     - 2.914
+     - 1.108
+     - 4.946
+     - 0.336
    * - North outputs
-     - 2.426
-     - 2.095
-     - 4.777
-     - 0.681
+     - 2.016
+     - 1.984
+     - 4.647
+     - 0.622
    * - Scan inputs, functional
-     - 2.623
-     - 1.792
-     - 5.051
-     - 0.574
+     - 2.886
+     - 1.388
+     - 5.131
+     - 0.432
    * - Scan outputs, functional
-     - 2.736
-     - 2.330
-     - 5.037
-     - 0.781
+     - 2.364
+     - 2.131
+     - 4.907
+     - 0.709
+
+The views overstate the setup slack of scan_in[0] (Trying the views), so
+the scan input row of this table comes from the other scan inputs. Flat
+timing without derates gives scan_in[0] 1.916 ns at ss and 4.902 ns at ff.
 
 ``runs/lane_table.rst`` gives each lane capture register's insertion,
 arrivals and slack at ss and ff, against the least slack of 0.3 ns.
@@ -436,7 +459,7 @@ Gray pointers or a reset synchronizer, and is bounded to one core period. In sca
 test_mode switches every lane register onto core_clk, and the lane clocks
 are not used.
 
-.. list-table:: Clock trees at ss (run 15, the project's clock script)
+.. list-table:: Clock trees at ss (run 24, the project's clock script)
    :header-rows: 1
 
    * - Clock
@@ -444,16 +467,19 @@ are not used.
      - Skew (ns)
      - Limits (ns)
    * - core_clk
-     - 3.529 at an SRAM clock pin, mean 3.40 at the registers
-     - 0.569
+     - 2.926 at a register clock pin, mean 2.81 at the registers
+     - 0.293
      - 3.5 and 0.7
    * - rx_lclk0 to rx_lclk3
-     - at most 1.854
-     - at most 0.416
+     - at most 1.802
+     - at most 0.172
      - 3.0 and 0.5
+   * - core_clk in scan shift, lane registers included
+     - 3.116
+     - 0.548
+     - 3.5 and 0.7
 
-The core_clk insertion is over its limit and stands in the pending list of
-the block's sign-off.
+Every clock meets its limits in both modes, at ff as well.
 
 Resets
 ------
@@ -491,26 +517,26 @@ Scan
 ----
 
 The block has eight scan chains, each from scan_in[N] to scan_out[N], which
-hold all 9,774 registers. In scan shift test_mode and scan_en are 1, core_clk
+hold all 10,546 registers. In scan shift test_mode and scan_en are 1, core_clk
 runs at 25 MHz and every reset synchronizer takes core_rst_n, so you must
 hold core_rst_n high while shifting. In functional operation both must be 0, and
 test_mode is static.
 
-.. list-table:: Chains (run 15, scan shift script)
+.. list-table:: Chains (run 24, scan shift script)
    :header-rows: 1
 
    * - Chain
      - Registers
      - Shift cycles from scan_in to scan_out
    * - 0
-     - 1,222, of which 20 falling-edge lane registers
-     - 1,221
+     - 1,319, of which 20 falling-edge lane registers
+     - 1,318
    * - 1 to 6
-     - 1,222 each
-     - 1,222
+     - 1,319 each
+     - 1,319
    * - 7
-     - 1,220
-     - 1,220
+     - 1,313
+     - 1,313
 
 Chain 0 starts with a rising-edge register, followed by the falling-edge
 lane registers, which hand each bit on half a cycle later, so it shifts in
@@ -518,17 +544,17 @@ one cycle fewer than its length. In scan shift the scan ports have half the
 40 ns period as input and output delay against the mean core_clk arrival,
 and the lane pins are not timed.
 
-.. list-table:: Scan shift timing (run 15)
+.. list-table:: Scan shift timing (run 24)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Input and output delay of scan_in and scan_out
      - 20.0 ns max, 0 ns min
-   * - Setup slack at ss
-     - 1.058 ns
+   * - Setup slack at ss, recovery from core_rst_n included
+     - 1.798 ns
    * - Hold slack at ff
-     - 0.282 ns
+     - 0.124 ns
 
 Process monitor corner
 ----------------------
@@ -554,7 +580,7 @@ the full width, and ``signoff/butare_jbm.sources.toml``, written by
 ``flow/power_sources.py``, lists the feed points that the sign-off drop
 analysis used.
 
-.. list-table:: Supply (run 11, the last whole sign-off run)
+.. list-table:: Supply (run 24, the final sign-off run)
    :header-rows: 1
 
    * - Figure
@@ -562,19 +588,19 @@ analysis used.
    * - met5 straps
      - 40 VDD and 41 VSS
    * - Static drop of the block, each rail
-     - 0.49% (8.9 mV) of the 3% limit
+     - at most 0.49% (8.9 mV) of the 3% limit
    * - Left for the chip grid
      - 2.51% (45 mV) of each rail
    * - Power on the workload run, functional mode at tt
-     - 171.6 mW
+     - 175.8 mW
    * - of which SRAMs
      - 120.3 mW
    * - of which registers
-     - 30.8 mW
+     - 33.4 mW
    * - of which clock tree
-     - 18.3 mW
+     - 19.7 mW
    * - of which other logic
-     - 2.3 mW
+     - 2.4 mW
    * - Leakage, within the figures above
      - 0.14 mW
 
