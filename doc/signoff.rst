@@ -140,7 +140,7 @@ derates every path.
 
 In the functional mode each lane's registers are on its rx_lclkN, and the
 case analysis takes them off core_clk. In shift mode test_mode is 1, so
-core_clk reaches every register and SRAM clock pin (9,794 in all) and is
+core_clk reaches every register and SRAM clock pin (10,566 in all) and is
 held to the same limits. A falling-edge register is measured from the
 falling edge of its clock. The script finds it by counting the inverters
 between the clock pin and the port, and at a lane clock mux it follows the
@@ -157,30 +157,22 @@ The command's skew figure
 
 The sign-off command also reports one ``clock_skew_ns`` figure in
 ``report.json``, the largest spread of arrivals at register clock pins over
-every clock, mode and corner. It does not judge it against a limit. On the
-final layout it reads 0.848 ns. That is core_clk in shift mode at ss,
-between ``u_playout_engine.byte_4[5]`` (3.139 ns) and the five falling-edge
-capture registers of lane 3, ``g_lane[3].u_capture.fall_nibble[0]`` to
-``[3]`` and ``fall_start`` (3.987 ns). The project's clock script read
-0.569 ns on the same layout, for three reasons:
+every clock, mode and corner. It does not judge it against a limit. In run
+24 it reads 0.548 ns. That is core_clk in shift mode at ss, between the five
+falling-edge capture registers of lane 0,
+``g_lane[0].u_capture.fall_nibble[0]`` to ``[3]`` and ``fall_start``
+(2.568 ns), and two registers of lane 3, ``g_lane[3].u_capture.held_byte[0]``
+and ``g_lane[3].u_fifo.write_gray[3]`` (3.115 ns).
 
-- It measured the functional mode only, where those registers are on
-  rx_lclk3. This accounts for most of the difference.
-- That figure came from the script's own extraction. With the command's
-  parasitics the functional figure is 0.594 ns, and with the script's
-  extraction the shift figure is 0.875 ns.
-- It counts the 20 SRAM clock pins, which the command leaves out. They set
-  the functional insertion but not the shift skew.
-
-Where both measure the same mode, corner and parasitics they agree within
-1 ps (0.847 ns from the script in shift at ss).
-
-The spread is real. In shift mode core_clk reaches each lane tree through
-the lane clock mux, a mux2_1 at the root of the tree, which at ss passes
-the falling edge in 0.77 ns and the rising edge in 0.38 ns. Lanes 1 and 3
-also hang on the later branch of the core_clk tree (2.31 ns at the mux
-input, against 1.82 ns for lanes 0 and 2). The script therefore fails
-core_clk in shift mode at ss on skew and on insertion.
+The project's clock script reads the same mode and corner, with the same
+parasitics, as 0.548 ns of skew and 3.116 ns of insertion at
+``g_lane[3].u_fifo.write_gray[3]``, within the limits of 0.7 ns and 3.5 ns.
+The two agree within 1 ps. The script also counts the 20 SRAM clock pins
+(10,566 pins against the command's 10,546), but in shift mode neither end of
+the spread is an SRAM. In the functional mode the lane registers are on
+their own clocks, and the script reads 0.293 ns of skew on core_clk at ss.
+The larger shift figure therefore comes from the lane trees, which core_clk
+reaches through the lane clock muxes.
 
 Lane table
 ~~~~~~~~~~
@@ -297,10 +289,17 @@ about 3 s on an empty build folder.
 What was run
 ------------
 
-The scripts were last run on the final layout that the last sign-off run
-judged, with that run's parasitics. The scan shift simulation ran on its
-stitched netlist (``6_stitch.v``) and the four-state check on its final
-netlist. Every bad case of the self-tests failed on its expected items.
+The last whole run is run 24 of ``runs/runs.csv``. ``make signoff
+SIGNOFF_ARGS=--record`` rebuilt the block from a clean checkout of commit
+8915735 and ended in SIGNOFF PASS, with 29 checks passed and frozen,
+rebuilt, levels, faults and record not applicable. Its setup slack is
+0.804 ns and its hold slack 0.088 ns. DRC and LVS passed with the SRAMs as
+black boxes, and metal density was not checked. The scripts then ran on the
+same layout with that run's parasitics. The scan shift simulation ran on
+its stitched netlist (``6_stitch.v``) and the four-state check on its final
+netlist. Every script passed except the outline script, which left one
+item open. The self-tests are not part of ``make signoff`` and were not
+repeated in that run.
 
 .. list-table::
    :header-rows: 1
@@ -308,23 +307,25 @@ netlist. Every bad case of the self-tests failed on its expected items.
    * - Script
      - Result
    * - scan shift
-     - PASS. Eight chains of 1,220 to 1,222 flops hold all 9,774 scan
-       flops. Chain 0 starts with a rising-edge register, then the 20
-       falling-edge lane registers, and shifts in 1,221 cycles, the others
-       in their length. Every bit arrived intact with rx_rst_n high and
-       with it low.
+     - PASS. Eight chains hold all 10,546 scan flops, seven of 1,319 flops
+       and chain 7 of 1,313. Chain 0 starts with a rising-edge register,
+       then the 20 falling-edge lane registers, and shifts in 1,318 cycles,
+       the others in their length. Every bit arrived intact with rx_rst_n
+       high and with it low.
    * - clock skew and insertion
-     - FAIL. In the functional mode core_clk has 0.594 ns of skew but
-       3.733 ns of insertion at ss, at u_payload0's clock pin. In shift
-       mode core_clk has 0.847 ns of skew and 3.987 ns of insertion at ss,
-       at the falling-edge capture registers of lane 3. The lane clocks
-       have at most 0.422 ns of skew and 1.848 ns of insertion.
+     - PASS. In the functional mode core_clk has 0.293 ns of skew and
+       2.926 ns of insertion at ss, and 0.111 ns and 1.147 ns at ff. In
+       shift mode it has 0.548 ns and 3.116 ns at ss, and 0.291 ns and
+       1.167 ns at ff. The lane clocks have at most 0.172 ns of skew and
+       1.802 ns of insertion.
    * - lane table
-     - PASS. The least setup slack is 2.162 ns and the least hold slack
-       1.233 ns over all lanes, registers and both corners.
+     - PASS. The least setup slack is 2.079 ns (lane 3) and the least hold
+       slack 1.159 ns (lane 2) over all lanes, registers and both corners.
    * - outline
-     - PASS. The die is 2783.92 x 2233.12 um as fixed at RTL freeze, the
-       core is 1.249:1 and the floorplan uses 45.97% of it.
+     - OPEN. The die is 2783.92 x 2233.12 um as fixed at RTL freeze and the
+       core is 1.249:1, but the floorplan uses 46.50% of the core against
+       46%. The item stands in ``signoff/pending``, because the silence
+       counts added after RTL freeze grew the cells and the die is fixed.
    * - four-state check
      - PASS on the RTL and on the final netlist. No control output was
        unknown in 500 cycles, and 3 of 3 accesses and 8 of 8 requests were
@@ -334,22 +335,22 @@ netlist. Every bad case of the self-tests failed on its expected items.
 
 .. code-block:: text
 
-   ========  =====  ============  ====  =========  =====  ==============  =====  ======
-   Clock     Mode   Corner        Pins  Skew (ns)  Limit  Insertion (ns)  Limit  Result
-   ========  =====  ============  ====  =========  =====  ==============  =====  ======
-   core_clk  func   ss_100C_1v60  9346  0.594      0.7    3.733           3.5    FAIL
-   rx_lclk0  func   ss_100C_1v60  112   0.405      0.5    1.833           3.0    pass
-   rx_lclk1  func   ss_100C_1v60  112   0.397      0.5    1.473           3.0    pass
-   rx_lclk2  func   ss_100C_1v60  112   0.402      0.5    1.848           3.0    pass
-   rx_lclk3  func   ss_100C_1v60  112   0.422      0.5    1.706           3.0    pass
-   core_clk  func   ff_n40C_1v95  9346  0.245      0.7    1.444           3.5    pass
-   rx_lclk0  func   ff_n40C_1v95  112   0.072      0.5    0.609           3.0    pass
-   rx_lclk1  func   ff_n40C_1v95  112   0.065      0.5    0.467           3.0    pass
-   rx_lclk2  func   ff_n40C_1v95  112   0.077      0.5    0.623           3.0    pass
-   rx_lclk3  func   ff_n40C_1v95  112   0.069      0.5    0.555           3.0    pass
-   core_clk  shift  ss_100C_1v60  9794  0.847      0.7    3.987           3.5    FAIL
-   core_clk  shift  ff_n40C_1v95  9794  0.245      0.7    1.444           3.5    pass
-   ========  =====  ============  ====  =========  =====  ==============  =====  ======
+   ========  =====  ============  =====  =========  =====  ==============  =====  ======
+   Clock     Mode   Corner        Pins   Skew (ns)  Limit  Insertion (ns)  Limit  Result
+   ========  =====  ============  =====  =========  =====  ==============  =====  ======
+   core_clk  func   ss_100C_1v60  10118  0.293      0.7    2.926           3.5    pass
+   rx_lclk0  func   ss_100C_1v60  112    0.055      0.5    1.407           3.0    pass
+   rx_lclk1  func   ss_100C_1v60  112    0.022      0.5    1.577           3.0    pass
+   rx_lclk2  func   ss_100C_1v60  112    0.172      0.5    1.579           3.0    pass
+   rx_lclk3  func   ss_100C_1v60  112    0.040      0.5    1.802           3.0    pass
+   core_clk  func   ff_n40C_1v95  10118  0.111      0.7    1.147           3.5    pass
+   rx_lclk0  func   ff_n40C_1v95  112    0.122      0.5    0.533           3.0    pass
+   rx_lclk1  func   ff_n40C_1v95  112    0.090      0.5    0.587           3.0    pass
+   rx_lclk2  func   ff_n40C_1v95  112    0.028      0.5    0.535           3.0    pass
+   rx_lclk3  func   ff_n40C_1v95  112    0.084      0.5    0.660           3.0    pass
+   core_clk  shift  ss_100C_1v60  10566  0.548      0.7    3.116           3.5    pass
+   core_clk  shift  ff_n40C_1v95  10566  0.291      0.7    1.167           3.5    pass
+   ========  =====  ============  =====  =========  =====  ==============  =====  ======
 
 The first run on the final netlist failed chain 0 on every bit, because the
 trace took an inverting buffer (bufinv) for a plain one and so expected the
