@@ -182,9 +182,8 @@ What was run
 ``make handoff`` and ``make handoff-check`` ran on the layout of run 24
 with the parasitics of that run's sign-off. Every view was written, and
 every check passed except the timing views at scan_in[0], so ``make
-handoff-check`` fails.
-``make handoff-selftest`` was not run on this layout. On the layout of run
-15 each of its bad inputs failed on its expected item.
+handoff-check`` fails. ``make handoff-selftest`` ran on the views of run 24,
+and each of its bad inputs failed on its expected item.
 
 .. list-table:: Results on the layout of run 24
    :header-rows: 1
