@@ -56,7 +56,7 @@ whole run in `runs/08_closure.rst`, and the command's recorded figures in
 | Arrival interval | <= 4 cycles | 4 | bench |
 | Playout interval | <= 4 cycles | 4 | bench |
 | Playout latency | 6 cycles | 6 (asserted on every request) | bench |
-| Size | about 35,000 cells | 44,051 cells after synthesis, 10,546 registers | run 24 |
+| Size | about 35,000 cells | 44,051 cells in the synthesized netlist by the command's count (44,061 by synthesis's own), 10,546 registers | run 24 |
 | Burst FIFO depth | 32 to 56 words | 40 | `doc/plan.rst`, Size |
 | Coverage | 90% lines and branches | 99.81% / 99.15% | run 24 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | run 24 |
