@@ -79,7 +79,7 @@ switch $step {
         set mode $::env(HANDOFF_MODE)
         read_corner $::env(HANDOFF_SDC)
 
-        # Write the constraints with the mean arrival resolved to its register, so that they need no helper script.
+        # Write the constraints with the mean arrival resolved to its register, so that they need no script of the sign-off command.
         write_sdc $out/butare_jbm_$mode.sdc
         set figures [open $work/constraints_$mode.txt w]
         puts $figures "worst [worst_slack -max] [worst_slack -min]"
