@@ -23,3 +23,4 @@ run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,r
 22,ce54940,quick sign-off (slack electrical clocks),0.242,0.000,0.091,,,,runs/08_closure.rst
 23,ce54940,quick sign-off (slack electrical clocks structure),0.008,0.000,0.094,,,,runs/08_closure.rst
 24,ce54940,full sign-off from a clean checkout (commit 8915735),0.804,0.000,0.088,,0,700524,runs/08_closure.rst
+25,ce54940,release run (signoff run --release) on the layout of run 24 at commit 6b3c6b2,0.804,0.000,0.088,,0,700524,runs/09_release.rst
