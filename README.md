@@ -15,6 +15,12 @@ the logic in the channels between them, lanes on the west edge, playout on
 the east, the register port on the north, and the process monitor corner
 clear at the top right.
 
+**Release 1.0 (tag v1.0): not signed off, one item open.** The release
+run of the sign-off command (run 25, `signoff run --release` at commit
+6b3c6b2 on the layout of run 24) gave SIGNOFF PASS, but the project's
+outline and floorplan checks keep the starting utilization open
+(`runs/09_release.rst`).
+
 **Status: not signed off, one item open.** The sign-off command gives
 SIGNOFF PASS on the final layout (run 24, built from a clean checkout of
 commit 8915735 from RTL ce54940), and every project script passes on it but
@@ -28,8 +34,8 @@ names another source.
 ## Targets and results
 
 Sign-off runs are recorded in `runs/runs.csv` and `runs/*.rst`, the last
-whole run in `runs/08_closure.rst`, and the command's recorded figures in
-`runs/signoff.csv`. "Own" marks the project's own scripts
+whole runs in `runs/08_closure.rst` and `runs/09_release.rst`, and the
+command's recorded figures in `runs/signoff.csv`. "Own" marks the project's own scripts
 (`doc/signoff.rst`), run on the same layout by `make signoff`.
 
 | Target | Limit | Measured | Source |
