@@ -13,7 +13,12 @@ instance with ``scripts/area_breakdown.py``. The script writes the table to
 ``build/flow/area/breakdown.rst``. To build it for an older commit, you export
 that commit's ``rtl/`` with ``git archive`` and run ``make area`` with
 ``RTL_LIST`` set to its file list and ``FLOW_DIR`` set to a folder of its own.
-Both runs here used ``TOOL_THREADS=4``.
+Both runs here used ``TOOL_THREADS=4``. ``make area`` on c233346 was later
+run again at the default of 8 threads, and then again at 4. Both runs wrote
+a ``breakdown.rst`` identical, byte for byte, to the one from the first run
+at 4 threads, and all 117 figures in that file match the table under "After
+the changes". The synthesis behind the table therefore gives the same
+result at either thread count.
 
 Because no logic is shared across module borders, the hierarchical netlist
 is slightly larger than the flat netlist of the flow's synthesis. The
