@@ -250,3 +250,6 @@ clean-flow:
 
 # hand-off views
 -include flow/handoff.mk
+
+# functional ECO 1 on the layout of release 1.1
+-include eco/eco.mk
