@@ -291,26 +291,70 @@ TRUNCATED. FRAMING counts each cycle in which the lane aligner discards lane
 words and each payload word outside a packet, so it can step by two in one
 cycle.
 
-Lanes that disagree on the start bit are taken for lanes that arrive apart.
-The aligner holds the lanes that show the start bit and discards the lane
-cycles of the others, one FRAMING for each, until they show it too, and then
-passes the four heads as one control word.
+Lanes that disagree on the start bit are taken for lanes that arrive one lane
+cycle apart. The aligner holds the lanes that show the start bit and discards
+the head of the others, with one FRAMING. If the others show the start bit in
+their next lane cycle, the four heads pass as one control word and the lanes
+are realigned. If they do not, the held start bit is taken for a lone one. The
+aligner then discards the heads that show it, with one more FRAMING, and
+hunts. While it hunts it discards every word, one FRAMING each, until all four
+lanes show a start bit together, and a start bit that only some lanes show is
+held and dropped as above. The aligner also hunts after core_rst_n. A start
+bit in a lane cycle whose valid bit is 0 is ignored, as are all falling-edge
+bits of such a cycle.
 
-A lone start bit on one lane outside a control word is therefore joined to the
-next control word of the other three lanes. The aligner counts one FRAMING for
-each lane cycle that the other lanes carry from the lone start bit up to that
-control word, and one for each payload word of its packet, which it discards
-on those lanes. From then on the lane with the lone start bit runs one packet
-behind. Every later word combines that lane's byte of the previous packet with
-the other lanes' bytes of the current one, and Packet checks decide the fate
-of each such packet. The aligner counts one FRAMING for each word by which two
-consecutive packets differ in length, so with packets of equal length it stops
-counting while packets are accepted with one wrong byte in every word. The
-parser adds its FRAMING counts as for any packet. Only rx_rst_n realigns the
-lanes. The outcome is fixed while the held lane is at most three lane cycles
-ahead of the others, which holds for packets of one and two words. A lane
-further ahead fills its lane FIFO, whose two sides see each other's pointers
-two clock edges late, and loses lane cycles as described in Lanes.
+The table gives the outcome of one lone start bit on any one lane, with the
+lanes aligned before it. j is the number of lane words from the word that
+carries the lone start bit to the next control word, so j is 1 for the last
+word before a control word. L is the payload length of the packets that
+follow, all of one length. TRUNCATED and MALFORMED come from Packet checks as
+for any packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - FRAMING
+   * - j of 2 or more
+     - The packet in which the lone start bit falls is truncated. The next
+       packet is received whole.
+     - j + 1
+   * - j of 1, L of 2 or more
+     - The lone lane's byte joins the next control word, which starts a packet
+       that gets no payload word and is truncated or malformed. The packet
+       before it is truncated. The packet after it is received whole.
+     - L + 3
+   * - j of 1, L of 1
+     - As in release 1.1 (below): the lane stays one packet behind while
+       packets of one payload word follow.
+     -
+   * - The lone start bit on the lanes of a control word that lack it, that is
+       a start bit missing on one to three lanes
+     - The control word is dropped, with its packet. The next packet is
+       received whole.
+     - L + 2
+
+At most two packets are lost or mixed for each lone start bit when packets
+carry two payload words or more, and no packet is accepted with a byte of
+another lane cycle. The lanes are aligned again at the second control word
+after the lone start bit at the latest. The same holds during the hunt after
+core_rst_n, where the first control word that all four lanes show together
+ends the hunt.
+
+Lanes whose heads are one lane word apart, after rx_rst_n or after the lanes
+lost different numbers of lane cycles, realign at the next control word with
+one FRAMING. Lanes two or more lane words apart are not realigned. Every
+start bit is then dropped and every word discarded and counted in FRAMING,
+so no packet is accepted until rx_rst_n empties the lanes. rx_rst_n clears
+the held start but not the hunt.
+
+Release 1.1 held the lanes that show a start bit until the others showed it,
+however long that took. A lone start bit was therefore joined to the next
+control word of the other lanes, and its lane stayed one packet behind until
+rx_rst_n, with one wrong byte in every later word and FRAMING counting only
+the difference in length between consecutive packets. It realigned lanes up to
+three lane words apart.
 
 Stream positions and delay
 --------------------------

@@ -28,8 +28,8 @@ Units
      - 8 entries of {start, byte}, Gray pointers, two-flop synchronizers
    * - lane_align
      - core_clk
-     - Pops all four lanes together and discards lanes that lack a start bit
-       that others show
+     - Pops all four lanes together, realigns lanes one lane word apart on
+       the start bit, and drops a lone start bit
    * - packet_parser
      - core_clk
      - Checks framing, length range, truncation and overflow, and pushes
@@ -293,13 +293,19 @@ step at a time.
 
 lane_align pops all four lanes in the same cycle when all four are not empty.
 If some heads show the start bit and others do not, it pops only those that
-do not, counts FRAMING, and passes nothing. While the lane reset is seen
+do not, counts FRAMING, passes nothing and sets held. If the heads still
+disagree in the next cycle in which all four lanes are ready, the start bit is
+a lone one: it pops only the heads that show it, counts FRAMING, clears held
+and starts to hunt. held is cleared by any cycle in which all four lanes are
+ready, so it never lasts past one lane cycle of the other lanes. Release 1.1
+had no held register and held a start bit for as long as the others lacked it
+(Butare-JBM interface, Packet checks). While the lane reset is seen
 (rx_rst_n through a synchronizer into core_clk) it pops every lane that is not
 empty and passes nothing. While the core alone is in reset, the read side of
 the lane FIFOs, which only the two resets together clear, keeps popping all
 four lanes together and discards the words, so the lanes stay aligned and
-never overflow. After core_rst_n it passes nothing until all four heads show
-a start bit together.
+never overflow. After core_rst_n, and after a dropped start bit, it hunts:
+it passes nothing until all four heads show a start bit together.
 
 Parser and burst FIFO
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,12 +1,12 @@
 diff --git a/model/jbm_model.py b/model/jbm_model.py
-index 7b87134..86c0c16 100644
+index 7b87134..8bf6726 100644
 --- a/model/jbm_model.py
 +++ b/model/jbm_model.py
 @@ -6,6 +6,7 @@ PAGES = 512
  CIRCUITS = 256
  PAGE_BYTES = 16
  HELD_LANE_LIMIT = 3
-+HOLD_LIMIT = 2
++HOLD_LIMIT = 1
  SILENCE_LIMIT = 4
  ID_VALUE = 0x4A424D01
  CONTROL_RESET = 0xFF | (8 << 8) | (2 << 16) | (4 << 20) | (10 << 24)
