@@ -236,14 +236,19 @@ SIGNOFF_NETLIST := $(FLOW_DIR)/11_final.v
 SCAN_NETLIST := $(FLOW_DIR)/6_stitch.v
 -include scripts/scripts.mk
 
-# Rebuild to GDS, then run the sign-off command and every own script, each even after another fails.
+# Rebuild release 1.1 to GDS and check it against the signed-off layout, run the sign-off command on it,
+# then build ECO 1 on it and run the command and every own script on the ECO layout, each even after another fails.
 # SIGNOFF_ARGS passes options to the sign-off command, for example --record.
 SIGNOFF_ARGS ?=
 signoff: $(GDS) $(FLOW_DIR)/6_stitch.def
 	status=0; \
+	$(MAKE) --no-print-directory eco-start-check || status=1; \
 	signoff run signoff/butare_jbm.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# the release's own scripts on release 1.1's layout
+release-1.1-scripts: signoff-scripts
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/sums $(FLOW_DIR)/views $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/[0-9]_*

@@ -293,15 +293,28 @@ cycle.
 
 Lanes that disagree on the start bit are taken for lanes that arrive one lane
 cycle apart. The aligner holds the lanes that show the start bit and discards
-the head of the others, with one FRAMING. If the others show the start bit in
-their next lane cycle, the four heads pass as one control word and the lanes
-are realigned. If they do not, the held start bit is taken for a lone one. The
-aligner then discards the heads that show it, with one more FRAMING, and
-hunts. While it hunts it discards every word, one FRAMING each, until all four
-lanes show a start bit together, and a start bit that only some lanes show is
-held and dropped as above. The aligner also hunts after core_rst_n. A start
-bit in a lane cycle whose valid bit is 0 is ignored, as are all falling-edge
-bits of such a cycle.
+the heads of the others, with one FRAMING. If the others show the start bit in
+their next lane cycle, the lanes are realigned, but the four heads are
+discarded, with one FRAMING, and the aligner hunts, because the held start bit
+may have been a lone one. If the others do not show it, the held start bit is
+taken for a lone one. The aligner then discards the held heads, with one
+FRAMING, and hunts. While it hunts it discards every word, one FRAMING each,
+until all four lanes show a start bit together, and a start bit that only
+some lanes show is held and dropped as above. The aligner also hunts after
+core_rst_n.
+
+The aligner never lets one lane run two lane words ahead of another. It
+counts, for each lane, the words popped since the four lanes last passed a
+start bit together. Where a hold would pop a lane that has already popped a
+word more than a held lane, it discards the heads that show the start bit
+instead, without a hold, and hunts. Where that too would leave two lane words
+between lanes, it discards all four heads and hunts.
+
+A start bit in a lane cycle whose valid bit is 0 is ignored, as are all
+falling-edge bits of such a cycle. A valid bit set in an idle lane cycle on
+one lane stores one more word on that lane, and a valid bit lost on one lane
+stores one word fewer. The lanes are then one lane word apart and realign as
+described below.
 
 The table gives the outcome of one lone start bit on any one lane, with the
 lanes aligned before it. j is the number of lane words from the word that
@@ -320,41 +333,41 @@ for any packet.
      - The packet in which the lone start bit falls is truncated. The next
        packet is received whole.
      - j + 1
-   * - j of 1, L of 2 or more
-     - The lone lane's byte joins the next control word, which starts a packet
-       that gets no payload word and is truncated or malformed. The packet
-       before it is truncated. The packet after it is received whole.
+   * - j of 1
+     - The packet in which the lone start bit falls is truncated. The next
+       control word is discarded with its packet. The packet after it is
+       received whole.
      - L + 3
-   * - j of 1, L of 1
-     - As in release 1.1 (below): the lane stays one packet behind while
-       packets of one payload word follow.
-     -
-   * - The lone start bit on the lanes of a control word that lack it, that is
-       a start bit missing on one to three lanes
-     - The control word is dropped, with its packet. The next packet is
+   * - A start bit missing on one to three lanes of a control word
+     - The control word is discarded with its packet. The next packet is
        received whole.
      - L + 2
 
-At most two packets are lost or mixed for each lone start bit when packets
-carry two payload words or more, and no packet is accepted with a byte of
-another lane cycle. The lanes are aligned again at the second control word
-after the lone start bit at the latest. The same holds during the hunt after
-core_rst_n, where the first control word that all four lanes show together
-ends the hunt.
+At most two packets are lost for each lone start bit, of any length, and no
+packet is accepted with a byte of another lane cycle. The lanes are aligned
+again at the second control word after the lone start bit at the latest. The
+same holds during the hunt after core_rst_n, where the first control word that
+all four lanes show together ends the hunt.
 
-Lanes whose heads are one lane word apart, after rx_rst_n or after the lanes
-lost different numbers of lane cycles, realign at the next control word with
-one FRAMING. Lanes two or more lane words apart are not realigned. Every
-start bit is then dropped and every word discarded and counted in FRAMING,
-so no packet is accepted until rx_rst_n empties the lanes. rx_rst_n clears
-the held start but not the hunt.
+Lanes one lane word apart, after rx_rst_n or after the lanes lost different
+numbers of lane cycles, realign at the next control word. Its packet is
+discarded, and FRAMING counts L + 2 for the lanes that show that control word
+first. Where the lanes that are ahead lost the control word itself, the
+lanes realign one control word later, with its packet discarded too. Lanes two
+or more lane words apart are not realigned. Where the distance is not a
+multiple of the packet length plus one, every start bit is dropped and every
+word is discarded and counted in FRAMING until rx_rst_n empties the lanes.
+Where it is such a multiple, every start bit agrees, and the lanes stay whole
+packets apart as in release 1.1 until rx_rst_n. rx_rst_n clears the held
+start bit and the word counts, but not the hunt.
 
 Release 1.1 held the lanes that show a start bit until the others showed it,
-however long that took. A lone start bit was therefore joined to the next
-control word of the other lanes, and its lane stayed one packet behind until
-rx_rst_n, with one wrong byte in every later word and FRAMING counting only
-the difference in length between consecutive packets. It realigned lanes up to
-three lane words apart.
+however long that took, and passed the four heads then. A lone start bit was
+therefore joined to the next control word of the other lanes, and its lane
+stayed one packet behind until rx_rst_n, with one wrong byte in every later
+word and FRAMING counting only the difference in length between consecutive
+packets. It realigned lanes up to three lane words apart and received the
+realigned packet.
 
 Stream positions and delay
 --------------------------
@@ -642,8 +655,8 @@ fixed as follows.
      - The read returns the value before or after the arrival. The order is
        free
    * - A page freed by playout and a page taken by the allocator in one cycle
-     - Both happen. A freed page can be taken again one cycle after it is on
-       the free list at the earliest
+     - Both happen. A freed page can be taken again once it is counted as
+       free, at the earliest
    * - Free pages run out
      - New packets are dropped whole (NOPAGE), while accepted packets always
        get their pages

@@ -293,19 +293,33 @@ step at a time.
 
 lane_align pops all four lanes in the same cycle when all four are not empty.
 If some heads show the start bit and others do not, it pops only those that
-do not, counts FRAMING, passes nothing and sets held. If the heads still
-disagree in the next cycle in which all four lanes are ready, the start bit is
-a lone one: it pops only the heads that show it, counts FRAMING, clears held
-and starts to hunt. held is cleared by any cycle in which all four lanes are
-ready, so it never lasts past one lane cycle of the other lanes. Release 1.1
-had no held register and held a start bit for as long as the others lacked it
-(Butare-JBM interface, Packet checks). While the lane reset is seen
-(rx_rst_n through a synchronizer into core_clk) it pops every lane that is not
-empty and passes nothing. While the core alone is in reset, the read side of
-the lane FIFOs, which only the two resets together clear, keeps popping all
-four lanes together and discards the words, so the lanes stay aligned and
-never overflow. After core_rst_n, and after a dropped start bit, it hunts:
-it passes nothing until all four heads show a start bit together.
+do not, counts FRAMING, passes nothing, sets held and keeps the lanes that
+show it in held_lanes. In the next cycle in which all four lanes are ready,
+held is cleared. If all four heads show the start bit then, it pops all four
+and discards them. Otherwise the start bit is a lone one, and it pops the
+lanes of held_lanes alone. Either way it counts FRAMING and starts to hunt.
+
+extra has a bit for each lane that has popped one word more than the others
+since the four last passed a start bit together, and is cleared then and by
+the lane reset. The aligner never pops a lane of extra while another lane is
+in neither extra nor the pop, since that lane would then be two words behind.
+Where a hold would do so, it pops the lanes that show the start bit instead,
+and where that would do so too, it pops all four. Both count FRAMING and start
+the hunt. After each pop, extra takes the lanes that are now one word ahead:
+the lanes in both extra and the pop where every lane is in one of them, else
+the lanes in either.
+
+While the lane reset is seen (rx_rst_n through a synchronizer into core_clk)
+it pops every lane that is not empty, passes nothing, and clears held and
+extra. While the core alone is in reset, the read side of the lane FIFOs,
+which only the two resets together clear, keeps popping all four lanes
+together and discards the words, so the lanes stay aligned and never
+overflow. After core_rst_n, and after a hold, it hunts: it passes nothing
+until all four heads show a start bit together.
+
+Release 1.1 had none of held, held_lanes and extra, held a start bit for as
+long as the others lacked it, and passed the four heads when they met
+(Butare-JBM interface, Packet checks).
 
 Parser and burst FIFO
 ~~~~~~~~~~~~~~~~~~~~~
@@ -456,20 +470,37 @@ Page allocator
 ~~~~~~~~~~~~~~
 
 After core_rst_n pages 0 to 511 are never used. The prefetch holds up to two
-pages. It is filled from the never-used counter while pages remain there,
-and otherwise by the free-list chase. The chase is a port-0 read of
+pages. It is filled from the never-used counter while pages remain there.
+After that it is filled from the free queue when a freed page waits there,
+and otherwise by the free-list chase. A page that goes from the free queue
+straight into the prefetch costs no access on u_link port 0, and it saves
+both its push and a chase. The chase is a port-0 read of
 ``u_link[free_head]``, whose next field becomes the new free head one cycle
-later. The free count is the sum of never-used pages, the free list length
-and the prefetch. When the arrival pipeline and the writer take a page in
-the same cycle, the arrival pipeline gets the first prefetched page and the
-writer the second, or the writer waits a cycle.
+later, and it runs only while the free queue is empty. The free count is the
+sum of never-used pages, the free list length and the prefetch, and a freed
+page joins it when it is pushed or passed to the prefetch. When the arrival
+pipeline and the writer take a page in the same cycle, the arrival pipeline
+gets the first prefetched page and the writer the second, or the writer waits
+a cycle.
 
 Freed pages wait in a 4-entry free queue. A freed page is pushed by writing
 ``{next = free_head}`` into its entry and making it the free head. A push or
 a second chase in the cycle before the chase's read data has updated the
 free head waits, so that it neither links to nor takes a page that the chase
-has taken. Port 0 of u_link serves, in this order of priority, the chase
-read, a push, and a link entry from the writer.
+has taken. Port 0 of u_link serves the chase read first and a link entry
+from the writer second. A push takes only a cycle that both leave idle, and
+goes ahead of the writer only while three pages wait in the free queue,
+because a request pushes its freed page without asking. The walker still
+pushes at most one page every four cycles, only while the free queue has
+room for two, so its pace and the disable's acknowledgement bound are those
+of release 1.1.
+
+Release 1.1 filled the prefetch only from the never-used counter and the
+chase, and served a push ahead of the writer. With 3-word packets that each
+open a page and a disable walk under way, its port 0 demand was
+1/4 + 1/2 + 1/4 + 1/32 = 33/32, so the writer fell behind, its command queue
+filled, the arrival pipeline stalled and packets were dropped as OVERFLOW
+(design review X4).
 
 Playout engine
 ~~~~~~~~~~~~~~
@@ -583,21 +614,21 @@ playout request every 4 cycles.
    * - u_link, 0
      - allocator chase
      - read
-     - one per new page: 4/17 (16-word packets), 3/16 (3-word)
-   * - u_link, 0
-     - allocator push, from requests
-     - write
-     - at most 1/16 (one page per 16 requests), 1/64 when every request
-       plays a byte
-   * - u_link, 0
-     - allocator push, from the walker
-     - write
-     - at most 1/4, only during a disable
+     - one per new page that no freed page covers: at most 4/17 (16-word
+       packets), 3/16 (3-word), 1/4 (3-word packets that each open a page)
+       and 1/3 (5-word packets that each open two pages)
    * - u_link, 0
      - payload writer
      - write
      - one per new page and one commit per packet: 5/17 (16-word packets),
-       7/16 (3-word: 3 pages and 4 commits in 16 cycles)
+       7/16 (3-word: 3 pages and 4 commits in 16 cycles), at most 1/2
+       (packets that each open their pages)
+   * - u_link, 0
+     - allocator push, from requests and the walker
+     - write
+     - requests at most 1/16 (one page per 16 requests), the walker at most
+       1/4 during a disable; only in cycles that the chase and the writer
+       leave idle, or while three freed pages wait
    * - u_link, 1
      - playout engine, walker
      - read
@@ -627,8 +658,16 @@ playout request every 4 cycles.
      - write
      - 1/4
 
-u_link port 0 stays below one access per cycle in all. With 3-word packets
-and a walk under way it peaks at 3/16 + 1/16 + 1/4 + 7/16 = 15/16.
+The chase and the writer together need at most 5/6 of u_link port 0 at line
+rate. The worst case is a stream of 5-word packets that each open two pages,
+with two chases and three link entries in every 6 cycles. 3-word packets that
+each open a page need 3/4. Freed pages are pushed only in the cycles that
+remain, so a disable walk (1/4) and the frees of playout requests (at most
+1/16) never hold back the writer. Where pushes fall behind, the freed pages
+wait and fill the prefetch in place of chases, which lowers the chase rate
+until the port has room. That a push never has to go ahead of the writer at
+line rate rests on this argument and on the disable_walk run, in which none
+did, and is not proved.
 
 Clocks, resets and modes
 ------------------------

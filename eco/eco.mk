@@ -10,7 +10,7 @@ ECO_CASES_SOURCES := $(wildcard tb/*.py) model/jbm_model.py
 .PHONY: eco-sources eco-synth eco-cases
 
 # Patch a copy of the frozen sources: the RTL, the testbench, the reference model and the bench inputs.
-$(ECO_DIR)/sums/src.sum: $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*) model/jbm_model.py $(wildcard tests/cases/*) $(ECO_PATCHES) FORCE
+$(ECO_DIR)/sums/src.sum: $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*) model/jbm_model.py $(shell find tests/cases -type f) $(ECO_PATCHES) FORCE
 	$(call content_sum,)
 $(ECO_SRC)/done: $(ECO_DIR)/sums/src.sum
 	rm -rf $(ECO_SRC)
@@ -51,3 +51,26 @@ eco-bench: $(ECO_SRC)/done
 		BENCH_SOURCES=$(ECO_SRC)/tb/butare_jbm_tb.sv
 	python3 $(ECO_SRC)/tb/run_bench.py --program $(ECO_BENCH_DIR)/obj/bench --logs $(ECO_BENCH_DIR)/runs \
 		$(foreach run,$(ECO_RUNS),--run "$(run)")
+
+# Release 1.1's layout as make rebuilds it must equal the signed-off one (run 31), DEF for DEF.
+.PHONY: eco-start-check
+eco-start-check: $(FLOW_DIR)/11_final.def
+	sha256sum --check eco/release_1_1.sha256
+
+# The ECO's layout stages, from release 1.1's routed database
+-include flow/eco1.mk
+
+# the ECO layout, for the sign-off command and the own scripts
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_SCRIPTS = SIGNOFF_DB=$(ECO_FLOW_DIR)/final.odb SIGNOFF_DEF=$(ECO_FLOW_DIR)/final.def \
+	SIGNOFF_NETLIST=$(ECO_FLOW_DIR)/final.v SCAN_NETLIST=$(ECO_FLOW_DIR)/final.v \
+	SIGNOFF_SPEF_DIR=$(BUILD)/signoff/$(ECO_NAME)/parasitics SCRIPTS_DIR=$(ECO_DIR)/scripts \
+	BENCH_RTL_LIST=$(ECO_SRC)/files.f BENCH_DIR=$(ECO_DIR)/bench
+.PHONY: eco-signoff eco-scripts
+eco-scripts: $(ECO_SRC)/done
+	$(MAKE) --no-print-directory signoff-scripts $(ECO_SCRIPTS)
+eco-signoff: $(ECO_FLOW_DIR)/final.gds $(ECO_SRC)/done $(ECO_NETLIST)
+	status=0; \
+	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-scripts || status=1; \
+	exit $$status
