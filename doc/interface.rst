@@ -314,7 +314,14 @@ A start bit in a lane cycle whose valid bit is 0 is ignored, as are all
 falling-edge bits of such a cycle. A valid bit set in an idle lane cycle on
 one lane stores one more word on that lane, and a valid bit lost on one lane
 stores one word fewer. The lanes are then one lane word apart and realign as
-described below.
+described below. An extra word whose start bit is 0 cannot be seen by the
+aligner, so the packet that holds it is accepted with that lane's bytes one
+lane cycle late, and the next control word is discarded with its packet
+(FRAMING L + 2). An extra word whose start bit is 1, just before a control
+word, joins that control word: its packet is truncated, the next is
+discarded, and FRAMING counts 2L + 3. With packets of one payload word, a
+lane cycle lost or added on one lane can leave the lanes a whole packet apart
+until rx_rst_n.
 
 The table gives the outcome of one lone start bit on any one lane, with the
 lanes aligned before it. j is the number of lane words from the word that
@@ -343,23 +350,36 @@ for any packet.
        received whole.
      - L + 2
 
-At most two packets are lost for each lone start bit, of any length, and no
-packet is accepted with a byte of another lane cycle. The lanes are aligned
-again at the second control word after the lone start bit at the latest. The
-same holds during the hunt after core_rst_n, where the first control word that
-all four lanes show together ends the hunt.
+At most two packets are lost for each lone start bit, whatever the packet
+length, and no packet is accepted with a byte of another lane cycle. The lanes
+are aligned again at the second control word after the lone start bit at the
+latest. The same holds during the hunt after core_rst_n, where the first
+control word that all four lanes show together ends the hunt.
 
 Lanes one lane word apart, after rx_rst_n or after the lanes lost different
 numbers of lane cycles, realign at the next control word. Its packet is
 discarded, and FRAMING counts L + 2 for the lanes that show that control word
 first. Where the lanes that are ahead lost the control word itself, the
-lanes realign one control word later, with its packet discarded too. Lanes two
-or more lane words apart are not realigned. Where the distance is not a
-multiple of the packet length plus one, every start bit is dropped and every
-word is discarded and counted in FRAMING until rx_rst_n empties the lanes.
-Where it is such a multiple, every start bit agrees, and the lanes stay whole
-packets apart as in release 1.1 until rx_rst_n. rx_rst_n clears the held
-start bit and the word counts, but not the hunt.
+lanes realign one control word later, with both packets discarded and
+FRAMING 2L + 3. With packets of one payload word that case cannot be told
+from lanes a whole packet apart, and the lanes stay a packet apart.
+
+Lanes two or more lane words apart are not realigned. Each hold whose held
+cycle shows the start bit on all four lanes moves them a word further apart,
+until they are a whole number of packets apart. From then on every start bit
+agrees, and every packet is accepted with the far lanes' bytes of another
+packet, as in release 1.1, until rx_rst_n. Such a distance takes two or more
+lane cycles lost or added on one lane, as when a lane clock stops while the
+others run. rx_rst_n clears the held start bit and the word counts, but not
+the hunt. core_rst_n clears them and starts the hunt, and while the core is in
+reset the aligner pops the four lanes together whatever their start bits show.
+
+A hold takes the core two cycles for one lane word on every lane, so each
+lane FIFO is left one entry fuller until the core gains a cycle in which the
+lanes bring nothing. At the nominal clocks that takes about ten lane cycles. Two start bit
+errors on one lane within that time, or any hold while the lanes run at the
+core period, can fill a lane FIFO, which then loses lane cycles as described
+in Lanes. The lane FIFOs keep their depth of eight entries in release 1.2.
 
 Release 1.1 held the lanes that show a start bit until the others showed it,
 however long that took, and passed the four heads then. A lone start bit was

@@ -1,8 +1,8 @@
 diff --git a/rtl/lane_align.sv b/rtl/lane_align.sv
-index f256153..9c19283 100644
+index f256153..e143696 100644
 --- a/rtl/lane_align.sv
 +++ b/rtl/lane_align.sv
-@@ -20,33 +20,99 @@ module lane_align (
+@@ -20,33 +20,102 @@ module lane_align (
      logic hunting;
      logic pass;
      logic discard;
@@ -35,6 +35,9 @@ index f256153..9c19283 100644
          lane_pop = '0;
          if (lane_reset) begin
              lane_pop = ~lane_empty;
++        end else if (!rst_n) begin
++            // In core reset the lanes drain together whatever their start bits show, so they stay aligned.
++            lane_pop = {4{all_ready}};
          end else if (all_ready) begin
 -            if (all_start || no_start) begin
 +            if (all_start && held) begin
