@@ -12,7 +12,10 @@ fourth (X) hunted faults in the plan once the silence counts had changed
 it, and also lists what the testbench found after the RTL freeze. The fifth
 (Y) hunted faults in the plan once the area recovery had changed it: the
 circuit table's shared read select, the clock gates of its desired rows,
-and the new head of scan chain 0.
+and the new head of scan chain 0. The sixth (Z) hunted faults in the lane
+aligner of release 1.2 in two rounds, the second on the rule that the first
+round's fixes gave, and the seventh (A) in the page allocator of release
+1.2.
 
 Each row names the bench run (``test=NAME``), model or flow check that covers
 it. The Murphi models are described in Butare-JBM models.
@@ -395,13 +398,17 @@ as known weaknesses of this release.
        of which write the tag. Stated in the specification.
      - test=recenter; mutants
    * - X4
-     - At line rate with 3-word packets that each open a new page, a disable
-       walk of a circuit holding 200 pages asks u_link port 0 for 16 cycles
-       in 16. The plan's 15/16 figure covers in-order streams only.
-     - minor
-     - Open. Not measured by the bench, whose longest disable walk runs
-       beside traffic slower than line rate.
-     - Not covered
+     - At line rate with 3-word packets that each open a new page, a
+       disable walk of a circuit holding 200 pages asks u_link port 0 for
+       16 cycles in 16. The plan's 15/16 figure covers in-order streams
+       only. The disable_walk run showed it in the RTL: u_link port 0 was
+       asked for 33 accesses in 32 cycles, the writer fell behind, the
+       arrival queue filled, and three packets were dropped as OVERFLOW.
+     - major
+     - Fixed in release 1.2: the prefetch is refilled from the free queue
+       before any chase, and a push takes only a cycle that the chase and
+       the writer leave idle (Page allocator, Port table).
+     - test=disable_walk, which fails on release 1.1's RTL
    * - X5
      - Four writes of K within one sub-window raise every silence count to
        four and clear every circuit's extremes, so a stream re-centers once.
@@ -435,11 +442,11 @@ as known weaknesses of this release.
        rx_rst_n. With packets of equal length FRAMING stops counting and
        the mixed packets are accepted.
      - major
-     - Open. The interface states the behaviour and the FRAMING count, and
-       the lane reset recovers. Realigning on a lone start bit needs a
-       change to lane_align that this release does not make.
-     - test=resets
-
+     - Fixed in release 1.2: a start bit that the other lanes do not show
+       by their next lane cycle is dropped and the aligner hunts, and no
+       lane may drift two words from another (Butare-JBM interface, Packet
+       checks). The sixth review below worked the new rule.
+     - test=lone_start, which fails on release 1.1's RTL
 
 Fifth review
 ------------
@@ -524,12 +531,136 @@ new RTL. Rows marked open stay as known weaknesses.
    * - Y8
      - The register port taking the circuit word without waiting for
        cfg_rd_valid (a hand-made mutant of register_port) passes all nine
-       testbench runs, so no run reads a circuit register in the cycle after
-       an accepted playout request. Such a read would return the requested
-       circuit's fields instead of the addressed one's.
+       testbench runs, so no run reads a circuit register in the cycle
+       after an accepted playout request. Such a read would return the
+       requested circuit's fields instead of the addressed one's.
      - minor
-     - Open in the testbench, which is locked for this release. The RTL waits
-       for cfg_rd_valid. The test that kills the mutant reads CIRCUIT[c] with
-       cfg_req raised so that the read's first cycle follows a request
-       accepted for another circuit whose fields differ, and checks the word.
+     - The RTL waits for cfg_rd_valid. Release 1.2's testbench reads
+       CIRCUIT[c] with cfg_req raised 0 to 4 cycles after a request
+       accepted for another circuit, and the mutant is a test fault of the
+       ECO's sign-off configuration.
+     - test=read_after_request; the fault y8_read_without_valid fails it
+
+
+Sixth review
+------------
+
+The reviewers had the requirements and the changed Lanes, Packet checks and
+Resets sections of the interface and the aligner's part of the specification,
+and nothing else. The first round (Z1 to Z7) worked the rule of a one-cycle
+hold that drops a lone start bit. Its fixes gave the rule of release 1.2, with
+the word counts and the discarded joined control word, which the second round
+(Z8 to Z13) worked. Both wrote word-level models of the documents' rule
+outside the project to check random cases, and the counts below come from
+hand traces checked against those models and the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Lanes two or more words apart at a distance near a multiple of the
+       packet length settle whole packets apart: every start bit then
+       agrees, FRAMING stays 0 and every packet is accepted with the far
+       lane's bytes of another packet, where the interface said nothing
+       would be accepted until rx_rst_n.
+     - serious
+     - The interface now states the outcome, which release 1.1 shared.
+       Realigning such lanes needs a count of lane cycles carried in every
+       lane FIFO entry, a change of the lane FIFOs outside this ECO. Open.
+     - Not covered: the bench has no way to stop one lane clock alone
+   * - Z2
+     - A lone start bit before a 1-word packet (lengths 4, 4, 4, 4, 1, 2,
+       2) widened the lanes' distance hold by hold until they locked a
+       packet apart.
+     - serious
+     - No lane may pop ahead of a lane that is already a word behind: the
+       aligner drops such a start bit at once (the word counts of the
+       specification).
+     - test=lone_start
+   * - Z3
+     - Two lone start bits three lane cycles apart on lanes 0 and 2: the
+       drop popped every lane that showed a start bit, and the lanes ended
+       two words apart.
+     - serious
+     - The drop pops only the lanes that were held.
+     - test=lone_start
+   * - Z4
+     - Where the lanes that are ahead lost the control word itself, one-
+       word realignment comes one control word late with FRAMING 2L + 3,
+       not at the next control word.
+     - major
+     - Stated in the interface.
+     - test=lone_start
+   * - Z5
+     - A lone start bit on lane k in the last word of a packet and the
+       start bit missing on lane k in the next control word: the joined
+       control word started a packet that was accepted with lane k one
+       lane cycle late.
+     - major
+     - A control word joined after a hold is discarded with its packet,
+       and the aligner hunts.
+     - test=lone_start
+   * - Z6
+     - With lanes one lane cycle apart at line rate a lane FIFO already
+       holds about six entries, and a hold adds one, so two errors close
+       together can fill it and lose a control word.
+     - major
+     - Stated in the interface. A deeper lane FIFO is a change of all four
+       lane FIFOs outside this ECO. Open.
      - Not covered
+   * - Z7
+     - A bit error on the valid half of rx_ctlN was not described.
+     - minor
+     - Stated in the interface.
+     - test=lone_start
+   * - Z8
+     - With 1-word packets, lanes whose leading side lost the control word
+       cannot be told from lanes a whole packet apart, and stay a packet
+       apart.
+     - serious
+     - Stated in the interface. Telling them apart needs a mark on the
+       first word stored after a lost lane cycle, a change of the lane
+       FIFOs outside this ECO. Open.
+     - Not covered
+   * - Z9
+     - Lanes two or more words apart drift a word further at each hold
+       until they are whole packets apart, and then packets are accepted
+       with bytes of another packet.
+     - major
+     - Stated in the interface, as for Z1. Open.
+     - Not covered
+   * - Z10
+     - A valid bit set in an idle lane cycle inside a packet on one lane:
+       the packet is accepted with that lane's bytes one lane cycle late,
+       which the aligner cannot see.
+     - major
+     - Stated in the interface. No start bit shows it, so only a check on
+       the lane words could. Open.
+     - test=lone_start
+   * - Z11
+     - An idle lane cycle set valid with its start bit high just before a
+       control word joins that control word: FRAMING 2L + 3, and the lanes
+       realign at the second control word.
+     - minor
+     - Stated in the interface.
+     - test=lone_start
+   * - Z12
+     - The documents did not say that core_rst_n clears the word counts,
+       so a stale count could make a later hold wrong.
+     - minor
+     - core_rst_n resets the held start bit and the word counts and starts
+       the hunt, as the RTL does. Stated in the interface.
+     - test=lone_start
+   * - Z13
+     - core_rst_n in the cycle after a hold: the aligner in reset went on
+       holding, so the lanes could leave reset a word apart.
+     - minor
+     - While the core is in reset the aligner pops the four lanes together
+       whatever their start bits show.
+     - test=lone_start
