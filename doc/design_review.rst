@@ -664,3 +664,65 @@ hand traces checked against those models and the reference model.
      - While the core is in reset the aligner pops the four lanes together
        whatever their start bits show.
      - test=lone_start
+
+Seventh review
+--------------
+
+The reviewer had the requirements and the changed Pages and ownership, Page
+allocator and Port table sections with the interface's Meeting points, and
+worked the cases by hand and in a cycle model of the documents' allocator
+written outside the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - With 3-word packets that each open a page and the walker freeing in
+       the cycle after each arrival takes its page, the chase has just
+       filled the prefetch, so each freed page is pushed in the idle cycle
+       and chased back: port 0 is busy 4 cycles in 4 and no page is
+       recycled, against the 3/4 that the port table gave. No packet was
+       dropped, because a push waits for an idle cycle.
+     - major
+     - None in the RTL: pushes take only idle cycles, so the writer and
+       the chase keep their share, and the walk kept its pace in the
+       reviewer's model and in the bench (acknowledged after 827 cycles
+       against 900). The port table's text now says that port 0 can be
+       busy in every cycle during a walk.
+     - test=disable_walk
+   * - A2
+     - A push can go ahead of the writer at line rate, where the text said
+       that none did, and 'while three pages wait' could be read as
+       exactly three, which would let a fourth free overflow the queue.
+     - minor
+     - The text says three or more, as the RTL's compare does, and gives
+       the cost of one writer cycle, which the link queue takes up.
+     - test=disable_walk
+   * - A3
+     - The text did not say whether a recycle and a push could take the
+       same free queue entry in one cycle, which would give the page two
+       owners.
+     - major
+     - The RTL never does both: a push waits in a cycle in which the
+       prefetch takes a page from the queue. Stated in Page allocator.
+     - test=disable_walk, test=pages
+   * - A4
+     - The text did not say when a chased page takes its prefetch slot. If
+       it did so only when the read data lands, a recycle in the next
+       cycle could offer the prefetch three pages for two slots.
+     - major
+     - The RTL moves the free head into the prefetch in the chase's own
+       cycle. Stated in Page allocator.
+     - test=disable_walk, test=pages
+   * - A5
+     - The port table's push row gave 1/16 as one page per 16 requests.
+     - minor
+     - Corrected: 1/16 is one page per 4 requests, and 1/64 when every
+       request plays a byte of a full page.
+     - Specification

@@ -483,14 +483,20 @@ pipeline and the writer take a page in the same cycle, the arrival pipeline
 gets the first prefetched page and the writer the second, or the writer waits
 a cycle.
 
-Freed pages wait in a 4-entry free queue. A freed page is pushed by writing
-``{next = free_head}`` into its entry and making it the free head. A push or
-a second chase in the cycle before the chase's read data has updated the
-free head waits, so that it neither links to nor takes a page that the chase
-has taken. Port 0 of u_link serves the chase read first and a link entry
-from the writer second. A push takes only a cycle that both leave idle, and
-goes ahead of the writer only while three pages wait in the free queue,
-because a request pushes its freed page without asking. The walker still
+The chase moves the free head into the prefetch, and out of the free list
+length, in its own cycle. Only the new free head waits for the read data.
+
+Freed pages wait in a 4-entry free queue, which gives at most one page a
+cycle. A freed page is pushed by writing ``{next = free_head}`` into its
+entry and making it the free head. The prefetch comes first: a push waits in
+a cycle in which the prefetch takes a page from the queue, so a page leaves
+the queue once, and the free count rises by one for it. A push or a second
+chase in the cycle before the chase's read data has updated the free head
+waits, so that it neither links to nor takes a page that the chase has
+taken. Port 0 of u_link serves the chase read first and a link entry from
+the writer second. A push takes only a cycle that both leave idle, and goes
+ahead of the writer while three or more pages wait in the free queue,
+because a request frees its page without asking. The walker still
 pushes at most one page every four cycles, only while the free queue has
 room for two, so its pace and the disable's acknowledgement bound are those
 of release 1.1.
@@ -626,9 +632,11 @@ playout request every 4 cycles.
    * - u_link, 0
      - allocator push, from requests and the walker
      - write
-     - requests at most 1/16 (one page per 16 requests), the walker at most
-       1/4 during a disable; only in cycles that the chase and the writer
-       leave idle, or while three freed pages wait
+     - requests at most 1/16 (one page per 4 requests, after a
+       re-synchronization) and 1/64 when every request plays a byte of a
+       full page, the walker at most 1/4 during a disable; only in cycles
+       that the chase and the writer leave idle, or while three or more
+       freed pages wait
    * - u_link, 1
      - playout engine, walker
      - read
@@ -663,11 +671,16 @@ rate. The worst case is a stream of 5-word packets that each open two pages,
 with two chases and three link entries in every 6 cycles. 3-word packets that
 each open a page need 3/4. Freed pages are pushed only in the cycles that
 remain, so a disable walk (1/4) and the frees of playout requests (at most
-1/16) never hold back the writer. Where pushes fall behind, the freed pages
-wait and fill the prefetch in place of chases, which lowers the chase rate
-until the port has room. That a push never has to go ahead of the writer at
-line rate rests on this argument and on the disable_walk run, in which none
-did, and is not proved.
+1/16) do not hold back the writer. Where pushes fall behind, the freed pages
+wait and fill the prefetch in place of chases. A page that the walker frees
+just after the chase has filled the prefetch is pushed in the idle cycle and
+can be chased back, so with a walk under way port 0 can be busy in every
+cycle. The writer and the chase still have their share, since a push waits
+for an idle cycle, and the walker is held back only while the free queue
+lacks room for two pages. A push goes ahead of the writer only while three or
+more pages wait, which costs the writer one cycle that its link queue takes
+up. These rates rest on this argument, on the disable_walk run and on a
+cycle model of the design review, and are not proved.
 
 Clocks, resets and modes
 ------------------------
