@@ -19,8 +19,8 @@ logs are in build/models/.
 The pipeline model runs twice, at two sizes (pipelines and pipelines_pages).
 The target also runs ``model-decisions``, which sets each rule constant of a
 model to false in turn and expects a counterexample, so every check is seen to
-fail once. The whole target takes about 11 minutes with the builds, and it
-is not part of CI.
+fail once. The whole target takes about 11 to 14 minutes with the builds,
+depending on the machine's load, and it is not part of CI.
 
 .. list-table:: Results on the 15-core machine, 4 threads each
    :header-rows: 1
@@ -32,31 +32,44 @@ is not part of CI.
      - Result
    * - messages
      - 2 circuits, 4 pages, lengths 3 and 5
-     - 6,685,552
-     - 115 to 131 s
-     - no error
+     - 6,876,376
+     - 157 s
+     - no error, 11 covers hit
    * - pipelines
      - 2 circuits, 3 pages, length 5, no repeats or drops
-     - 3,359,284
-     - 73 to 79 s
-     - no error
+     - 3,146,510
+     - 78 s
+     - no error, 13 covers hit
    * - pipelines_pages
      - 1 circuit, 6 pages, length 5, no re-synchronizations
-     - 3,505,536
-     - 96 to 97 s
-     - no error
+     - 3,845,006
+     - 127 s
+     - no error, 15 covers hit
    * - model-decisions
-     - 9 runs with one rule removed
-     - 98 to 426,149 each
-     - 230 s with builds
-     - 9 counterexamples, as expected
+     - 10 runs, each without one rule (one of them on release 1.1's
+       allocator)
+     - 63 to 399,914 each
+     - 349 s with builds
+     - 10 counterexamples, as expected
+
+The figures are those of release 1.2's models, from one run of ``make
+model`` (13 min 25 s) while the machine carried a load of about 20. For
+release 1.2 both models refill the prefetch from the free queue and chase
+only while it is empty, and the pipeline model gives a push only the port 0
+cycles that the chase and the writer leave idle. The message model now
+keeps the free queue, which took it from release 1.1's 6,685,552 states to
+the figure above, and the pipeline model had 3,359,284 and 3,505,536 states
+in release 1.1. Both models still leave out the lanes, the parser, the
+burst FIFO, the delay tracker, drop commands and the resets, and the
+pipeline model never reaches a push ahead of the writer, as the sections
+below describe.
 
 Both models check these properties in every state:
 
 - Every page has a single owner, which is the never-used counter, the free
-  list, the prefetch, the free queue (pipeline model), a packet being
-  written, or one circuit's chain. The free list, prefetch and chains are
-  walked and compared with that owner, so a page on two lists is found.
+  list, the prefetch, the free queue, a packet being written, or one
+  circuit's chain. The free list, prefetch and chains are walked and
+  compared with that owner, so a page on two lists is found.
 - A page is freed only from the chain of its circuit, at most once, and not
   while it is the tail of an active chain.
 - Every active chain runs from the playout head through committed link
@@ -83,8 +96,8 @@ model/messages.m holds the arrival slot (classification, page count, the
 check against promised pages, the last-page take and its stalls), the
 register port (enable, disable), the writer with its command queue and link
 queue, the new-stream commit, the allocator (never-used counter, prefetch,
-free list), the playout engine as one atomic step per request, and the
-walker. Descriptors come in any order for either circuit, and each may be in
+free list, free queue), the playout engine as one atomic step per request,
+and the walker. Descriptors come in any order for either circuit, and each may be in
 order, after a gap of one packet, re-synchronized, late, or a duplicate. Requests make any
 choice of P against D, so a stream may start, repeat or drop wherever the
 specification allows it.
@@ -94,12 +107,18 @@ words. Stream positions are kept relative to each circuit's expected
 position, which merges states that differ only in sequence numbers. A word
 plays as one byte, so the offset counts words.
 
+Freed pages wait in the free queue, which the model keeps as a set, so they
+leave it in any order rather than first in, first out. Once the never-used
+pages are spent, a waiting page goes to the prefetch while the prefetch has
+room, and otherwise it is pushed onto the free list. The chase runs only
+while the free queue is empty, and a disable is acknowledged once it is
+empty.
+
 The model leaves out the lanes, the parser, the burst FIFO and the delay
 tracker (descriptors arrive with their class), packets for a disabled
-circuit, drop commands (they only pop words), the free queue (a freed
-page is pushed at once), core_rst_n and rx_rst_n, and all timing. Each
-packet is written by the writer in one step once it has room for all its link
-entries.
+circuit, drop commands (they only pop words), core_rst_n and rx_rst_n, and
+all timing. Each packet is written by the writer in one step once it has
+room for all its link entries.
 
 Pipeline model
 --------------
@@ -127,9 +146,10 @@ bypass or forwarding path supplies the data, so no read can use stale data.
        new-stream context write once the link queue is empty and no
        write-back needs the port, the hand-over of a disable
    * - Page allocator
-     - Never-used counter, 2-page prefetch, chase with its one-edge delay,
-       4-entry free queue, 4-entry link queue, and the u_link port 0 arbiter
-       (chase, push, link entry)
+     - Never-used counter, 2-page prefetch, the refill from the free queue,
+       chase with its one-edge delay, 4-entry free queue, 4-entry link
+       queue, and the u_link port 0 arbiter (chase, link entry, push, and a
+       push ahead of a link entry while three pages wait)
    * - Playout engine
      - E1 to E6, the context bypass register, the compare with the port 0
        write at E3, the payload read at E3, the second bank-0 read at E4, the
@@ -160,13 +180,40 @@ span pages and need a middle page after a full tail.
 The covers in the logs show what each run reached, among them the context
 taken from the bypass register, a commit forwarded to a request at E3, a
 payload read meeting the write of its word, the second bank-0 read at a page
-change, a push and a chase waiting for a chase, both prefetch takes in one
-cycle, the writer waiting for a middle page, a new stream waiting behind a
-write-back, and the walker waiting for a request and for a context write.
+change, a refill from the free queue (in the six-page run also while the
+free list holds pages), a push and a chase waiting for a chase, a push
+waiting for a link entry, both prefetch takes in one cycle, the writer
+waiting for a middle page, a new stream waiting behind a write-back, and the
+walker waiting for a request and for a context write.
 
 The pipeline model leaves out the lanes, the parser, the burst FIFO (the
 writer never waits for words), the delay tracker, drop commands, requests
 closer than four cycles, the resets and the register port's timing.
+
+Release 1.2
+-----------
+
+Of the units that the models hold, release 1.2 changes only the page
+allocator, and both models follow it. Once the never-used pages are spent, the prefetch is refilled from the free
+queue when a freed page waits there, with no access on u_link port 0, and
+the page counts as free from that edge. The chase runs only while the free
+queue is empty. A push takes only a port 0 cycle that the chase and the
+writer leave idle, and it goes ahead of a link entry only while three pages
+wait. As in the RTL, the free queue gives up at most one page per cycle, so
+no push happens in a cycle that refills the prefetch from it. In release 1.1
+the message model pushed a freed page at once, and it now keeps the free
+queue.
+
+The change sits behind the constant FREE_QUEUE_REFILL in each model. Set to
+false, it gives release 1.1's allocator. The pipeline model then reaches the
+same number of states as release 1.1 at both sizes, and the message model,
+which now keeps the free queue, finds no error either (7,411,898 states).
+
+With release 1.2's allocator A3 no longer stalls on an empty prefetch at
+either size, so that cover was dropped. The pipeline model at two circuits
+and three pages now chases only rarely, so the covers of a push waiting for
+a chase and of a link entry waiting for port 0 are reached only in the
+six-page run.
 
 Findings
 --------
@@ -231,13 +278,19 @@ F6 in Playout engine.
        review V8, and the specification's Playout engine section).
      - pipelines: INACTIVE_REQUEST_WRITES_NOTHING
 
-The pipeline model also shows that the rules it was given are needed. Without
-the context bypass register, two requests four cycles apart on one circuit
-take an undefined head (16 cycles). Without the compare at E3, a request
-reads an undefined link entry when a commit of its head lands at its E3 (36
-cycles). Without the wait of a push behind a chase (design review V3), a page
-freed by playout is pushed in the cycle after a chase and links to the page
-that the chase took (73 cycles).
+The pipeline model also shows that the rules it was given are needed.
+Without the context bypass register, two requests four cycles apart on one
+circuit take an undefined head (16 cycles). Without the compare at E3, a
+request reads an undefined link entry when a commit of its head lands at its
+E3 (64 cycles). Without the wait of a push behind a chase (design review
+V3), release 1.1's allocator pushes a page freed by playout in the cycle
+after a chase and links it to the page that the chase took (64 cycles). With
+release 1.2's allocator, whose push also waits while the prefetch has room
+and while a link entry waits, neither run reaches that case, so
+``model-decisions`` removes the wait together with FREE_QUEUE_REFILL. A
+refill from the free queue that leaves its entry in the queue
+(RECYCLE_POPS_FREE_QUEUE false) gives a page that both the free queue and
+the prefetch hold (28 cycles).
 
 Decisions
 ---------
@@ -270,5 +323,8 @@ matter with six pages or fewer. A3 never stalls on a full writer queue, and
 the writer never stalls on a full link queue, because every 5-word packet
 needs a page. Two re-synchronizations in flight, and so a set and a clear of
 restart_pending in one cycle, need five pages with two circuits. In the
-pipeline model the link queue always drains before a new stream's commit,
-so F1 shows only in the message model.
+pipeline model the link queue always drains before a new stream's commit, so
+F1 shows only in the message model. A push never goes ahead of a link entry
+at either size, so the pipeline model would pass without the rule of three
+waiting pages and does not check it. The room that line-rate traffic leaves
+for pushes rests on the specification's Port table and the disable_walk run.

@@ -14,6 +14,10 @@ const
   WRITER_QUEUE: 4;
   LINK_QUEUE: 4;
 
+  -- Release 1.2 refills the prefetch from the free queue and chases only
+  -- while the free queue is empty. Set to false for release 1.1's allocator.
+  FREE_QUEUE_REFILL: true;
+
   -- Rules that the model shows are needed. Set one to false to see its
   -- counterexample.
   NEW_STREAM_WAITS_FOR_LINKS: true;
@@ -34,11 +38,11 @@ type
   byte_position_t: 0..BYTES*POSITIONS-1;
   new_pages_t: 0..2;
 
-  owner_t: enum { UNUSED, FREE, PREFETCH, WRITING, CHAIN };
+  owner_t: enum { UNUSED, FREE, PREFETCH, WRITING, CHAIN, FREE_QUEUED };
   mode_t: enum { NEW, APPEND, GAP, RESTART };
   kind_t: enum { WRITE, DISABLE };
   outcome_t: enum { DROPPED, NOPAGE, ACCEPTED };
-  walker_t: enum { IDLE, START, WALK };
+  walker_t: enum { IDLE, START, WALK, DONE };
 
   link_t: record
     next: page_t;
@@ -187,15 +191,10 @@ procedure free_page(p: page_t; c: circuit_t);
 begin
   assert owner[p] = CHAIN "freed page is not in a chain";
   assert owner_circuit[p] = c "freed page belongs to another circuit";
-  owner[p] := FREE;
+  owner[p] := FREE_QUEUED;
   undefine owner_circuit[p];
   undefine link[p];
   undefine payload[p];
-  if free_count > 0 then
-    link[p].next := free_head;
-  end;
-  free_head := p;
-  free_count := free_count + 1;
 end;
 
 function take_prefetch(): page_t;
@@ -370,10 +369,13 @@ procedure disable_slot(c: circuit_t);
 var command: command_t;
 begin
   if DISABLE_SKIPS_INACTIVE & !arrival_active[c] then
+    -- no chain: the walker acknowledges once the free queue is empty
     cover "disable of a circuit without a chain" true;
+    assert walker = IDLE "walker is handed a second circuit";
     enable[c] := false;
     undefine length[c];
-    register_busy := false;
+    walker := DONE;
+    walker_circuit := c;
     return;
   end;
   command.kind := DISABLE;
@@ -476,6 +478,7 @@ end;
 
 rule "prefetch by free-list chase"
   prefetch_count < 2 & next_unused = PAGES & free_count > 0
+  & (!FREE_QUEUE_REFILL | !exists p: page_t do owner[p] = FREE_QUEUED end)
 ==>
 var p: page_t;
 begin
@@ -491,6 +494,35 @@ begin
   undefine link[p];
   prefetch[prefetch_count] := p;
   prefetch_count := prefetch_count + 1;
+end;
+
+-- The free queue is kept as a set, so its pages leave in any order.
+ruleset p: page_t do
+  rule "prefetch from the free queue"
+    FREE_QUEUE_REFILL & owner[p] = FREE_QUEUED & prefetch_count < 2 & next_unused = PAGES
+  ==>
+  begin
+    cover "prefetch refilled from the free queue" true;
+    cover "freed page refills the prefetch ahead of a chase" free_count > 0;
+    move_page(p, FREE_QUEUED, PREFETCH);
+    prefetch[prefetch_count] := p;
+    prefetch_count := prefetch_count + 1;
+  end;
+end;
+
+ruleset p: page_t do
+  rule "free queue pushes a page"
+    owner[p] = FREE_QUEUED
+    & (!FREE_QUEUE_REFILL | prefetch_count = 2 | next_unused < PAGES)
+  ==>
+  begin
+    move_page(p, FREE_QUEUED, FREE);
+    if free_count > 0 then
+      link[p].next := free_head;
+    end;
+    free_head := p;
+    free_count := free_count + 1;
+  end;
 end;
 
 
@@ -841,19 +873,26 @@ begin
   end;
   free_page(p, walker_circuit);
   if last then
-    for q: page_t do
-      assert owner[q] = UNUSED | owner[q] = FREE | owner[q] = PREFETCH
-             | owner_circuit[q] != walker_circuit "page left behind by a disable";
-    end;
-    walker := IDLE;
-    undefine walker_circuit;
+    walker := DONE;
     undefine walker_tail;
     undefine walker_page;
-    assert register_busy "disable acknowledged with no write waiting";
-    register_busy := false;
   else
     walker_page := next;
   end;
+end;
+
+rule "walker acknowledges once the free queue is empty"
+  walker = DONE & !exists p: page_t do owner[p] = FREE_QUEUED end
+==>
+begin
+  for q: page_t do
+    assert owner[q] = UNUSED | owner[q] = FREE | owner[q] = PREFETCH
+           | owner_circuit[q] != walker_circuit "page left behind by a disable";
+  end;
+  walker := IDLE;
+  undefine walker_circuit;
+  assert register_busy "disable acknowledged with no write waiting";
+  register_busy := false;
 end;
 
 

@@ -17,6 +17,9 @@ PAGES_SIZE := -e 's/^\( *CIRCUITS:\) 2;/\1 1;/' \
 	-e '/cover "[^"]*(two circuits)"/d'
 
 # Each rule constant, set to false, must bring back its counterexample.
+# Constants joined by + are set to false together. The push's wait for a
+# chase is shown on release 1.1's allocator, because release 1.2's does not
+# reach that case at the model sizes.
 MODEL_DECISIONS := \
 	messages:NEW_STREAM_WAITS_FOR_LINKS \
 	messages:DISABLE_SKIPS_INACTIVE \
@@ -24,9 +27,10 @@ MODEL_DECISIONS := \
 	pipelines:BYPASS_REGISTER \
 	pipelines:PORT0_FORWARDING \
 	pipelines:INACTIVE_REQUEST_WRITES_NOTHING \
-	pipelines_pages:PUSH_WAITS_FOR_CHASE \
+	pipelines_pages:FREE_QUEUE_REFILL+PUSH_WAITS_FOR_CHASE \
 	pipelines_pages:CHASE_WAITS_FOR_CHASE \
-	pipelines_pages:ARRIVAL_TAKES_FIRST
+	pipelines_pages:ARRIVAL_TAKES_FIRST \
+	pipelines_pages:RECYCLE_POPS_FREE_QUEUE
 
 .PHONY: model model-decisions $(addprefix model-,$(MODELS))
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c
@@ -69,11 +73,16 @@ model-decisions: $(addprefix $(MODEL_DIR)/,$(addsuffix .m,$(MODELS)))
 	@mkdir -p $(MODEL_DIR)/decisions
 	@failed=0; \
 	for item in $(MODEL_DECISIONS); do \
-	  name=$${item%%:*}; constant=$${item##*:}; \
-	  base=$(MODEL_DIR)/decisions/$${name}_$$constant; \
-	  echo "model $$name with $$constant false: expecting a counterexample"; \
-	  grep -q "^ *$$constant: true;" $(MODEL_DIR)/$$name.m || { echo "  $$constant not found"; failed=1; continue; }; \
-	  sed "s/^\( *$$constant:\) true;/\1 false;/" $(MODEL_DIR)/$$name.m > $$base.m; \
+	  name=$${item%%:*}; constants=$$(echo $${item##*:} | tr + ' '); \
+	  base=$(MODEL_DIR)/decisions/$${name}_$$(echo $$constants | tr ' ' _); \
+	  echo "model $$name with $$(echo $$constants | sed 's/ / and /g') false: expecting a counterexample"; \
+	  cp $(MODEL_DIR)/$$name.m $$base.m; \
+	  missing=0; \
+	  for constant in $$constants; do \
+	    grep -q "^ *$$constant: true;" $$base.m || { echo "  $$constant not found"; missing=1; }; \
+	    sed -i "s/^\( *$$constant:\) true;/\1 false;/" $$base.m; \
+	  done; \
+	  [ $$missing -eq 0 ] || { failed=1; continue; }; \
 	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --output $$base.c $$base.m \
 	    && $(MODEL_CC) $(MODEL_CFLAGS) -o $$base.bin $$base.c -lpthread \
 	    || { echo "  build failed"; failed=1; continue; }; \

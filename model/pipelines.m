@@ -17,6 +17,12 @@ const
   FREE_QUEUE: 4;
   WALKER_WAIT: 7;
   WALKER_PUSH_GAP: 4;
+  PUSH_AHEAD_WAITING: 3;
+
+  -- Release 1.2 refills the prefetch from the free queue, chases only while
+  -- the free queue is empty and pushes only in cycles that the chase and the
+  -- writer leave idle. Set to false for release 1.1's allocator.
+  FREE_QUEUE_REFILL: true;
 
   -- Rules that the model shows are needed. Set one to false to see its
   -- counterexample.
@@ -26,6 +32,7 @@ const
   CHASE_WAITS_FOR_CHASE: true;
   ARRIVAL_TAKES_FIRST: true;
   INACTIVE_REQUEST_WRITES_NOTHING: true;
+  RECYCLE_POPS_FREE_QUEUE: true;
 
 type
   circuit_t: scalarset(CIRCUITS);
@@ -429,6 +436,8 @@ var
   arrival_take: boolean;
   arrival_page: page_t;
   fill_unused: boolean;
+  do_recycle: boolean;
+  recycled: page_t;
   do_chase: boolean;
   do_push: boolean;
   do_link: boolean;
@@ -515,7 +524,6 @@ begin
   end;
   arrival_take := slot_accepts & slot_pages > 0;
   cover "packet dropped for lack of pages" slot_acts & !slot_disable & !slot_accepts;
-  cover "A3 stalls on an empty prefetch" slot_valid & !slot_acts & writer_count < WRITER_QUEUE;
   if arrival_take then
     arrival_page := prefetch[0];
   end;
@@ -606,16 +614,27 @@ begin
     end;
   end;
 
-  -- allocator: port 0 goes to the chase, then a push, then a link entry
+  -- allocator: refill from the free queue, else chase while it is empty
   fill_unused := prefetch_count < 2 & next_unused < PAGES;
+  do_recycle := FREE_QUEUE_REFILL & prefetch_count < 2 & next_unused = PAGES & free_queue_count > 0;
   do_chase := prefetch_count < 2 & next_unused = PAGES & free_count > 0
+              & (free_queue_count = 0 | !FREE_QUEUE_REFILL)
               & (!chase_landing | !CHASE_WAITS_FOR_CHASE);
-  do_push := !do_chase & free_queue_count > 0 & (!chase_landing | !PUSH_WAITS_FOR_CHASE);
+
+  -- port 0 goes to the chase, then a link entry, then a push. A push goes
+  -- ahead of a link entry once three pages wait, because a request frees
+  -- without asking.
+  do_push := !do_chase & !do_recycle & free_queue_count > 0
+             & (!chase_landing | !PUSH_WAITS_FOR_CHASE)
+             & (link_count = 0 | free_queue_count >= PUSH_AHEAD_WAITING | !FREE_QUEUE_REFILL);
   do_link := !do_chase & !do_push & link_count > 0;
   cover "free-list chase" do_chase;
-  cover "chase waits for the previous chase (six pages)" prefetch_count < 2 & next_unused = PAGES & free_count > 0 & chase_landing;
-  cover "push waits for a chase" free_queue_count > 0 & chase_landing & !do_chase;
-  cover "link entry waits for port 0" link_count > 0 & !do_link;
+  cover "prefetch refilled from the free queue" do_recycle;
+  cover "freed page refills the prefetch ahead of a chase (six pages)" do_recycle & free_count > 0 & !chase_landing;
+  cover "chase waits for the previous chase (six pages)" prefetch_count < 2 & next_unused = PAGES & free_count > 0 & free_queue_count = 0 & chase_landing;
+  cover "push waits for a chase (six pages)" free_queue_count > 0 & chase_landing & !do_recycle;
+  cover "push waits for a link entry (six pages)" free_queue_count > 0 & !do_recycle & !chase_landing & do_link;
+  cover "link entry waits for port 0 (six pages)" link_count > 0 & !do_link;
   cover "arrival and writer take pages in one cycle (six pages)" arrival_take & writer_take;
   if writer_count > 0 then
     if writer_queue[0].kind = WRITE then
@@ -623,6 +642,9 @@ begin
     end;
   end;
   port0_write := do_push | do_link;
+  if do_recycle then
+    recycled := free_queue[0];
+  end;
   if do_chase then
     chased := free_head;
   end;
@@ -865,6 +887,10 @@ begin
     link[pushed] := port0_entry;
     free_head := pushed;
     free_count := free_count + 1;
+  end;
+
+  -- free queue: a push or a refill takes its first page
+  if do_push | (do_recycle & RECYCLE_POPS_FREE_QUEUE) then
     for i: 0..FREE_QUEUE-2 do
       if i + 1 < free_queue_count then
         free_queue[i] := free_queue[i + 1];
@@ -902,6 +928,11 @@ begin
     end;
     kept_count := kept_count + 1;
     next_unused := next_unused + 1;
+  end;
+  if do_recycle then
+    move_page(recycled, FREE_QUEUED, PREFETCH);
+    kept[kept_count] := recycled;
+    kept_count := kept_count + 1;
   end;
   if do_chase then
     kept[kept_count] := chased;
