@@ -240,11 +240,18 @@ SCAN_NETLIST := $(FLOW_DIR)/6_stitch.v
 # then build ECO 1 on it and run the command and every own script on the ECO layout, each even after another fails.
 # SIGNOFF_ARGS passes options to the sign-off command, for example --record.
 SIGNOFF_ARGS ?=
+# The two sign-off runs go side by side, each with its own log. SIGNOFF_ARGS goes to the ECO's run, and
+# RELEASE_SIGNOFF_ARGS to release 1.1's, whose figures are recorded already, so that only one run writes the record.
+RELEASE_SIGNOFF_ARGS ?=
 signoff: $(GDS) $(FLOW_DIR)/6_stitch.def
 	status=0; \
 	$(MAKE) --no-print-directory eco-start-check || status=1; \
-	signoff run signoff/butare_jbm.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco1 eco-synth || status=1; \
+	signoff run signoff/butare_jbm.toml $(RELEASE_SIGNOFF_ARGS) > $(BUILD)/signoff_release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco-signoff > $(BUILD)/signoff_eco1.log 2>&1 || status=1; \
+	wait $$release || status=1; \
+	echo "=== release 1.1 (signoff/butare_jbm.toml)"; cat $(BUILD)/signoff_release.log; \
+	echo "=== ECO 1 (signoff/butare_jbm_eco1.toml and the own scripts)"; cat $(BUILD)/signoff_eco1.log; \
 	exit $$status
 
 # the release's own scripts on release 1.1's layout
@@ -253,7 +260,11 @@ release-1.1-scripts: signoff-scripts
 clean-flow:
 	rm -rf $(FLOW_DIR)/sums $(FLOW_DIR)/views $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/[0-9]_*
 
-# hand-off views
+# hand-off views, of release 1.2: the ECO's layout and its sign-off parasitics
+HANDOFF_DB := $(BUILD)/eco1/flow/final.odb
+HANDOFF_DEF := $(BUILD)/eco1/flow/final.def
+HANDOFF_GDS := $(BUILD)/eco1/flow/final.gds
+HANDOFF_SPEF_DIR := $(BUILD)/signoff/butare_jbm_eco1/parasitics
 -include flow/handoff.mk
 
 # functional ECO 1 on the layout of release 1.1

@@ -72,3 +72,9 @@ scheme = "reset"
 from = ["rx_rst_n"]
 modes = ["func"]
 reason = "The lane reset asserts at once and is released through reset synchronizers in each lane domain, and the core sees it through its own synchronizer."
+
+# The register port taking the circuit word without waiting for its turn on the circuit table (design review Y8)
+[[fault]]
+patch = "tests/faults/y8_read_without_valid.patch"
+build = "make eco-sources"
+fails = "bench"
