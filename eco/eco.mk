@@ -74,3 +74,9 @@ eco-signoff: $(ECO_FLOW_DIR)/final.gds $(ECO_SRC)/done $(ECO_NETLIST)
 	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-scripts || status=1; \
 	exit $$status
+
+# the frozen table of the ECO's sign-off configuration, from the ECO's netlist edit
+.PHONY: eco-frozen
+eco-frozen: $(ECO_FLOW_DIR)/1_netlist.def
+	python3 scripts/eco1_frozen.py --names $(ECO_FLOW_DIR)/frozen_except.txt --start $(FLOW_DIR)/11_final.def \
+		--out signoff/$(ECO_NAME).frozen.toml

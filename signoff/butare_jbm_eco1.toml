@@ -1,4 +1,4 @@
-include = ["signoff/butare_jbm_eco1.limits.toml", "signoff/butare_jbm.sources.toml"]
+include = ["signoff/butare_jbm_eco1.limits.toml", "signoff/butare_jbm.sources.toml", "signoff/butare_jbm_eco1.frozen.toml"]
 design = "eco/design.json"
 
 # Functional ECO 1 on the layout of release 1.1: the patched RTL's copy, its synthesis and the ECO layout.
@@ -7,11 +7,22 @@ synth = "build/eco1/synth/butare_jbm.v"
 def = "build/eco1/flow/final.def"
 gds = "build/eco1/flow/final.gds"
 
-[frozen]
-start = "build/flow/11_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_*"]
-reason = "The ECO sweeps the fan-in cones of the lane aligner's changed registers and of the lane FIFOs' read pointers, which take the aligner's pop, and adds the cells of the new cones, named eco1_*."
+# The patch's synthesized estimate is 1,148 cells: the fan-in cones, in the resynthesized netlist, of the 142
+# registers and 43 SRAM pins whose next state the patch changes or adds, registers included.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2296
+
+[[goal]]
+figure = "cells_removed"
+max = 2296
+
+[[goal]]
+figure = "nets_rerouted"
 
 [[mode]]
 name = "func"
