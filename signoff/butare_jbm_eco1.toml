@@ -7,7 +7,7 @@ synth = "build/eco1/synth/butare_jbm.v"
 def = "build/eco1/flow/final.def"
 gds = "build/eco1/flow/final.gds"
 
-# The patch's synthesized estimate is 1,148 cells: the fan-in cones, in the resynthesized netlist, of the 142
+# The patch's synthesized estimate is 1,152 cells: the fan-in cones, in the resynthesized netlist, of the 143
 # registers and 43 SRAM pins whose next state the patch changes or adds, registers included.
 [[goal]]
 figure = "cells_moved"
@@ -15,11 +15,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2296
+max = 2304
 
 [[goal]]
 figure = "cells_removed"
-max = 2296
+max = 2304
 
 [[goal]]
 figure = "nets_rerouted"
