@@ -364,6 +364,11 @@ if args.old_netlist:
             fail(f"changed point {point} is neither register data nor a pin of a layout cell")
     print(f"cones: {len(simulated)} changed points that only the simulation finds: {simulated}", flush=True)
 
+# The check lists its points in the order in which it decides them, which varies from run to run with what it leaves
+# undecided: take the points by name, so that the cells are created, named and placed in the same order every time.
+targets.sort(key=lambda entry: (entry[1], tuple(entry[2]), entry[0]))
+new_registers.sort()
+
 # Walk back from each register's data pin through combinational cells, to registers, ports and macro outputs.
 def cone_of(netlist, register, data_pins):
     master, pins = netlist.instances[register]
