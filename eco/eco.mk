@@ -80,3 +80,8 @@ eco-signoff: $(ECO_FLOW_DIR)/final.gds $(ECO_SRC)/done $(ECO_NETLIST)
 eco-frozen: $(ECO_FLOW_DIR)/1_netlist.def
 	python3 scripts/eco1_frozen.py --names $(ECO_FLOW_DIR)/frozen_except.txt --start $(FLOW_DIR)/11_final.def \
 		--out signoff/$(ECO_NAME).frozen.toml
+
+# the layout picture of release 1.2, from the ECO's final DEF
+.PHONY: eco-layout-picture
+eco-layout-picture: $(ECO_FLOW_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=500 openroad -no_init -exit flow/picture.tcl
