@@ -16,3 +16,20 @@ butare_jbm,setup_slack_ns,1.04525
 butare_jbm,synth_cells,37644
 butare_jbm,timed_endpoints,51746
 butare_jbm,wire_length_um,3.04597e+06
+butare_jbm_eco1,bench_arrival_interval_cycles,4
+butare_jbm_eco1,bench_playout_interval_cycles,4
+butare_jbm_eco1,bench_playout_latency_cycles,6
+butare_jbm_eco1,bench_words_per_cycle,1
+butare_jbm_eco1,cell_area_um2,627198
+butare_jbm_eco1,core_area_um2,6.10742e+06
+butare_jbm_eco1,die_area_um2,6.21683e+06
+butare_jbm_eco1,excepted_endpoints,9498
+butare_jbm_eco1,exceptions,13
+butare_jbm_eco1,hold_slack_ns,0.108934
+butare_jbm_eco1,max_delays_ns,13.333
+butare_jbm_eco1,period_ns,13.333
+butare_jbm_eco1,power_mw,164.461
+butare_jbm_eco1,setup_slack_ns,1.1977
+butare_jbm_eco1,synth_cells,38472
+butare_jbm_eco1,timed_endpoints,51793
+butare_jbm_eco1,wire_length_um,3.18896e+06
