@@ -9,6 +9,31 @@ chip's scan controller, and join its supply at the ends of its met5 straps.
 The behaviour at the ports is given in Butare-JBM interface, and the rest
 of what you need to build the chip around the block is given here.
 
+Release 1.2 is a functional ECO of release 1.1, and nothing changes at the
+pins. The ports, their pin shapes and order, the outline, the supply straps
+and the process monitor corner are those of release 1.1. The sign-off
+command's frozen check holds the ECO layout to release 1.1's ports, pins,
+pin order and outline, and the hand-off check finds the straps and the
+corner as before. Two things change in
+behaviour, both described in Butare-JBM interface:
+
+- The lane aligner holds a start bit that only some lanes show for one lane
+  cycle of the other lanes, and otherwise drops it as a lone start bit and
+  discards words until all four lanes show a start bit together (Packet
+  checks). A lone start bit now costs at most two packets, where release 1.1
+  left the lane a packet behind until rx_rst_n. Lanes one word apart still
+  realign, but the packet of the control word at which they realign is
+  discarded. Lanes two or more words apart are no longer realigned
+  (release 1.1 realigned up to three), so apply rx_rst_n when FRAMING keeps
+  counting.
+- The page allocator reuses freed pages before it chases the free list, so a
+  disable of a long chain beside line-rate traffic no longer drops packets
+  as OVERFLOW. PAGES can count a freed page a few cycles later than in
+  release 1.1.
+
+The hand-off views are rebuilt from the ECO layout, so the port timing in
+the tables below is that of release 1.2.
+
 Figures that will change with the final layout are kept in tables, each
 with the run of ``runs/runs.csv`` that it comes from. Every figure that
 depends on an SRAM rests on the SRAMs' typical-only timing view and is an
@@ -179,13 +204,14 @@ fail. Both run each session with four threads.
 What was run
 ~~~~~~~~~~~~
 
-``make lane-table``, ``make handoff`` and ``make handoff-check`` ran on the
-layout of run 31 with the parasitics of that run's sign-off. Every view was
-written and every check passed, the timing views at scan_in[0] included, so
-``make handoff-check`` passes. ``make handoff-selftest`` ran on the views of
-run 31, and each of its bad inputs failed on its expected item.
+``make lane-table``, ``make handoff`` and ``make handoff-check`` ran on
+release 1.2's layout of run 33 with the parasitics of that run's sign-off.
+Every view was written and every check passed, the timing views at
+scan_in[0] included, so ``make handoff-check`` passes.
+``make handoff-selftest`` ran on the views of run 33, and each of its bad
+inputs failed on its expected item.
 
-.. list-table:: Results on the layout of run 31
+.. list-table:: Results on release 1.2's layout (run 33)
    :header-rows: 1
 
    * - Check
@@ -194,16 +220,16 @@ run 31, and each of its bad inputs failed on its expected item.
      - 144 ports in every view, inside 2783.92 x 2233.12 um, corner clear,
        pin order kept
    * - Abstract and netlist
-     - 215 masters for 56,762 instances, each with a layout and a timing
+     - 222 masters for 57,766 instances, each with a layout and a timing
        view, and 144 ports matched
    * - Timing views in the wrapper
      - PASS. 135 of 135 ports at each corner lie within 0.006 ns of flat
-       timing. The setup slack at scan_in[0] is 3.311 ns in the view and
-       in flat timing at ss, 4.753 ns at tt and 5.300 ns at ff.
+       timing. The setup slack at scan_in[0] is 3.322 ns in the view and
+       in flat timing at ss, 4.757 ns at tt and 5.302 ns at ff.
    * - Netlist, parasitics and constraints, functional
-     - setup 1.044 ns at ss, hold 0.109 ns at ff, equal to the layout's
+     - setup 1.230 ns at ss, hold 0.109 ns at ff, equal to the layout's
    * - Netlist, parasitics and constraints, scan shift
-     - setup 1.317 ns at ss, hold 0.138 ns at ff, equal to the layout's
+     - setup 1.197 ns at ss, hold 0.123 ns at ff, equal to the layout's
 
 The miss of release 1.0 at scan_in[0] is closed. Chain 0 then started at a
 lane 2 register. The block bounded the path from scan_in[0] to it by the
@@ -309,26 +335,26 @@ up to one lane cycle apart.
    :header-rows: 1
 
    * - Corner
-     - With the constraints' buf_2 driver (run 31)
-     - From an ideal edge at the pin (run 31, ``make handoff``)
+     - With the constraints' buf_2 driver (run 33)
+     - From an ideal edge at the pin (run 33, ``make handoff``)
      - Insertion range in the timing view, ideal edge
    * - ss_100C_1v60
-     - 2.844
-     - 2.648
-     - 2.491 to 2.754
+     - 2.873
+     - 2.676
+     - 2.531 to 2.773
    * - tt_025C_1v80
-     - 1.610
-     - 1.501
-     - 1.411 to 1.556
+     - 1.623
+     - 1.514
+     - 1.429 to 1.579
    * - ff_n40C_1v95
-     - 1.096
-     - 1.022
-     - 0.960 to 1.061
+     - 1.103
+     - 1.029
+     - 0.970 to 1.068
 
 At ss with an ideal edge, for example, an east input must therefore arrive
-within 8.65 ns of the core_clk edge at the block's pin.
+within 8.68 ns of the core_clk edge at the block's pin.
 
-.. list-table:: Least slack at the ports with the block's constraints and derates, ideal clock edges (ns, run 31, ``make handoff-check``)
+.. list-table:: Least slack at the ports with the block's constraints and derates, ideal clock edges (ns, run 33, ``make handoff-check``)
    :header-rows: 1
 
    * - Ports
@@ -338,46 +364,46 @@ within 8.65 ns of the core_clk edge at the block's pin.
      - Hold, ff
    * - Lane inputs
      - 2.347
-     - 1.202
+     - 1.199
      - 2.179
-     - 1.897
+     - 1.896
    * - East inputs
-     - 2.461
-     - 0.929
-     - 5.457
-     - 0.252
+     - 2.440
+     - 0.909
+     - 5.452
+     - 0.248
    * - East outputs
-     - 4.100
-     - 0.847
-     - 5.985
-     - 0.263
+     - 4.078
+     - 0.861
+     - 5.982
+     - 0.266
    * - North inputs
-     - 3.246
-     - 0.558
-     - 5.042
-     - 0.173
+     - 3.253
+     - 0.544
+     - 5.043
+     - 0.171
    * - North outputs
-     - 2.485
-     - 1.784
-     - 4.763
-     - 0.591
+     - 2.472
+     - 1.792
+     - 4.790
+     - 0.621
    * - Scan inputs, functional
-     - 2.511
-     - 1.504
+     - 2.518
+     - 1.487
      - 4.981
-     - 0.465
+     - 0.462
    * - Scan outputs, functional
-     - 2.392
-     - 1.999
-     - 4.891
-     - 0.660
+     - 1.960
+     - 2.010
+     - 4.780
+     - 0.662
    * - Resets
-     - 8.318
+     - 8.049
      - not checked
-     - 11.500
+     - 11.458
      - not checked
 
-.. list-table:: Least slack at the ports without derates, as the timing views give it (ns, run 31, ``make handoff-check``)
+.. list-table:: Least slack at the ports without derates, as the timing views give it (ns, run 33, ``make handoff-check``)
    :header-rows: 1
 
    * - Ports
@@ -387,39 +413,39 @@ within 8.65 ns of the core_clk edge at the block's pin.
      - Hold, ff
    * - Lane inputs
      - 2.439
-     - 1.281
+     - 1.279
      - 2.202
-     - 1.927
+     - 1.926
    * - East inputs
-     - 2.891
-     - 1.238
-     - 5.616
-     - 0.369
+     - 2.876
+     - 1.221
+     - 5.612
+     - 0.366
    * - East outputs
-     - 4.415
-     - 1.091
-     - 6.087
-     - 0.343
+     - 4.397
+     - 1.111
+     - 6.085
+     - 0.346
    * - North inputs
-     - 3.601
-     - 0.857
-     - 5.176
-     - 0.291
+     - 3.611
+     - 0.846
+     - 5.178
+     - 0.289
    * - North outputs
-     - 2.830
-     - 2.077
+     - 2.820
+     - 2.091
      - 4.875
-     - 0.688
+     - 0.690
    * - Scan inputs, functional
-     - 2.907
-     - 1.840
-     - 5.130
-     - 0.592
+     - 2.917
+     - 1.827
+     - 5.132
+     - 0.591
    * - Scan outputs, functional
-     - 2.757
-     - 2.306
-     - 5.013
-     - 0.761
+     - 2.348
+     - 2.321
+     - 4.909
+     - 0.763
 
 The scan input row includes scan_in[0], which the views of release 1.0
 overstated (Trying the views).
@@ -457,11 +483,12 @@ The circuit table contains 256 clock gates (sdlclkp_4), one for each
 circuit's 12-bit desired delay. Each gate is a sink of the core_clk tree and
 drives a row of 12 registers placed around it. It opens only in the cycle in
 which its circuit's delay is written. The gated registers are counted in the
-figures below, and in run 31 the latest register in both modes is one of them
-(``u_circuit_table.g_circuit[231].desired_row[3]``). The gates need nothing
+figures below. In run 33 the latest register in both modes is not a gated
+one but a circuit's length register
+(``u_circuit_table.g_circuit[182].length_row[2]``). The gates need nothing
 from the chip beyond scan_en (Scan).
 
-.. list-table:: Clock trees at ss (run 31, the project's clock script)
+.. list-table:: Clock trees at ss (run 33, the project's clock script)
    :header-rows: 1
 
    * - Clock
@@ -469,16 +496,16 @@ from the chip beyond scan_en (Scan).
      - Skew (ns)
      - Limits (ns)
    * - core_clk
-     - 2.951 at a register clock pin, mean 2.84 at the registers
-     - 0.263
+     - 2.970 at a register clock pin, mean 2.87 at the registers
+     - 0.242
      - 3.5 and 0.7
    * - rx_lclk0 to rx_lclk3
-     - at most 1.607
+     - at most 1.608
      - at most 0.196
      - 3.0 and 0.5
    * - core_clk in scan shift, lane registers included
-     - 2.951
-     - 0.418
+     - 2.970
+     - 0.433
      - 3.5 and 0.7
 
 Every clock meets its limits in both modes, at ff as well.
@@ -519,26 +546,26 @@ Scan
 ----
 
 The block has eight scan chains, each from scan_in[N] to scan_out[N], which
-hold all 10,546 registers. In scan shift test_mode and scan_en are 1, core_clk
+hold all 10,555 registers. In scan shift test_mode and scan_en are 1, core_clk
 runs at 25 MHz and every reset synchronizer takes core_rst_n, so you must
 hold core_rst_n high while shifting. In functional operation both must be 0, and
 test_mode is static.
 
-scan_en reaches 10,802 pins inside the block: the scan enables of the
-10,546 registers and the test enables of the circuit table's 256 clock
+scan_en reaches 10,811 pins inside the block: the scan enables of the
+10,555 registers and the test enables of the circuit table's 256 clock
 gates. While scan_en is 1 every gate is open, so the chains shift through the
 gated registers as through the others. With scan_en at 0, in capture as in
 functional operation, each gate follows its own enable.
 
-.. list-table:: Chains (run 31, scan shift script)
+.. list-table:: Chains (run 33, scan shift script)
    :header-rows: 1
 
    * - Chain
      - Registers
      - Shift cycles from scan_in to scan_out
    * - 0
-     - 1,319, of which 20 falling-edge lane registers
-     - 1,318
+     - 1,328, of which 20 falling-edge lane registers
+     - 1,327
    * - 1 to 6
      - 1,319 each
      - 1,319
@@ -548,11 +575,13 @@ functional operation, each gate follows its own enable.
 
 Chain 0 starts with a rising-edge core_clk register, followed by the
 falling-edge lane registers, which hand each bit on half a cycle later, so
-it shifts in one cycle fewer than its length. In scan shift the scan ports
+it shifts in one cycle fewer than its length. It also holds the nine
+registers that release 1.2 adds, so it is nine registers longer than in
+release 1.1. In scan shift the scan ports
 have half the 40 ns period as input and output delay against the mean
 core_clk arrival, and the lane pins are not timed.
 
-.. list-table:: Scan shift timing (run 31)
+.. list-table:: Scan shift timing (run 33)
    :header-rows: 1
 
    * - Figure
@@ -560,9 +589,9 @@ core_clk arrival, and the lane pins are not timed.
    * - Input and output delay of scan_in and scan_out
      - 20.0 ns max, 0 ns min
    * - Setup slack at ss, recovery from core_rst_n included
-     - 1.319 ns
+     - 1.198 ns
    * - Hold slack at ff
-     - 0.138 ns
+     - 0.123 ns
 
 Process monitor corner
 ----------------------
@@ -588,7 +617,7 @@ the full width, and ``signoff/butare_jbm.sources.toml``, written by
 ``flow/power_sources.py``, lists the feed points that the sign-off drop
 analysis used.
 
-.. list-table:: Supply (run 31, the final sign-off run)
+.. list-table:: Supply (run 33, the final sign-off run)
    :header-rows: 1
 
    * - Figure
@@ -596,11 +625,11 @@ analysis used.
    * - met5 straps
      - 40 VDD and 41 VSS
    * - Static drop of the block, each rail
-     - at most 0.48% (8.7 mV) of the 3% limit
+     - at most 0.49% (8.7 mV) of the 3% limit
    * - Left for the chip grid
-     - 2.52% (45 mV) of each rail
+     - 2.51% (45 mV) of each rail
    * - Power on the workload run, functional mode at tt
-     - 164.2 mW
+     - 164.5 mW
    * - of which SRAMs
      - 120.3 mW
    * - of which registers
@@ -608,7 +637,7 @@ analysis used.
    * - of which clock tree
      - 16.8 mW
    * - of which other logic
-     - 2.9 mW
+     - 3.0 mW
    * - Leakage, within the figures above
      - 0.14 mW
 
@@ -618,7 +647,7 @@ The SRAM power rests on their typical-only views and is an estimate, as is
 the drop analysis, which takes 10 mW for each 512x32 and 7 mW for each
 256x32 SRAM. The drop limit of 3% is shared between the block and the chip,
 since their drops add, so the chip grid must keep its own drop to the
-feed points within the 2.52% that the block leaves.
+feed points within the 2.51% that the block leaves.
 
 Page budget
 -----------

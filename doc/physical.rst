@@ -462,14 +462,18 @@ closed that.
 What was run
 ------------
 
-The outline and rows above were fixed on RTL cd6305f. The final layout comes
-from RTL c233346 and the flow of commit 5968a44, built from a clean checkout
-of commit 04edfff and taken through the whole sign-off command (run 31 in
-``runs/``), which gave SIGNOFF PASS. Detailed routing and antenna repair
-leave no violation, and DRC, LVS, antennas, the IR analysis (at most 0.48% of
-drop on each rail, against about 0.53% estimated above), setup and hold in
-both modes at ss, tt and ff, slew, equivalence, gate-level simulation and
-crossings pass. The project's own scripts pass on that layout, with the
-starting utilization at 45.75% against 46%, and ``signoff/pending`` is
-empty. The SRAM views are typical only, so every figure that involves a
-macro arc is an estimate.
+The outline and rows above were fixed on RTL cd6305f. Release 1.1's layout
+comes from RTL c233346 and the flow of commit 5968a44, built from a clean
+checkout of commit 04edfff and taken through the whole sign-off command
+(run 31 in ``runs/``), which gave SIGNOFF PASS. Release 1.2's layout is the
+ECO above on that database, built in run 33 from a clean checkout of commit
+8353431, where release 1.1 rebuilt DEF for DEF first. The sign-off command
+gave SIGNOFF PASS on both layouts in that run. On the ECO layout detailed
+routing and antenna repair leave no violation, and DRC, LVS, antennas, the
+IR analysis (at most 0.49% of drop on each rail), setup and hold in both
+modes at ss, tt and ff, slew, equivalence with the patched RTL, gate-level
+simulation, crossings and the frozen check pass, with 1,838 cells added,
+840 removed and none moved. The project's own scripts pass on that layout,
+with the starting utilization at 45.75% against 46%, and
+``signoff/pending`` is empty. The SRAM views are typical only, so every
+figure that involves a macro arc is an estimate.
