@@ -85,3 +85,8 @@ eco-frozen: $(ECO_FLOW_DIR)/1_netlist.def
 .PHONY: eco-layout-picture
 eco-layout-picture: $(ECO_FLOW_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=500 openroad -no_init -exit flow/picture.tcl
+
+# The ECO layout as make rebuilds it must equal release 1.2's (run 33), DEF for DEF.
+.PHONY: eco-repeat-check
+eco-repeat-check: $(ECO_FLOW_DIR)/final.def
+	sha256sum --check eco/release_1_2.sha256
