@@ -31,3 +31,5 @@ run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,r
 30,c233346,quick sign-off (slack electrical clocks sdc constrained structure exceptions) on the layout of run 29,1.045,0.000,0.109,,,,runs/11_release_1_1.rst
 31,c233346,full sign-off from a clean checkout (commit 04edfff),1.045,0.000,0.109,,0,619359,runs/11_release_1_1.rst
 32,c233346,release run (signoff run --release) on the layout of run 31 at commit 6f3b15e,1.045,0.000,0.109,,0,619359,runs/11_release_1_1.rst
+33,c233346 with the ECO 1 patches,ECO 1 layout on release 1.1 rebuilt DEF for DEF and full sign-off of both configurations from a clean checkout (commit 8353431),1.198,0.000,0.109,,0,627198,runs/12_eco1.rst
+34,c233346 with the ECO 1 patches,release run (signoff run --release) of signoff/butare_jbm_eco1.toml on the layout of run 33 at commit 13211cd,1.198,0.000,0.109,,0,627198,runs/12_eco1.rst
