@@ -3,8 +3,9 @@ Butare-JBM sign-off
 
 Butare-JBM is signed off as one flat block. The installed ``signoff``
 command judges the design, the testbench, the netlists and the routed layout
-against ``signoff/butare_jbm.toml``, in the functional and the scan shift
-mode, at the slow (ss_100C_1v60) and fast (ff_n40C_1v95) corners and at the
+against ``signoff/butare_jbm.toml`` for release 1.1 and against
+``signoff/butare_jbm_eco1.toml`` for release 1.2, functional ECO 1 on
+release 1.1's database, in the functional and the scan shift mode, at the slow (ss_100C_1v60) and fast (ff_n40C_1v95) corners and at the
 typical one. The command does not measure a few targets of the
 specification, and the project's scripts in ``scripts/`` check those. The
 block is signed off when one run of the command ends in SIGNOFF PASS and
@@ -13,18 +14,28 @@ each of those scripts passes on the same layout.
 Running the sign-off
 --------------------
 
-``make signoff`` rebuilds the block from a clean checkout to GDS, runs the
-command and then the project's scripts. You can also run the parts alone
-from the project root:
+``make signoff`` rebuilds release 1.1 from a clean checkout to GDS and
+checks its final DEF against the signed-off one, builds the ECO on it, runs
+the command on both configurations side by side and then the project's
+scripts on the ECO layout. The ECO's configuration has the same limits as
+the block's, a frozen table that holds the ECO layout to release 1.1's
+ports, pins, outline, placement and clock tree except for the cells that
+the ECO removes and the registers it adds, and its own goals (no cell moved,
+at most 2,304 cells added or removed, twice the patch's synthesized
+estimate). Its equiv and rtl checks compare with the patched copy's
+synthesized netlist and RTL, and its bench runs the twelve runs of the
+patched testbench. You can also run the parts alone from the project root:
 
 .. code-block:: sh
 
-   signoff run signoff/butare_jbm.toml     # every check of the command
-   make signoff-scripts                    # the project's scripts below
+   signoff run signoff/butare_jbm_eco1.toml  # every check of the command on the ECO layout
+   signoff run signoff/butare_jbm.toml       # the same on release 1.1's layout
+   make eco-scripts                          # the project's scripts below, on the ECO layout
+   make signoff-scripts                      # the same on release 1.1's layout
    make scripts-selftest                   # each script on its bad cases
    make xcheck-selftest                    # the four-state check on its bad cases
 
-The command writes ``build/signoff/butare_jbm/report.json`` and the logs of
+The command writes ``build/signoff/NAME/report.json`` and the logs of
 each tool. The project's scripts work in ``build/scripts``. Each prints its
 progress and one PASS or FAIL line per item, ends with a PASS or FAIL
 verdict and exits non-zero on a failure. A script that cannot run, for
@@ -97,7 +108,10 @@ The Makefile names the final layout, DEF and netlist in ``SIGNOFF_DB``,
 ``SIGNOFF_DEF`` and ``SIGNOFF_NETLIST`` before it includes
 ``scripts/scripts.mk``. ``SCAN_NETLIST`` defaults to the final netlist, and
 ``FROZEN_OUTLINE`` holds the die size fixed at RTL freeze. Every script runs
-its tools with four threads.
+its tools with four threads. ``make eco-scripts`` runs the same scripts on
+the ECO layout, with its final netlist for the scan shift, the parasitics of
+the ECO's sign-off run, and the patched RTL for the four-state check, in
+``build/eco1/scripts``.
 
 Scan shift
 ~~~~~~~~~~
@@ -159,22 +173,20 @@ The command's skew figure
 The sign-off command also reports one ``clock_skew_ns`` figure in
 ``report.json``, the largest spread of arrivals at register clock pins over
 every clock, mode and corner. It does not judge it against a limit. In run
-31 it reads 0.420 ns, against 0.548 ns in release 1.0. That is core_clk in
-shift mode at ss, between a lane 2 capture register,
-``g_lane[2].u_capture.held_byte[2]`` (2.531 ns), and a gated register of
-the circuit table, ``u_circuit_table.g_circuit[231].desired_row[3]``
-(2.951 ns).
+33 it reads 0.434 ns on the ECO layout and 0.420 ns on release 1.1's.
 
-The project's clock script reads the same mode and corner, with the same
-parasitics, as 0.418 ns of skew and 2.951 ns of insertion at
-``u_circuit_table.g_circuit[231].desired_row[3]``, within the limits of
-0.7 ns and 3.5 ns. The two agree within 2 ps. The script also counts the 20
-SRAM clock pins (10,566 pins against the command's 10,546), but in shift
-mode neither end of the spread is an SRAM. In the functional mode the lane
-registers are on their own clocks, and the script reads 0.263 ns of skew on
-core_clk at ss, from an SRAM clock pin (``u_payload1``, 2.688 ns) to the
-same gated register. The larger shift figure therefore comes from the lane
-trees, which core_clk reaches through the lane clock muxes.
+The project's clock script reads core_clk in shift mode at ss, with the
+same parasitics, as 0.433 ns of skew, from a lane 2 capture register
+(``g_lane[2].u_capture.held_byte[2]``, 2.537 ns) to a gated register of the
+circuit table (``u_circuit_table.g_circuit[182].length_row[2]``, 2.970 ns),
+within the limits of 0.7 ns and 3.5 ns. The two figures agree within 1 ps.
+The script also counts the 20 SRAM clock pins (10,575 pins against the
+command's 10,555 registers), but in shift mode neither end of the spread is
+an SRAM. In the functional mode the lane registers are on their own clocks,
+and the script reads 0.242 ns of skew on core_clk at ss, from an SRAM clock
+pin (``u_payload1``, 2.728 ns) to the same gated register. The larger shift
+figure therefore comes from the lane trees, which core_clk reaches through
+the lane clock muxes.
 
 Lane table
 ~~~~~~~~~~
@@ -291,24 +303,30 @@ about 3 s on an empty build folder.
 What was run
 ------------
 
-The last whole run is run 31 of ``runs/runs.csv``. ``make signoff
-SIGNOFF_ARGS=--record`` rebuilt the block from a clean checkout of commit
-04edfff with an empty build folder and ended in SIGNOFF PASS, with 28 checks
-passed and lock, frozen, rebuilt, levels, faults and record not applicable.
-The lock check was not applicable only because that checkout stood where
-the project's lock could not be seen, so nothing was compared against it.
-Run 32, the release run of the same layout, also ended in SIGNOFF PASS,
-with 30 checks passed, the lock compared and the recorded figures within
-their bounds. Run 31's setup slack is
-1.045 ns and its hold slack 0.109 ns. DRC and LVS passed with the SRAMs as
-black boxes, and metal density was not checked. The rtl check, which compares the final
-netlist with the RTL, passed with one of its 32,261 compare points
+The last whole run is run 33 of ``runs/runs.csv``. ``make signoff
+SIGNOFF_ARGS=--record`` rebuilt release 1.1 from a clean checkout of commit
+8353431 with an empty build folder, found its final DEF equal to run 31's,
+and built the ECO on it. The command ended in SIGNOFF PASS on both
+configurations: 29 checks passed on release 1.1's layout, with lock, frozen,
+rebuilt, levels and faults not applicable and the figures within run 31's
+record, and 30 on the ECO layout, with lock, rebuilt, levels and record not
+applicable, since that run wrote the ECO's record. The lock check was not
+applicable only because that checkout stood where the project's lock could
+not be seen, so nothing was compared against it.
+Run 34, the release run on the same layout at commit 13211cd, also ended in
+SIGNOFF PASS under ``signoff/butare_jbm_eco1.toml``, with 32 checks passed,
+the lock compared and the recorded figures within their bounds.
+
+On the ECO layout the setup slack is 1.198 ns and the hold slack 0.109 ns.
+DRC and LVS passed with the SRAMs as black boxes, and metal density was not
+checked. The rtl check passed with one of its 32,288 compare points
 (``u_arrival_pipeline.expected_product[9]``) resting on 20,000 random
-cycles rather than a proof. The scripts then ran on the same layout with
-that run's parasitics. The scan shift simulation ran on its stitched netlist
-(``6_stitch.v``) and the four-state check on its final netlist. Every script
-passed, and ``signoff/pending`` is empty. The self-tests are not part of
-``make signoff`` and were not repeated in that run.
+cycles rather than a proof, as in release 1.1. The equiv and rtl checks
+compare with scan_en at 0 and leave the scan outputs out, which the scan
+shift script covers. The scripts then ran on the ECO layout with that run's
+parasitics, the scan shift and the four-state check on its final netlist.
+Every script passed, and ``signoff/pending`` is empty. The self-tests are
+not part of ``make signoff`` and ran in CI.
 
 .. list-table::
    :header-rows: 1
@@ -316,50 +334,54 @@ passed, and ``signoff/pending`` is empty. The self-tests are not part of
    * - Script
      - Result
    * - scan shift
-     - PASS. Eight chains hold all 10,546 scan flops, seven of 1,319 flops
-       and chain 7 of 1,313. Chain 0 starts with a rising-edge core_clk
-       register (``u_burst_fifo.g_entry[22].word[26]``), then the 20
-       falling-edge lane registers, and shifts in 1,318 cycles, the others
-       in their length. Every bit arrived intact with rx_rst_n high and
-       with it low.
+     - PASS. Eight chains hold all 10,555 scan flops. Chain 0 has 1,328
+       flops, the nine new registers of the ECO among them, and shifts in
+       1,327 cycles, chains 1 to 6 have 1,319 flops and chain 7 has 1,313.
+       Chain 0 starts with a rising-edge core_clk register
+       (``u_burst_fifo.g_entry[22].word[26]``), then the 20 falling-edge
+       lane registers. Every bit arrived intact with rx_rst_n high and with
+       it low.
    * - clock skew and insertion
-     - PASS. In the functional mode core_clk has 0.263 ns of skew and
-       2.951 ns of insertion at ss, and 0.100 ns and 1.134 ns at ff. In
-       shift mode it has 0.418 ns and 2.951 ns at ss, and 0.240 ns and
-       1.134 ns at ff. The lane clocks have at most 0.196 ns of skew and
-       1.607 ns of insertion.
+     - PASS. In the functional mode core_clk has 0.242 ns of skew and
+       2.970 ns of insertion at ss, and 0.098 ns and 1.142 ns at ff. In
+       shift mode it has 0.433 ns and 2.970 ns at ss, and 0.247 ns and
+       1.142 ns at ff. The lane clocks have at most 0.196 ns of skew and
+       1.608 ns of insertion.
    * - lane table
      - PASS. The least setup slack is 2.166 ns (lane 2) and the least hold
-       slack 1.205 ns (lane 1) over all lanes, registers and both corners.
+       slack 1.201 ns (lane 1) over all lanes, registers and both corners.
    * - outline
      - PASS. The die is 2783.92 x 2233.12 um as fixed at RTL freeze, the
        core is 1.249:1 and the floorplan uses 45.75% of the core against
        46%.
    * - four-state check
-     - PASS on the RTL and on the final netlist. No control output was
-       unknown in 500 cycles, and 3 of 3 accesses and 8 of 8 requests were
-       answered.
+     - PASS on the patched RTL and on the ECO netlist. No control output
+       was unknown in 500 cycles, and 3 of 3 accesses and 8 of 8 requests
+       were answered.
 
-``make clock-tree`` printed:
+``make eco-scripts`` printed:
 
 .. code-block:: text
 
    ========  =====  ============  =====  =========  =====  ==============  =====  ======
    Clock     Mode   Corner        Pins   Skew (ns)  Limit  Insertion (ns)  Limit  Result
    ========  =====  ============  =====  =========  =====  ==============  =====  ======
-   core_clk  func   ss_100C_1v60  10118  0.263      0.7    2.951           3.5    pass
+   core_clk  func   ss_100C_1v60  10127  0.242      0.7    2.970           3.5    pass
    rx_lclk0  func   ss_100C_1v60  112    0.196      0.5    1.584           3.0    pass
-   rx_lclk1  func   ss_100C_1v60  112    0.023      0.5    1.524           3.0    pass
+   rx_lclk1  func   ss_100C_1v60  112    0.034      0.5    1.536           3.0    pass
    rx_lclk2  func   ss_100C_1v60  112    0.174      0.5    1.360           3.0    pass
-   rx_lclk3  func   ss_100C_1v60  112    0.180      0.5    1.607           3.0    pass
-   core_clk  func   ff_n40C_1v95  10118  0.100      0.7    1.134           3.5    pass
-   rx_lclk0  func   ff_n40C_1v95  112    0.022      0.5    0.531           3.0    pass
-   rx_lclk1  func   ff_n40C_1v95  112    0.110      0.5    0.586           3.0    pass
+   rx_lclk3  func   ss_100C_1v60  112    0.180      0.5    1.608           3.0    pass
+   core_clk  func   ff_n40C_1v95  10127  0.098      0.7    1.142           3.5    pass
+   rx_lclk0  func   ff_n40C_1v95  112    0.022      0.5    0.532           3.0    pass
+   rx_lclk1  func   ff_n40C_1v95  112    0.113      0.5    0.589           3.0    pass
    rx_lclk2  func   ff_n40C_1v95  112    0.051      0.5    0.468           3.0    pass
    rx_lclk3  func   ff_n40C_1v95  112    0.031      0.5    0.547           3.0    pass
-   core_clk  shift  ss_100C_1v60  10566  0.418      0.7    2.951           3.5    pass
-   core_clk  shift  ff_n40C_1v95  10566  0.240      0.7    1.134           3.5    pass
+   core_clk  shift  ss_100C_1v60  10575  0.433      0.7    2.970           3.5    pass
+   core_clk  shift  ff_n40C_1v95  10575  0.247      0.7    1.142           3.5    pass
    ========  =====  ============  =====  =========  =====  ==============  =====  ======
+
+Release 1.1's figures for the same scripts are in the record of run 31
+(Release 1.1 in ``runs/``).
 
 The first run on the final netlist failed chain 0 on every bit, because the
 trace took an inverting buffer (bufinv) for a plain one and so expected the
