@@ -85,7 +85,10 @@ export RC_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky1
 export RC_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export SLOW_CORNER := ss_100C_1v60
 export FAST_CORNER := ff_n40C_1v95
-export SIGNOFF_SPEF_DIR := $(BUILD)/signoff/$(DESIGN_TOP)/parasitics
+SIGNOFF_NAME := butare_jbm_100mhz
+PENDING := tb/pending
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+export SIGNOFF_SPEF_DIR := $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 export FLOW_SDC := $(FUNC_SDC)
 export SHIFT_SDC
 
@@ -192,7 +195,7 @@ equiv: $(FLOW_DIR)/5_place.def
 # checks of the placed design
 FLOW_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 check-floorplan: $(FLOW_DIR)/5_place.def
-	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/2_floorplan.def --lef $(FLOW_LEFS) --pending signoff/pending
+	python3 scripts/check_floorplan.py --def $< --start $(FLOW_DIR)/2_floorplan.def --lef $(FLOW_LEFS) --pending $(PENDING)
 
 # the check must fail on each bad case: FLOORPLAN_CASE names it
 FLOORPLAN_CASE ?= tests/cases/keepout_rows.def
@@ -204,11 +207,11 @@ flow-case: $(FLOW_DIR)/5_place.def
 	FLOW_CASE=$(FLOW_CASE) $(PNR_RUN) flow/check_case.tcl
 
 early: $(FLOW_DIR)/5_place.def
-	signoff run signoff/butare_jbm.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # legal placement, macros and supply connections of the placed design
 placed-layout: $(FLOW_DIR)/5_place.def
-	signoff run signoff/butare_jbm.toml -D layout=5_place --only placement,macros,grid
+	signoff run $(SIGNOFF_CONFIG) -D layout=5_place --only placement,macros,grid
 
 # floorplan and layout pictures for the documents, drawn by OpenROAD's viewer without a window
 picture: $(FLOW_DIR)/2_floorplan.def
@@ -233,39 +236,20 @@ ci-flow: check-design-files place equiv check-floorplan early placed-layout
 SIGNOFF_DB := $(FLOW_DIR)/11_final.odb
 SIGNOFF_DEF := $(FLOW_DIR)/11_final.def
 SIGNOFF_NETLIST := $(FLOW_DIR)/11_final.v
-SCAN_NETLIST := $(FLOW_DIR)/6_stitch.v
+SCAN_NETLIST := $(FLOW_DIR)/11_final.v
 -include scripts/scripts.mk
 
-# Rebuild release 1.1 to GDS and check it against the signed-off layout, run the sign-off command on it,
-# then build ECO 1 on it and run the command and every own script on the ECO layout, each even after another fails.
+# Build the layout to GDS, then run the sign-off command and every own script on it, each even after the other fails.
 # SIGNOFF_ARGS passes options to the sign-off command, for example --record.
 SIGNOFF_ARGS ?=
-# The two sign-off runs go side by side, each with its own log. SIGNOFF_ARGS goes to the ECO's run, and
-# RELEASE_SIGNOFF_ARGS to release 1.1's, whose figures are recorded already, so that only one run writes the record.
-RELEASE_SIGNOFF_ARGS ?=
 signoff: $(GDS) $(FLOW_DIR)/6_stitch.def
 	status=0; \
-	$(MAKE) --no-print-directory eco-start-check || status=1; \
-	$(MAKE) --no-print-directory eco1 eco-synth || status=1; \
-	signoff run signoff/butare_jbm.toml $(RELEASE_SIGNOFF_ARGS) > $(BUILD)/signoff_release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco-signoff > $(BUILD)/signoff_eco1.log 2>&1 || status=1; \
-	wait $$release || status=1; \
-	echo "=== release 1.1 (signoff/butare_jbm.toml)"; cat $(BUILD)/signoff_release.log; \
-	echo "=== ECO 1 (signoff/butare_jbm_eco1.toml and the own scripts)"; cat $(BUILD)/signoff_eco1.log; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
-
-# the release's own scripts on release 1.1's layout
-release-1.1-scripts: signoff-scripts
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/sums $(FLOW_DIR)/views $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/[0-9]_*
 
-# hand-off views, of release 1.2: the ECO's layout and its sign-off parasitics
-HANDOFF_DB := $(BUILD)/eco1/flow/final.odb
-HANDOFF_DEF := $(BUILD)/eco1/flow/final.def
-HANDOFF_GDS := $(BUILD)/eco1/flow/final.gds
-HANDOFF_SPEF_DIR := $(BUILD)/signoff/butare_jbm_eco1/parasitics
+# hand-off views of the final layout and its sign-off parasitics
 -include flow/handoff.mk
-
-# functional ECO 1 on the layout of release 1.1
--include eco/eco.mk

@@ -1,7 +1,7 @@
 Butare-JBM design review
 ========================
 
-The plan was reviewed three times by reviewers who had no part in it and had
+The plan was reviewed by reviewers who had no part in it and had
 only the requirements and the plan in front of them. Each finding is a case
 that fails on the plan as it then stood. The plan was fixed for every finding
 below, and no requirement was eased. The first review (R) covered the first
@@ -14,8 +14,8 @@ it, and also lists what the testbench found after the RTL freeze. The fifth
 circuit table's shared read select, the clock gates of its desired rows,
 and the new head of scan chain 0. The sixth (Z) hunted faults in the lane
 aligner of release 1.2 in two rounds, the second on the rule that the first
-round's fixes gave, and the seventh (A) in the page allocator of release
-1.2.
+round's fixes gave, the seventh (A) in the page allocator of release 1.2,
+and the eighth (G) in the budgets of the 100 MHz speed grade.
 
 Each row names the bench run (``test=NAME``), model or flow check that covers
 it. The Murphi models are described in Butare-JBM models.
@@ -726,3 +726,43 @@ written outside the project.
      - Corrected: 1/16 is one page per 4 requests, and 1/64 when every
        request plays a byte of a full page.
      - Specification
+
+Speed grade review
+------------------
+
+The reviewer had the requirements, the specification with its Speed grade
+section, and the limits of the block and of the speed grade, and
+recomputed the budgets at 10 ns by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The budgets took out uncertainty and setup but not skew or OCV.
+       With 0.7 ns of allowed skew and 5% OCV on about 1.5 ns of
+       unshared clock path, a full cycle leaves about 8.5 ns, not 9.4 ns,
+       a macro read about 3.0 ns, not 3.8 ns, and a north input about
+       1.9 ns, not 2.6 ns. A reset tree sized to the stated figure misses
+       by about 0.85 ns.
+     - minor
+     - The budgets are restated with skew and OCV taken out, and the
+       reset tree is designed to about 8.0 ns from the pin or the
+       synchronizer's clock to the last register.
+     - the trial at 10 ns (worst paths by class, the reset tree in both
+       modes) and sign-off under butare_jbm_100mhz
+   * - G2
+     - The speed grade's limits hold no skew, insertion, lane capture
+       slack or utilization figure, so a layout with 0.9 ns of core_clk
+       skew or 47% starting utilization meets every entry.
+     - major as reported
+     - No change to the limits. The command's skew and insertion figures
+       count one level's registers and its utilization the bounding box,
+       so the project's own clock, lane table and outline scripts measure
+       these targets, and make signoff fails when one misses.
+     - the own scripts in make signoff on the speed grade's layout

@@ -395,69 +395,12 @@ of a tie cell has its own tie cell, placed beside it.
 Functional ECO 1
 ----------------
 
-Release 1.2 is a functional ECO on the routed database of release 1.1. The
-frozen RTL, constraints and stage scripts still rebuild release 1.1, whose
-final DEF ``make eco-start-check`` compares with the signed-off one
-(``eco/release_1_1.sha256``). The RTL change is a patch in ``eco/``, which
-``make eco-sources`` applies to a copy in ``build/eco1/src``, and
-``make eco-synth`` synthesizes that copy with the flow's own script. Release
-1.1 has no spare cells, so the ECO adds and removes cells on every layer. Its
-stages run in ``build/eco1/flow`` on four threads, each from the database of
-the one before.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Script
-     - What it does
-   * - ``eco1-registers``
-     - equivalence hook in ``tools/``
-     - Lists the registers and SRAM pins whose next state differs between
-       release 1.1's synthesized netlist and the patched RTL, and the new
-       registers
-   * - ``eco1-cones``
-     - ``flow/eco1_cones.py``
-     - Takes their fan-in cones from the resynthesized netlist, checks the
-       list by random simulation of both synthesized netlists over every
-       register, clock gate, SRAM pin and output, and gives the patch's
-       synthesized estimate
-   * - ``eco1-netlist``
-     - ``flow/eco1_netlist.tcl``
-     - Creates the cone cells under ``eco1_`` names, joins them to the
-       registers, ports and SRAM pins of the layout by name, and removes
-       every cell of the old cones that is left driving nothing, repair
-       buffers included. New registers get the scan cell of their kind, the
-       nearest core_clk leaf with room under fanout 16, the scan enable, and a
-       place in scan chain 0
-   * - ``eco1-place``
-     - ``flow/eco1_place.tcl``
-     - Places the new cells beside the cells they connect to, with every
-       other cell locked. Fillers are taken out only where a new cell goes
-   * - ``eco1-repair``, ``eco1-shift``
-     - ``flow/eco1_repair.tcl``, ``flow/eco1_shift.tcl``
-     - Repairs setup, hold, slew and load on the new nets in the functional
-       mode, and hold in scan shift
-   * - ``eco1-route``, ``eco1-final``
-     - ``flow/eco1_route.tcl``, ``flow/eco1_final.tcl``
-     - Takes the wires off the changed nets, routes them incrementally with
-       antenna repair, then repairs and routes again twice on extracted
-       wires, fills the rows and writes ``final.odb``, ``final.def`` and
-       ``final.v``
-   * - ``eco1-gds``
-     - ``flow/gds.py`` in KLayout
-     - ``final.gds``
-   * - ``eco-frozen``
-     - ``scripts/eco1_frozen.py``
-     - Writes the frozen table of ``signoff/butare_jbm_eco1.toml`` from the
-       netlist edit, so that every removed cell and new clock sink is named
-
-The nets at the cones' edge that the new cells load are buffered by an
-``eco1_edge`` cell where the start design's driver had no margin, so the
-repairs change only new nets. The page allocator lies in a crowded part of
-channel C2, where the first ECO layouts detoured short nets by up to 700 um
-and missed the slew limit. The edge buffers and the second repair round
-closed that.
+Release 1.2 was a functional ECO on the routed database of release 1.1,
+which added 1,838 cells, removed 840 and moved none. Its patches, layout
+stages and sign-off configuration stay in commit 8353431, which rebuilds
+release 1.1 and then the ECO with ``make signoff``. Release 2.0 folds the
+patches into rtl/ and builds its layout from synthesis with the stages
+above.
 
 What was run
 ------------
@@ -475,5 +418,5 @@ modes at ss, tt and ff, slew, equivalence with the patched RTL, gate-level
 simulation, crossings and the frozen check pass, with 1,838 cells added,
 840 removed and none moved. The project's own scripts pass on that layout,
 with the starting utilization at 45.75% against 46%, and
-``signoff/pending`` is empty. The SRAM views are typical only, so every
+the pending list was empty. The SRAM views are typical only, so every
 figure that involves a macro arc is an estimate.

@@ -801,34 +801,34 @@ or an ordinary write is still acknowledged within 4 cycles. The function,
 the throughput and the fixed latencies are unchanged. A later change to the
 RTL needs a reason from a report, a review or a failing test.
 
-Release 1.2 changes the RTL as a functional ECO on the layout of release 1.1.
-The frozen RTL stays in rtl/, and the change is a patch in eco/ that the
-build applies to a copy (Butare-JBM physical design, Functional ECO 1).
+Release 1.2 changed the RTL as a functional ECO on the layout of release
+1.1, with the changes as patches applied to a copy. Release 2.0 folds them
+into rtl/, so rtl/ now holds release 1.2's function.
 
 .. list-table::
    :header-rows: 1
 
-   * - Patch
+   * - Unit
      - Change
      - Reason
      - Registers
-   * - ``eco/01_lane_align.patch``
+   * - lane_align
      - The aligner holds a start bit for one lane cycle of the other lanes,
        keeps every lane within one word of the others, discards a control
        word joined after a hold, and drains the lanes together in core reset
      - Design review X9 and the sixth review
      - held, held_lanes[3:0] and extra[3:0] added
-   * - ``eco/04_page_allocator.patch``
+   * - page_allocator
      - The prefetch is refilled from the free queue, and a push waits for a
        cycle that the chase and the writer leave idle
      - Design review X4, shown by the disable_walk run
      - none added
 
-Synthesis of the patched copy counts 38,482 cells (10,555 registers) and
-414,344 um2 of cell area. Synthesis is not local, so that count
-differs from release 1.1's by more than the patch. The ECO takes only the
-fan-in cones of the 143 registers and 43 SRAM pins whose next state changes,
-1,152 cells of the resynthesized netlist, into the layout.
+Synthesis of release 1.2's RTL counts 38,482 cells (10,555 registers) and
+414,344 um2 of cell area. Synthesis is not local, so that count differs
+from release 1.1's by more than the change. The ECO took only the fan-in
+cones of the 143 registers and 43 SRAM pins whose next state changed, 1,152
+cells of the resynthesized netlist, into release 1.1's layout.
 
 Verification
 ------------

@@ -3,44 +3,40 @@ Butare-JBM sign-off
 
 Butare-JBM is signed off as one flat block. The installed ``signoff``
 command judges the design, the testbench, the netlists and the routed layout
-against ``signoff/butare_jbm.toml`` for release 1.1 and against
-``signoff/butare_jbm_eco1.toml`` for release 1.2, functional ECO 1 on
-release 1.1's database, in the functional and the scan shift mode, at the slow (ss_100C_1v60) and fast (ff_n40C_1v95) corners and at the
-typical one. The command does not measure a few targets of the
-specification, and the project's scripts in ``scripts/`` check those. The
-block is signed off when one run of the command ends in SIGNOFF PASS and
-each of those scripts passes on the same layout.
+against ``signoff/butare_jbm_100mhz.toml`` for release 2.0, the 100 MHz
+speed grade, in the functional and the scan shift mode, at the slow
+(ss_100C_1v60) and fast (ff_n40C_1v95) corners and at the typical one. Its
+limits are the block's with core_clk at 10.0 ns in func and 10.0 ns as the
+longest set_max_delay. ``signoff/butare_jbm.toml`` holds the 75 MHz limits
+of releases 1.0 to 1.2 and is kept for reference. The command does not
+measure a few targets of the specification, and the project's scripts in
+``scripts/`` check those. The block is signed off when one run of the
+command ends in SIGNOFF PASS and each of those scripts passes on the same
+layout.
 
 Running the sign-off
 --------------------
 
-``make signoff`` rebuilds release 1.1 from a clean checkout to GDS and
-checks its final DEF against the signed-off one, builds the ECO on it, runs
-the command on both configurations side by side and then the project's
-scripts on the ECO layout. The ECO's configuration has the same limits as
-the block's, a frozen table that holds the ECO layout to release 1.1's
-ports, pins, outline, placement and clock tree except for the cells that
-the ECO removes and the registers it adds, and its own goals (no cell moved,
-at most 2,304 cells added or removed, twice the patch's synthesized
-estimate). Its equiv and rtl checks compare with the patched copy's
-synthesized netlist and RTL, and its bench runs the twelve runs of the
-patched testbench. You can also run the parts alone from the project root:
+``make signoff`` builds the layout from a clean checkout to GDS, runs the
+command on it and then the project's scripts. The configuration's bench
+runs the twelve runs of the testbench at 10 ns, and its faults check plants
+the register port's test fault (``tests/faults/``), which the
+read_after_request run must catch. You can also run the parts alone from
+the project root:
 
 .. code-block:: sh
 
-   signoff run signoff/butare_jbm_eco1.toml  # every check of the command on the ECO layout
-   signoff run signoff/butare_jbm.toml       # the same on release 1.1's layout
-   make eco-scripts                          # the project's scripts below, on the ECO layout
-   make signoff-scripts                      # the same on release 1.1's layout
-   make scripts-selftest                   # each script on its bad cases
-   make xcheck-selftest                    # the four-state check on its bad cases
+   signoff run signoff/butare_jbm_100mhz.toml  # every check of the command on the final layout
+   make signoff-scripts                        # the project's scripts below, on the same layout
+   make scripts-selftest                       # each script on its bad cases
+   make xcheck-selftest                        # the four-state check on its bad cases
 
 The command writes ``build/signoff/NAME/report.json`` and the logs of
 each tool. The project's scripts work in ``build/scripts``. Each prints its
 progress and one PASS or FAIL line per item, ends with a PASS or FAIL
 verdict and exits non-zero on a failure. A script that cannot run, for
 example because its layout or netlist is missing, fails as well. Every miss
-that stays open is listed in ``signoff/pending`` with its figure.
+that stays open is listed in ``tb/pending`` with its figure.
 
 What the command checks
 -----------------------
@@ -108,10 +104,8 @@ The Makefile names the final layout, DEF and netlist in ``SIGNOFF_DB``,
 ``SIGNOFF_DEF`` and ``SIGNOFF_NETLIST`` before it includes
 ``scripts/scripts.mk``. ``SCAN_NETLIST`` defaults to the final netlist, and
 ``FROZEN_OUTLINE`` holds the die size fixed at RTL freeze. Every script runs
-its tools with four threads. ``make eco-scripts`` runs the same scripts on
-the ECO layout, with its final netlist for the scan shift, the parasitics of
-the ECO's sign-off run, and the patched RTL for the four-state check, in
-``build/eco1/scripts``.
+its tools with four threads, in ``build/scripts``, and reads the
+parasitics that the sign-off run wrote.
 
 Scan shift
 ~~~~~~~~~~
@@ -325,7 +319,7 @@ cycles rather than a proof, as in release 1.1. The equiv and rtl checks
 compare with scan_en at 0 and leave the scan outputs out, which the scan
 shift script covers. The scripts then ran on the ECO layout with that run's
 parasitics, the scan shift and the four-state check on its final netlist.
-Every script passed, and ``signoff/pending`` is empty. The self-tests are
+Every script passed, and the pending list was empty. The self-tests are
 not part of ``make signoff`` and ran in CI.
 
 .. list-table::

@@ -84,7 +84,7 @@ lane-table: $(TIMING_FIGURES)
 # outline and starting utilization
 outline: $(FLOW_DIR)/views/done
 	python3 scripts/outline.py --def $(SIGNOFF_DEF) --start $(FLOW_DIR)/2_floorplan.def --lef $(SCRIPT_LEFS) \
-		--frozen "$(FROZEN_OUTLINE)" --pending signoff/pending
+		--frozen "$(FROZEN_OUTLINE)" --pending $(PENDING)
 
 # four-state check of the control outputs on the final netlist
 xcheck-netlist: $(SCRIPT_SRAM_MODELS) $(SIGNOFF_NETLIST)
@@ -103,7 +103,7 @@ signoff-scripts:
 		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own sign-off scripts FAIL:$$failed"; exit 1; fi; \
-	if grep -q "^[^:[:space:]]*/" signoff/pending 2>/dev/null; then echo "own sign-off scripts PASS but for the open items of signoff/pending"; \
+	if grep -q "^[^:[:space:]]*/" $(PENDING) 2>/dev/null; then echo "own sign-off scripts PASS but for the open items of $(PENDING)"; \
 	else echo "own sign-off scripts PASS"; fi
 
 # Each script must fail on its bad case in tests/cases.

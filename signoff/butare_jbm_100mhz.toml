@@ -1,28 +1,15 @@
-include = ["signoff/butare_jbm_eco1.limits.toml", "signoff/butare_jbm.sources.toml", "signoff/butare_jbm_eco1.frozen.toml"]
-design = "eco/design.json"
+include = ["signoff/butare_jbm_100mhz.limits.toml", "signoff/butare_jbm.sources.toml"]
+name = "butare_jbm_100mhz"
+design = "design.json"
 
-# Functional ECO 1 on the layout of release 1.1: the patched RTL's copy, its synthesis and the ECO layout.
+# The final layout by default; the placed one for the layout checks in CI (-D layout=5_place).
+[vars]
+layout = "11_final"
+
 [files]
-synth = "build/eco1/synth/butare_jbm.v"
-def = "build/eco1/flow/final.def"
-gds = "build/eco1/flow/final.gds"
-
-# The patch's synthesized estimate is 1,152 cells: the fan-in cones, in the resynthesized netlist, of the 143
-# registers and 43 SRAM pins whose next state the patch changes or adds, registers included.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 2304
-
-[[goal]]
-figure = "cells_removed"
-max = 2304
-
-[[goal]]
-figure = "nets_rerouted"
+synth = "build/flow/synth/butare_jbm.v"
+def = "build/flow/$layout.def"
+gds = "build/flow/11_final.gds"
 
 [[mode]]
 name = "func"
@@ -84,8 +71,7 @@ from = ["rx_rst_n"]
 modes = ["func"]
 reason = "The lane reset asserts at once and is released through reset synchronizers in each lane domain, and the core sees it through its own synchronizer."
 
-# The register port taking the circuit word without waiting for its turn on the circuit table (design review Y8)
+# The register port's test fault: a read of CIRCUIT[c] that takes its word without waiting for the playout engine's read.
 [[fault]]
 patch = "tests/faults/y8_read_without_valid.patch"
-build = "make eco-sources"
 fails = "bench"

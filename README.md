@@ -10,53 +10,52 @@ and a scan shift mode.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of release 1.2 from run 33 (`make eco-layout-picture`):
-three rows of SRAMs with the logic in the channels between them, lanes on
-the west edge, playout on the east, the register port on the north, and the
-process monitor corner clear at the top right.
+The routed layout of release 1.2 from run 33: three rows of SRAMs with the
+logic in the channels between them, lanes on the west edge, playout on the
+east, the register port on the north, and the process monitor corner clear
+at the top right.
 
-**Release 1.2: signed off.** Release 1.2 is functional ECO 1 on the routed
-database of release 1.1 (`runs/12_eco1.rst`). Run 33 was `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 8353431 with an empty
-build folder. It rebuilt release 1.1 from its frozen files and found its
-final DEF equal to run 31's, built the ECO on that database, and gave SIGNOFF
-PASS under both `signoff/butare_jbm.toml` (release 1.1) and
-`signoff/butare_jbm_eco1.toml` (the ECO), with every project script passing
-on the ECO layout and `signoff/pending` empty. The release run of the
-sign-off command (run 34, `signoff run signoff/butare_jbm_eco1.toml
---release` at commit 13211cd, which holds the record, on the same layout)
-gave SIGNOFF PASS with the release bars. The ECO fixes a lone start bit that
-kept one lane a packet behind (X9) and a disable walk beside line-rate
-traffic that lost packets as OVERFLOW (X4), and adds the tests that Y8 and
-X4 called for. Its changes are patches in `eco/`, which make applies to a
-copy of the frozen RTL and testbench, and its layout stages run on release
-1.1's routed database with no cell moved: 1,838 cells added and 840 removed,
-against a synthesized estimate of 1,152. A second build gave the same final
-DEF, which `make eco-repeat-check` compares with run 33's. Nothing changes at
-the pins (`doc/integration.rst`). Figures below come from run 33 unless a
-row names another source.
+**Release 2.0: in progress, not signed off.** Release 2.0 is a 100 MHz
+speed grade of release 1.2 in the same outline, pins and pin order, signed
+off under `signoff/butare_jbm_100mhz.toml` (`doc/plan.rst`, Speed grade).
+Functional ECO 1 is folded into `rtl/` and `model/`, and the testbench and
+its twelve inputs are release 1.2's. The twelve runs pass at 10 ns and at
+13.333 ns. The layout at 10 ns has not been built yet.
 
-**Release 1.1 (tag v1.1): signed off.** Run 31 built the layout from a
-clean checkout of commit 04edfff (RTL c233346), and the release run 32 at
-commit 6f3b15e gave SIGNOFF PASS with the release bars
-(`runs/11_release_1_1.rst`). Its RTL, constraints and layout stages are
-frozen in this repository, so any later commit rebuilds it with `make gds`,
-and `make eco-start-check` compares the result with run 31's DEF. Release
-1.1 is an area recovery of release 1.0 (`runs/10_area_recovery.rst`).
+**Release 1.2: signed off at 75 MHz.** Release 1.2 is functional ECO 1 on
+the routed database of release 1.1 (`runs/12_eco1.rst`). Run 33 was `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 8353431 with
+an empty build folder. It rebuilt release 1.1 and found its final DEF equal
+to run 31's, built the ECO on that database, and gave SIGNOFF PASS under the
+block's configuration and the ECO's, with every project script passing on
+the ECO layout. The release run (run 34) at commit 13211cd gave SIGNOFF PASS
+with the release bars, and the README of commit aee6ae8 gives its figures.
+To rebuild it, check out 8353431 and run `make signoff`. The ECO's patches,
+stages and configuration live in that commit, and their function is now
+part of `rtl/`.
 
-**Release 1.0 (tag v1.0): not signed off, one item open.** It is the
-layout of run 24, built from a clean checkout of commit 8915735 (RTL
-ce54940), and its release run 25 at commit 6b3c6b2 gave SIGNOFF PASS from
-the command. The project's outline and floorplan checks kept the starting
-utilization of 46.50% against 46% open (`runs/08_closure.rst`,
-`runs/09_release.rst`). Check out 8915735 to rebuild it.
+**Release 1.1: signed off at 75 MHz.** Run 31 built the layout from a clean
+checkout of commit 04edfff (RTL c233346), and the release run 32 at commit
+6f3b15e gave SIGNOFF PASS with the release bars
+(`runs/11_release_1_1.rst`). Check out 04edfff and run `make gds` to rebuild
+it. Release 1.1 is an area recovery of release 1.0
+(`runs/10_area_recovery.rst`).
+
+**Release 1.0: not signed off, one item open.** It is the layout of run 24,
+built from a clean checkout of commit 8915735 (RTL ce54940), and its release
+run 25 at commit 6b3c6b2 gave SIGNOFF PASS from the command. The project's
+outline and floorplan checks kept the starting utilization of 46.50% against
+46% open (`runs/08_closure.rst`, `runs/09_release.rst`). Check out 8915735
+and run `make gds` to rebuild it.
 
 ## Targets and results
 
 Sign-off runs are recorded in `runs/runs.csv` and `runs/*.rst`, the last
-whole runs in `runs/12_eco1.rst`, and the command's recorded figures in
-`runs/signoff.csv`. "Own" marks the project's own scripts
-(`doc/signoff.rst`), run on the same layout by `make signoff`.
+whole runs of release 1.2 in `runs/12_eco1.rst`, and the command's recorded
+figures in `runs/signoff.csv`. "Own" marks the project's own scripts
+(`doc/signoff.rst`), run on the same layout by `make signoff`. The table
+gives the released layouts at 75 MHz. Release 2.0 is judged against the
+same limits with core_clk at 10.0 ns in func.
 
 | Target | Limit | Release 1.2 (run 33) | Release 1.1 (run 31) |
 | --- | --- | --- | --- |
@@ -115,51 +114,36 @@ circuits in flip-flops and the arrival pipeline 3 more; `doc/plan.rst`
 
 Closed:
 
-- The specification, interface, design review (seven reviews and the
+- The specification, interface, design review (eight reviews and the
   testbench's findings, each with its fix and covering run) and the two
   Murphi models (`doc/models.rst`), brought to release 1.2's page allocator.
-- The RTL of release 1.1, frozen, with the die fixed at cd6305f and three
-  changes before release 1.1, each with its reason and figures in
-  `doc/plan.rst` (RTL freeze).
-- Functional ECO 1 (`runs/12_eco1.rst`): the aligner's lone start bit rule
-  (X9) and the allocator's port-0 order (X4) as patches in `eco/`, specified
-  in `doc/interface.rst` and reviewed. The nine released runs and the three
-  new ones (lone_start, read_after_request, disable_walk) pass on the patched
-  copy. Each new run fails on release 1.1's RTL where that RTL is at fault
-  (lone_start, disable_walk), and read_after_request fails with the Y8 test
-  fault, which is a `[[fault]]` of the ECO's configuration.
-- The ECO's layout stages (`doc/physical.rst`, Functional ECO 1), on release
-  1.1's database with every other cell locked, its frozen table
-  (`make eco-frozen`), and SIGNOFF PASS of both configurations in run 33.
+- Release 1.2's function in `rtl/` and `model/`: the aligner's lone start
+  bit rule (X9) and the allocator's port-0 order (X4) of functional ECO 1,
+  specified in `doc/interface.rst`. The twelve runs of release 1.2's
+  testbench pass on it at 10 ns and at 13.333 ns. read_after_request fails
+  with the Y8 test fault, which is a `[[fault]]` of the configuration.
 - CI (`.ci/run`): the sign-off lock, design, bench, coverage and mutant
-  checks of both configurations, the flow through placement with its own
-  stops, equivalence of the placed netlist, the early sign-off run, the
-  floorplan check with its bad cases, the own scripts' self-tests and the
-  four-state check.
-- The own scripts on the ECO layout: scan shift through all eight chains,
-  clock skew and insertion in both modes, the lane table, the outline and
-  the four-state check on the patched RTL and the ECO netlist.
-- The hand-off views (`make handoff`) of the ECO layout and their tries in
-  new sessions (`make handoff-check`, `make handoff-selftest`,
-  `doc/integration.rst`).
+  checks, the flow through placement with its own stops, equivalence of the
+  placed netlist, the early sign-off run, the floorplan check with its bad
+  cases, the own scripts' self-tests and the four-state check.
 
 Open:
 
+- Release 2.0's layout at 10 ns, its sign-off under
+  `signoff/butare_jbm_100mhz.toml`, the own scripts on it and its hand-off
+  views.
 - Known weaknesses, listed in the design review and stated in the
-  interface, each of which needs a change of the lane FIFOs outside this
-  ECO: lanes two or more words apart can lock whole packets apart and then
-  accept packets with bytes of another packet until rx_rst_n (Z1, Z9); two
-  errors close together at line rate can fill a lane FIFO (Z6); with 1-word
-  packets, lanes whose leading side lost the control word stay a packet
-  apart (Z8); a valid bit set in an idle lane cycle inside a packet shifts
-  that lane's bytes unseen (Z10). Chain 0's head register and the first
-  falling-edge lane register always load the same value (Y1).
-- The sign-off command's rtl check rests one compare point of the arrival
-  pipeline (expected_product[9]) on 20,000 random cycles rather than a
-  proof, and counts it as passed.
-- The equivalence check leaves 26,306 compare points undecided when it lists
-  the changed registers, and a random simulation of both netlists stands in
-  for them (`runs/12_eco1.rst`).
+  interface, each of which needs a change of the lane FIFOs: lanes two or
+  more words apart can lock whole packets apart and then accept packets
+  with bytes of another packet until rx_rst_n (Z1, Z9); two errors close
+  together at line rate can fill a lane FIFO (Z6); with 1-word packets,
+  lanes whose leading side lost the control word stay a packet apart (Z8);
+  a valid bit set in an idle lane cycle inside a packet shifts that lane's
+  bytes unseen (Z10). Chain 0's head register and the first falling-edge
+  lane register always load the same value (Y1).
+- The sign-off command's rtl check rested one compare point of the arrival
+  pipeline (expected_product[9]) on 20,000 random cycles rather than a proof
+  in run 33, and counted it as passed.
 - Flat timing across a hierarchy does not apply to this flat block.
 
 ## Running it
@@ -172,16 +156,14 @@ names with their versions and steps. `make model` also needs Debian's rumur.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command, as CI runs it |
-| `make bench` | The nine testbench runs of release 1.1's frozen RTL |
-| `make eco-sources`, `make eco-bench` | The patched copy of the RTL, model and testbench in `build/eco1/src`, and its twelve runs |
+| `make bench` | The twelve testbench runs, each at 10 ns |
+| `make cases` | The testbench inputs in `tests/cases`, from the reference model |
 | `make place` | Synthesis, floorplan, grid, scan swap and placement, in `build/flow` |
 | `make gds` | Scan stitching, clock trees, routing, the timing ECO and the GDS |
-| `make eco1` | The ECO's layout stages on release 1.1's routed database, in `build/eco1/flow` |
-| `make signoff` | Release 1.1 from a clean checkout to GDS and its check against run 31's DEF, then the ECO, `signoff run` on both configurations side by side and the project's own sign-off scripts on the ECO layout; `SIGNOFF_ARGS=--record` records the ECO's figures |
-| `make eco-frozen` | The frozen table of the ECO's configuration, from its netlist edit |
-| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist, constraints, pin order and lane table of the ECO layout, in `build/handoff` |
+| `make signoff` | The layout from a clean checkout to GDS, then `signoff run signoff/butare_jbm_100mhz.toml` and the project's own sign-off scripts on it; `SIGNOFF_ARGS=--record` records the figures |
+| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist, constraints, pin order and lane table of the final layout, in `build/handoff` |
 | `make handoff-check` | The hand-off views tried in new sessions |
-| `make layout-picture`, `make eco-layout-picture` | `doc/layout.png` from release 1.1's or the ECO's final DEF |
+| `make layout-picture` | `doc/layout.png` from the final DEF |
 | `make area` | Cell area by unit and cell class from a synthesis that keeps every module, in `build/flow/area` |
 | `make model` | The two Murphi models (outside CI, about 11 minutes) |
 
@@ -194,11 +176,10 @@ names with their versions and steps. `make model` also needs Debian's rumur.
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
 | `tb/`, `tests/cases/` | The self-checking testbench and the inputs it reads, generated from the reference model, and the bad cases of the checks |
 | `model/` | The Python reference model and the Murphi models |
-| `eco/` | The patches of functional ECO 1, their make rules and the sum of release 1.1's final DEF |
 | `constraints/` | One SDC for each mode |
-| `flow/` | The layout stages in Tcl, the ECO's stages (`eco1_*`), and the floorplan, pin and hand-off scripts |
+| `flow/` | The layout stages in Tcl, and the floorplan, pin and hand-off scripts |
 | `scripts/` | The floorplan check and the own sign-off scripts |
-| `signoff/` | The sign-off configurations of release 1.1 and of the ECO, the locked limits, the ECO's frozen table and the pending list |
+| `signoff/` | The sign-off configuration of release 2.0 (`butare_jbm_100mhz.toml`), the 75 MHz configuration kept for reference, the locked limits of both, the supply feed points and the pending list |
 | `tools/` | Everything that names a particular tool, with versions and log excerpts |
 | `doc/` | The specification (`plan.rst`), the interface, physical design, design review, models, sign-off and integration notes |
 | `runs/` | The table of runs, the record of each run that decided something, the recorded figures and the lane table |
