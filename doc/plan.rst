@@ -5,7 +5,8 @@ Butare-JBM is the jitter buffer manager of a mobile backhaul chip. It takes
 the packets of up to 256 TDM circuits from four DDR lanes, stores their
 payload in pages of SRAM, tracks each circuit's packet delay, and plays each
 circuit out one byte per TDM frame to the mapper. It is one flat block in
-sky130hd, timed at 75 MHz on core_clk, with ten SRAM macros. This
+sky130hd, timed at 100 MHz on core_clk (release 2.0, the speed grade below;
+releases 1.0 to 1.2 ran at 75 MHz), with ten SRAM macros. This
 specification describes how the block works inside. The behaviour at the
 ports is given in Butare-JBM interface, and the floorplan, clock trees and
 power grid in Butare-JBM physical design.
@@ -692,14 +693,15 @@ Clocks, resets and modes
      - Period
      - Registers
    * - core_clk
-     - 13.333 ns (func), 40 ns (shift)
+     - 10.0 ns (func), 40 ns (shift)
      - Everything but the lane capture and lane FIFO write sides
    * - rx_lclkN
      - 16 ns
      - lane_capture N and the write side of lane_fifo N, through clock_mux N
 
 The crossings are the lane FIFOs' Gray pointers, the rx_rst_n synchronizer
-into core_clk and the reset synchronizers. Each crossing is bounded by
+into core_clk and the reset synchronizers. Each crossing, and each reset
+input in both modes, is bounded to one core period (10.0 ns) by
 set_max_delay -ignore_clock_latency with set_false_path -hold.
 
 .. list-table:: Reset synchronizers
