@@ -211,7 +211,7 @@ early: $(FLOW_DIR)/5_place.def
 
 # worst setup path and failing endpoints of each path class at ss, in each mode, on a stage's database
 CLASSES_STAGE ?= 5_place
-CLASSES_WINDOW ?= 10.0
+CLASSES_WINDOW ?= 40.0
 CLASSES_DIR := $(FLOW_DIR)/classes/$(CLASSES_STAGE)
 .PHONY: path-classes
 path-classes: $(FLOW_DIR)/$(CLASSES_STAGE).def
@@ -219,6 +219,7 @@ path-classes: $(FLOW_DIR)/$(CLASSES_STAGE).def
 	@for mode in func shift; do \
 		CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_WINDOW=$(CLASSES_WINDOW) CLASSES_OUT=$(CLASSES_DIR)/$$mode.txt \
 		CLASSES_SDC=constraints/butare_jbm_$$mode.sdc CLASSES_PROPAGATED=$(if $(filter 5_place 6_stitch,$(CLASSES_STAGE)),0,1) \
+		CLASSES_SPEF=$(wildcard $(FLOW_DIR)/$(CLASSES_STAGE)_slow.spef) \
 		$(PNR_RUN) -log $(CLASSES_DIR)/$$mode.log scripts/path_classes.tcl > /dev/null || { tail -20 $(CLASSES_DIR)/$$mode.log; exit 1; }; \
 		echo "== $$mode"; cat $(CLASSES_DIR)/$$mode.txt; \
 	done

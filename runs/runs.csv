@@ -33,3 +33,5 @@ run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,r
 32,c233346,release run (signoff run --release) on the layout of run 31 at commit 6f3b15e,1.045,0.000,0.109,,0,619359,runs/11_release_1_1.rst
 33,c233346 with the ECO 1 patches,ECO 1 layout on release 1.1 rebuilt DEF for DEF and full sign-off of both configurations from a clean checkout (commit 8353431),1.198,0.000,0.109,,0,627198,runs/12_eco1.rst
 34,c233346 with the ECO 1 patches,release run (signoff run --release) of signoff/butare_jbm_eco1.toml on the layout of run 33 at commit 13211cd,1.198,0.000,0.109,,0,627198,runs/12_eco1.rst
+35,2ea272d,global placement at 10 ns of release 1.2's function on its floorplan (trial; constraints 2280ba7),-0.277,-3.106,0.229,,,,runs/13_speed_grade_trial.rst
+36,2ea272d,detailed route and timing ECO of run 35 and the command's timing checks (trial; worst of both modes),-2.094,,0.123,,0,,runs/13_speed_grade_trial.rst

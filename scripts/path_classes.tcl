@@ -10,16 +10,22 @@ read_db $::env(FLOW_DIR)/$stage.odb
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
+# After the tree the constraints propagate the clocks and take port budgets from the tree's mean arrival.
+set ::clock_tree_built [expr {[info exists ::env(CLASSES_PROPAGATED)] && $::env(CLASSES_PROPAGATED)}]
 read_sdc $::env(CLASSES_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(CLASSES_PROPAGATED)] && $::env(CLASSES_PROPAGATED)} {
+if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[info exists ::env(CLASSES_SPEF)] && $::env(CLASSES_SPEF) ne ""} {
+    read_spef $::env(CLASSES_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # Name a path's class from its ends and clocks. The first rule that matches wins.
 proc path_class {start end start_clock end_clock} {
-    if {[regexp {^(core_rst_n|rx_rst_n)$} $start] || [regexp {^u_core_reset|u_rx_reset|reset_sync} $start]} {
+    if {[regexp {^(core_rst_n|rx_rst_n)$} $start] || [regexp {^(u_core_reset|u_lane_read_reset|g_lane\[[0-3]\]\.u_lane_(write_)?reset)\.} $start]} {
         return "core reset tree"
     }
     if {$start_clock ne $end_clock} {
@@ -58,6 +64,7 @@ proc clock_name {clock} {
 set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_window -sort_by_slack]
 puts "classes: [llength $ends] endpoints with setup slack below $slack_window ns in [file tail $::env(CLASSES_SDC)]"
 
+set misses [open $out.failing w]
 array set worst {}
 array set failing {}
 array set count {}
@@ -77,6 +84,7 @@ foreach end_path $ends {
     }
     if {$slack < 0} {
         incr failing($class)
+        puts $misses [format "%-30s %10.3f  %s -> %s" $class $slack $start $end]
     }
     if {![info exists worst($class)] || $slack < $worst($class)} {
         set worst($class) $slack
@@ -93,3 +101,4 @@ foreach class [lsort -command {apply {{a b} {expr {$::worst($a) < $::worst($b) ?
     puts "classes: $row"
 }
 close $file
+close $misses
