@@ -15,7 +15,8 @@ circuit table's shared read select, the clock gates of its desired rows,
 and the new head of scan chain 0. The sixth (Z) hunted faults in the lane
 aligner of release 1.2 in two rounds, the second on the rule that the first
 round's fixes gave, the seventh (A) in the page allocator of release 1.2,
-and the eighth (G) in the budgets of the 100 MHz speed grade.
+and the eighth (G) in the budgets of the 100 MHz speed grade and then in
+the sections that it changed.
 
 Each row names the bench run (``test=NAME``), model or flow check that covers
 it. The Murphi models are described in Butare-JBM models.
@@ -766,3 +767,77 @@ recomputed the budgets at 10 ns by hand.
        so the project's own clock, lane table and outline scripts measure
        these targets, and make signoff fails when one misses.
      - the own scripts in make signoff on the speed grade's layout
+
+The changed Playout engine, Port table and Clocks, resets and modes
+sections, the Speed grade section and the interface's Playout, Meeting
+points and Resets sections then went to one fresh reviewer, who worked
+requests on a circuit that an arrival updates, requests 4, 5 and 8 cycles
+apart and refused ones between them, the chase during a line-rate burst,
+and a request, a register read and the lane aligner around each reset,
+partly in a cycle model of the text written outside the project (20,000
+random request and reset patterns). The E1 loads and the aligner's new
+reset input held in every case. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G3
+     - A request's restart move clears restart_pending on the edge at which
+       a second re-synchronization of the same circuit sets it. The text
+       named both writers but not the winner, and with the clear winning the
+       next request would start the middle stream against the old desired
+       delay.
+     - minor
+     - None in the RTL, where the set wins. Stated in Meeting points.
+     - test=resync, test=recenter
+   * - G4
+     - A CONTROL write whose handshake falls within a request's six cycles
+       could give either idle byte or either H, and the text gave neither
+       the cycle sampled nor that the order is free.
+     - minor
+     - Meeting points gives the cycles (H in n + 3, the idle byte in
+       n + 5) and that the order is free.
+     - test=registers
+   * - G5
+     - A core reset of two cycles at power-up leaves the playout request
+       line, which has no reset, unknown after the release, and a reset
+       pulse inside one cycle after an accepted request gives a request
+       that the text both refuses and serves.
+     - minor
+     - The interface asks for at least six core cycles of core_rst_n with
+       core_clk running and pl_req low.
+     - the four-state check (make xcheck), test=resets
+   * - G6
+     - core_rst_n asserted while the aligner holds on a lone start bit
+       leaves the lanes one word apart through the reset, so the first
+       packet after the release is discarded, where the text said only
+       that words up to the next control word are lost. The same assertion
+       can change a lane FIFO's pop in the setup window of the core clock,
+       and rx_rst_n a lane write in that of the lane clock, which can leave
+       the FIFO's binary and Gray pointers apart.
+     - minor
+     - The interface states both outcomes and that both resets together
+       clear them. The pointers are unchanged from release 1.2, so the
+       second case stays open.
+     - not covered by a run, since the bench's resets are synchronous to
+       its clocks
+   * - G7
+     - The Speed grade table's port rows at 100 MHz took out uncertainty
+       and skew but not setup and OCV, so they gave 1.9 and 2.9 ns where
+       the same deductions as the other rows leave 1.6 and 2.6 ns.
+     - minor
+     - Recomputed.
+     - sign-off under butare_jbm_100mhz (ports of the north and east sides)
+   * - G8
+     - The interface still gave core_clk as 75 MHz, and the time a lane
+       FIFO needs to give back the entry that a hold costs at the old ratio
+       of clocks.
+     - minor
+     - Both restated for 100 MHz.
+     - test=lone_start

@@ -28,7 +28,8 @@ Ports
      - 1
      -
      - north
-     - Core clock, 75 MHz (13.333 ns), or 25 MHz in scan shift
+     - Core clock, 100 MHz (10.0 ns), or 25 MHz in scan shift. Releases 1.0
+       to 1.2 ran it at 75 MHz (13.333 ns)
    * - core_rst_n
      - in
      - 1
@@ -376,7 +377,8 @@ reset the aligner pops the four lanes together whatever their start bits show.
 
 A hold takes the core two cycles for one lane word on every lane, so each
 lane FIFO is left one entry fuller until the core gains a cycle in which the
-lanes bring nothing. At the nominal clocks that takes about ten lane cycles. Two start bit
+lanes bring nothing. At 100 MHz the core has 1.6 cycles for each lane cycle,
+so that takes about two lane cycles, against about ten at 75 MHz. Two start bit
 errors on one lane within that time, or any hold while the lanes run at the
 core period, can fill a lane FIFO, which then loses lane cycles as described
 in Lanes. The lane FIFOs keep their depth of eight entries in release 1.2.
@@ -680,12 +682,25 @@ fixed as follows.
    * - Free pages run out
      - New packets are dropped whole (NOPAGE), while accepted packets always
        get their pages
+   * - A re-synchronization of circuit c whose write lands in the cycle in
+       which a request's restart move on c clears restart_pending
+     - The re-synchronization wins, so restart_pending stays set and the
+       next request starts the new stream against the new desired delay
+   * - A CONTROL write against a request made in cycle n
+     - The request takes H as CONTROL holds it in cycle n + 3 and the idle
+       byte as it holds it in cycle n + 5. A write whose handshake overlaps
+       cycles n to n + 5 may therefore give the old or the new value. The
+       order is free
 
 Resets
 ------
 
 core_rst_n and rx_rst_n may be asserted independently, at any time. Both are
 asynchronous on assertion and released synchronously inside the block.
+core_rst_n must stay asserted for at least six core cycles with core_clk
+running and pl_req low, so that the playout request line, which has no
+reset, is known when the reset ends and the first cycle after the release is
+more than four cycles after any accepted request.
 
 .. list-table::
    :header-rows: 1
@@ -700,7 +715,11 @@ asynchronous on assertion and released synchronously inside the block.
        the idle byte 0xFF and pl_underrun high. The lane FIFOs keep draining
        all four lanes together and discard what they hold. After the
        release the core discards lane words up to the next control word on
-       all four lanes.
+       all four lanes. A realignment that is under way when core_rst_n is
+       asserted (a hold on a lone start bit) leaves the lanes one word apart
+       through the reset, so the first control word after the release is
+       held, rejoined and discarded with its packet, as in Packet checks,
+       and the second passes.
    * - rx_rst_n alone
      - The lanes stop taking words. The core sees the lane reset through a
        synchronizer, discards what the lane FIFOs hold, and drops the packet
@@ -709,6 +728,14 @@ asynchronous on assertion and released synchronously inside the block.
        starts a packet.
    * - both
      - As core_rst_n, and the lane FIFOs are emptied.
+
+The assertion of either reset is asynchronous to the clock on which a lane
+FIFO pops or writes. Where it changes a pop (core_rst_n during a hold) or a
+write (rx_rst_n during a lane word) in the setup window of that clock's
+edge, the FIFO's binary and Gray pointers can take different values, and
+that lane FIFO then reads the wrong entries until both resets are asserted
+together. Assert both resets, or assert core_rst_n while the lanes are idle,
+where that matters (design review G6).
 
 The core releases its reset two cycles after core_rst_n rises. A request made
 before then is answered as during reset, and a request in the first cycle

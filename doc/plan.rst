@@ -524,7 +524,9 @@ cycle n + 6.
    * - E1
      - Register pl_req and pl_circuit. Check the spacing. Take the circuit
        table's shared read for the next cycle, which the table registers
-       beside itself
+       beside itself. circuit_1 and frame_1 load in every cycle that the
+       spacing leaves open, so pl_req reaches only the served and spacing
+       registers, and a refused request finds them held
    * - E2
      - u_ctx_playout port 1 latches the circuit
    * - E3
@@ -729,7 +731,10 @@ set_max_delay -ignore_clock_latency with set_false_path -hold.
      - read pointers of all lane FIFOs
 
 In test_mode every reset synchronizer takes core_rst_n, and every clock mux
-gives core_clk. The clock gates of the circuit table take scan_en on their
+gives core_clk. The lane aligner reads the core reset as data, since it
+drains the lanes together in core reset. It takes the core synchronizer's
+second stage in every mode, so that in test_mode core_rst_n reaches reset
+pins only. The clock gates of the circuit table take scan_en on their
 test-enable pin, so every gate is open in scan shift. The playout request
 delay line (pl_req to pl_valid) has no reset, so a request made during
 core_rst_n is still answered.
@@ -831,6 +836,62 @@ Synthesis of release 1.2's RTL counts 38,482 cells (10,555 registers) and
 from release 1.1's by more than the change. The ECO took only the fan-in
 cones of the 143 registers and 43 SRAM pins whose next state changed, 1,152
 cells of the resynthesized netlist, into release 1.1's layout.
+
+Speed grade
+-----------
+
+Release 2.0 runs core_clk at 10.0 ns in func, against 13.333 ns for
+releases 1.0 to 1.2, for chips whose core PLL runs at 100 MHz. The function,
+pins, pin order, outline, cycle latencies and intervals are release 1.2's.
+Every crossing and reset bound is one core period, 10.0 ns, in both modes,
+and the port budgets outside stay at 6.0 ns east and 7.0 ns north. Shift
+stays at 40 ns.
+
+At ss, with 0.4 ns of uncertainty, up to 0.7 ns of skew, setup and 5% OCV
+on the unshared clock paths taken out, the cycle leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 75 MHz
+     - 100 MHz
+   * - Register to register
+     - 11.8 ns
+     - 8.5 ns
+   * - SRAM read data (falling edge plus 0.6 ns) to a register
+     - 4.7 ns
+     - 3.0 ns
+   * - North input to its first register (7.0 ns outside)
+     - 4.9 ns
+     - 1.6 ns
+   * - East input to its first register (6.0 ns outside)
+     - 5.9 ns
+     - 2.6 ns
+   * - core_rst_n pin, or the synchronizer's clock, to the last register
+     - 13.333 ns bound
+     - about 8.0 ns by design, 10.0 ns bound
+
+The trial at 10 ns on release 1.2's RTL and floorplan (run records, Trial at
+10 ns) met the SRAM reads, the arrival loop and the free-list chase after
+repair, so no stage boundary moves. It missed on three causes, each fixed
+where it lies:
+
+- pl_req reached the enables of circuit_1 and frame_1 through the spacing
+  check, 2 mm from the east pins. Those registers now load in every cycle
+  that the spacing leaves open (Playout engine, E1).
+- In shift, core_rst_n reached the lane aligner's drain logic and through
+  it the lane FIFO read pointers. The aligner now reads the synchronizer's
+  second stage (Clocks, resets and modes).
+- The registers of the north and east ports, the reset synchronizer and
+  the root of the core reset tree lay up to 1.8 mm from their pins. The
+  floorplan now holds the port registers beside their pins and roots the
+  reset tree at its loads' mean place (Butare-JBM physical design).
+
+Synthesis aims at 93% of the period, since the clock tree may add up to
+0.7 ns of skew that its estimate leaves out. The starting utilization stays
+at most 46% inside the fixed core, about 18,800 um2 of synthesized cell area
+above release 1.2's 414,344 um2.
 
 Verification
 ------------
