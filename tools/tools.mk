@@ -9,7 +9,9 @@ TOOL_THREADS ?= 8
 
 # synthesis
 SYNTH_DONT_USE ?= sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfx* sky130_fd_sc_hd__dl* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
-SYNTH_RUN = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH_TOOL) tools/synth.tcl
+# Aim at 93% of the period: layout may add up to 0.7 ns of clock skew at 10 ns, which the estimate leaves out.
+SYNTH_AIM ?= 0.93
+SYNTH_RUN = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_AIM=$(SYNTH_AIM) $(SYNTH_TOOL) tools/synth.tcl
 
 # synthesis that keeps every module, into AREA_DIR
 AREA_SYNTH_RUN = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH_TOOL) tools/area.tcl
