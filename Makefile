@@ -42,7 +42,7 @@ endef
 $(FLOW_DIR)/sums/views.sum: flow/views.py FORCE
 	$(call content_sum,$(SRAMS))
 $(FLOW_DIR)/sums/synth.sum: $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
-	$(call content_sum,$(SYNTH_PARAMETERS) $(SYNTH_DONT_USE))
+	$(call content_sum,$(SYNTH_PARAMETERS) $(SYNTH_DONT_USE) $(SYNTH_AIM))
 $(FLOW_DIR)/sums/floorplan.sum: flow/floorplan.py flow/floorplan.toml flow/floorplan.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl FORCE
 	$(call content_sum,)
 $(FLOW_DIR)/sums/pdn.sum: flow/pdn.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl FORCE
@@ -209,12 +209,13 @@ flow-case: $(FLOW_DIR)/5_place.def
 early: $(FLOW_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-# worst setup path and failing endpoints of each path class at ss, in each mode, on a stage's database
+# worst setup path and failing endpoints of each path class at ss, in each mode, on a stage's database as built
 CLASSES_STAGE ?= 5_place
 CLASSES_WINDOW ?= 40.0
 CLASSES_DIR := $(FLOW_DIR)/classes/$(CLASSES_STAGE)
 .PHONY: path-classes
-path-classes: $(FLOW_DIR)/$(CLASSES_STAGE).def
+path-classes:
+	@test -f $(FLOW_DIR)/$(CLASSES_STAGE).odb || { echo "path-classes: no $(FLOW_DIR)/$(CLASSES_STAGE).odb; build that stage first"; exit 1; }
 	@mkdir -p $(CLASSES_DIR)
 	@for mode in func shift; do \
 		CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_WINDOW=$(CLASSES_WINDOW) CLASSES_OUT=$(CLASSES_DIR)/$$mode.txt \

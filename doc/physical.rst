@@ -292,6 +292,18 @@ wide against the west edge, from halfway to the lane above to halfway to the
 lane below, and the floorplan check measures how far the farthest one lies
 from its lane's pins (46 um at present).
 
+The north and east ports have 1.6 and 2.6 ns at 100 MHz from the pin to
+their first register, and as much from the last register to the pin. The
+floorplan therefore fences the registers that take such an input, or drive
+such an output, through buffers alone in a strip 60 um deep along the pins
+of that side, 20 um beyond the outer pins. ``flow/floorplan.tcl`` finds
+them by tracing each port's net through buffers and inverters to a
+register's D pin or from a register's output. It found 75 registers on the
+north side (the register port's request, write, address, write data,
+cfg_ack and cfg_rdata) and 12 on the east (frame_sample, the request line
+and the answer registers). The registers behind logic, such as circuit_1,
+stay where their other paths want them.
+
 Power grid
 ----------
 
@@ -376,10 +388,22 @@ the timer, so each slew repair after stitching lifts that case analysis and
 the hold on the tree while it runs.
 
 The core reset net is built the same way at stitching, from the bypass mux
-of the core reset synchronizer (340 buffers for 3,843 pins). In shift,
-core_rst_n reaches every register through that mux within one period, and
-the repair after placement had strung the net into a chain of about 55
-buffers that met the 13.333 ns bound by 7.5 ps.
+of the core reset synchronizer, for its 3,848 reset pins. In shift,
+core_rst_n reaches every register through that mux within one period,
+10.0 ns at 100 MHz, and in func the tree is timed from the synchronizer's
+clock, so the tree is designed to about 8.0 ns from the pin or that clock
+to the last register. The stitching stage first moves the synchronizer and
+its mux to the reset pin nearest the pins' mean place, in channel C2 near
+the die's centre, and roots the tree there, so that no register lies more
+than about 2.7 mm of wire from the root. It also drives the core_rst_n
+pin's own 13 loads, the synchronizers and their bypass muxes, from one
+buffer at the pin, so that the wire from the pin to the root is about
+0.8 mm. Placement had put the synchronizer in the west channel, 1.8 mm from
+the pin, and its repair had strung the pin's net into one chain, which in
+the trial at 10 ns took 4.3 ns before the tree's root (run records, Trial at
+10 ns). The tree splitter and the buffer stripping follow every buffer kind
+that repair uses, bufbuf included, which release 1.2's left in place on half
+of the reset pins.
 
 Shift paths run from a flop's output straight into the next scan input, so
 only hold can fail there. ``flow/shift_hold.tcl`` repairs shift hold with a
