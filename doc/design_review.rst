@@ -841,3 +841,43 @@ reset input held in every case. The findings:
      - minor
      - Both restated for 100 MHz.
      - test=lone_start
+
+Once the first whole run at 10 ns had missed on the link entry into bank 0's
+address, each bank's byte was registered beside its bank at E4 and the bank
+chosen in C4. The changed Playout engine section went with the Memories,
+Pages and ownership, Port table and Speed grade sections and the
+interface's Playout and Meeting points to another fresh reviewer, who
+worked requests four cycles apart on one circuit and on two, a request at
+the last word of a page, a restart at a page end, repeats and drops, a
+circuit not active, requests around core reset and the walker beside
+requests, partly in a cycle model of the text written outside the project
+(500 random sequences of 200 requests). No fault was found in the new byte
+path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - circuit_1 and frame_1 load again in the first cycle that the spacing
+       leaves open, a request's C4, while its write-back and decision come
+       later. Read literally, the text then wrote the context to the next
+       request's circuit and took a newer frame count.
+     - minor
+     - None in the RTL, which carries the circuit from E2 and registers the
+       gaps to D at E4. The E2 and E4 rows now say so.
+     - test=recenter, test=workload (requests four cycles apart)
+   * - H2
+     - The Resets section gave the answer to a request made in core reset
+       as the idle byte 0xFF, and Meeting points gave the idle byte as
+       CONTROL holds it five cycles after the request.
+     - minor
+     - The RTL answers such a request with 0xFF whatever CONTROL holds. The
+       Resets row says so, and the Meeting points row covers requests
+       outside core reset.
+     - test=resets

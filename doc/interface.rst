@@ -686,7 +686,8 @@ fixed as follows.
        which a request's restart move on c clears restart_pending
      - The re-synchronization wins, so restart_pending stays set and the
        next request starts the new stream against the new desired delay
-   * - A CONTROL write against a request made in cycle n
+   * - A CONTROL write against a request made in cycle n, outside core
+       reset
      - The request takes H as CONTROL holds it in cycle n + 3 and the idle
        byte as it holds it in cycle n + 5. A write whose handshake overlaps
        cycles n to n + 5 may therefore give the old or the new value. The
@@ -712,7 +713,7 @@ more than four cycles after any accepted request.
        active, all pages are free, and the counters and CONTROL are at their
        reset values. cfg_ack
        stays low. A playout request is still answered six cycles later, with
-       the idle byte 0xFF and pl_underrun high. The lane FIFOs keep draining
+       0xFF and pl_underrun high, whatever CONTROL holds by then. The lane FIFOs keep draining
        all four lanes together and discard what they hold. After the
        release the core discards lane words up to the next control word on
        all four lanes. A realignment that is under way when core_rst_n is

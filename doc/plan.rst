@@ -528,7 +528,8 @@ cycle n + 6.
        spacing leaves open, so pl_req reaches only the served and spacing
        registers, and a refused request finds them held
    * - E2
-     - u_ctx_playout port 1 latches the circuit
+     - u_ctx_playout port 1 latches the circuit. The circuit moves on with
+       the request, for the write-back at E6
    * - E3
      - Register playout_active, restart_pending and desired from the
        circuit table. Take the context from the read data, or from the
@@ -538,11 +539,14 @@ cycle n + 6.
        bank ``offset[3:2]``. Compare the head page with the address of the
        u_link port 0 write landing at E3
    * - E4
-     - Register the link entry (or the port 0 write data on a hit) and the
-       payload word. Bank 0 port 1 latches the link entry's next page
+     - Register the link entry (or the port 0 write data on a hit), and
+       beside each payload bank that bank's byte at ``offset[1:0]``. Bank 0
+       port 1 latches the link entry's next page. Register the request's
+       frame count less the desired delay and the offset, with and without
+       H, so that the frame count read at E1 is not needed later
    * - E5
-     - Register bank 0's word. Decide the answer, the new context and the
-       page to free
+     - Register bank 0's word and the byte of bank ``offset[3:2]``. Decide
+       the answer, the new context and the page to free
    * - E6
      - Register pl_valid, pl_data and pl_underrun. Write the context back on
        u_ctx_playout port 0, and update the bypass register. Push the freed
@@ -874,8 +878,7 @@ on the unshared clock paths taken out, the cycle leaves:
 
 The trial at 10 ns on release 1.2's RTL and floorplan (run records, Trial at
 10 ns) met the SRAM reads, the arrival loop and the free-list chase after
-repair, so no stage boundary moves. It missed on three causes, each fixed
-where it lies:
+repair. It missed on three causes, each fixed where it lies:
 
 - pl_req reached the enables of circuit_1 and frame_1 through the spacing
   check, 2 mm from the east pins. Those registers now load in every cycle
@@ -887,6 +890,13 @@ where it lies:
   the root of the core reset tree lay up to 1.8 mm from their pins. The
   floorplan now holds the port registers beside their pins and roots the
   reset tree at its loads' mean place (Butare-JBM physical design).
+
+The first whole run of those fixes then missed on one SRAM read, the link
+entry's next page into bank 0's address (-0.059 ns), with the four banks'
+bytes into one register within 0.05 ns. Bank 0 now stands beside the link
+SRAM, and each bank's byte at ``offset[1:0]`` is registered beside that
+bank at E4, so the bank is chosen in C4 instead of in the half cycle after
+the read (Playout engine, E4 and E5). The latency stays six cycles.
 
 Synthesis aims at 93% of the period, since the clock tree may add up to
 0.7 ns of skew that its estimate leaves out. The starting utilization stays
