@@ -142,16 +142,16 @@ the logic that consumes the ports facing it.
      - Contents
    * - C0
      - 100
-     - write registers of u_payload0, u_payload1 and u_ctx_playout, scan ports
+     - write registers of u_payload1, u_payload3 and u_ctx_playout, scan ports
    * - row 1
      - 416.54
-     - u_payload0, u_payload1, u_ctx_playout, R0
+     - u_payload1, u_payload3, u_ctx_playout, R0
    * - C1
      - 250
      - playout engine, read registers of rows 1 and 2, east pins
    * - row 2
      - 416.54
-     - u_payload2, u_payload3, u_link, MX
+     - u_payload2, u_payload0, u_link, MX
    * - C2
      - 480
      - lanes and parser at the west end, burst FIFO, arrival pipeline, allocator, payload writer, circuit table
@@ -172,9 +172,19 @@ placed cells. At 300 um it overflowed global routing by 23,400 tracks, so it
 took 170 um from the other channels (runs/ has the record). C1 carries the
 192 read data and 54 read address nets of six macros, which take about 250
 of its 367 met3 tracks. C0 carries the write data, mask and address of row 1
-(about 135 nets in 147 met3 tracks, with met1 beside them). If the
-outline comes out too low for these heights and 120 um of C3, the script
-scales C0 to C2 down together and says so.
+(about 135 nets in 147 met3 tracks, with met1 beside them).
+
+Along C1 the order follows the playout engine's half-cycle reads. The
+context read (u_ctx_playout, latched at E2) addresses the link SRAM and all
+four banks at E3, and the link entry addresses bank 0 at E4. u_ctx_playout
+therefore stands under u_link at the east end, and bank 0 beside u_link in
+row 2, so that the link entry's wire to bank 0 is about 0.6 mm. At 10 ns
+the earlier order, with bank 0 at the west end of row 1, missed that read
+by 0.059 ns. Each bank's byte is registered beside the bank, so the
+farthest banks cost only their address wire.
+
+If the outline comes out too low for these heights and 120 um of C3, the
+script scales C0 to C2 down together and says so.
 
 Each row keeps its middle SRAM (rows 1 and 2) or its middle gap (row 3) on
 the die's centre line, under the core_clk pin. The gaps are equal, and the
