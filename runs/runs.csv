@@ -35,3 +35,9 @@ run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,r
 34,c233346 with the ECO 1 patches,release run (signoff run --release) of signoff/butare_jbm_eco1.toml on the layout of run 33 at commit 13211cd,1.198,0.000,0.109,,0,627198,runs/12_eco1.rst
 35,2ea272d,global placement at 10 ns of release 1.2's function on its floorplan (trial; constraints 2280ba7),-0.277,-3.106,0.229,,,,runs/13_speed_grade_trial.rst
 36,2ea272d,detailed route and timing ECO of run 35 and the command's timing checks (trial; worst of both modes),-2.094,,0.123,,0,,runs/13_speed_grade_trial.rst
+37,52c29c3,detailed route with the request enables and the aligner's reset input changed, port fences and the reset tree rooted at its loads (flow before 918be7d),0.023,0.000,0.415,,,,runs/14_speed_grade_closure.rst
+38,52c29c3,detailed route as run 37 with core_rst_n's loads on one buffer at the pin (flow 918be7d; shift +0.517 ns after the shift stage),0.093,0.000,0.389,,,,runs/14_speed_grade_closure.rst
+39,52c29c3,full sign-off from a clean checkout (commit 918be7d; stopped during DRC; setup -0.059 ns on the link entry into bank 0),-0.059,-0.059,0.113,,,,runs/14_speed_grade_closure.rst
+40,52c29c3,detailed route with banks 0 and 1 swapped in row 1,-0.171,-0.607,0.377,,,,runs/14_speed_grade_closure.rst
+41,8547a6c,clock tree with u_ctx_playout in the middle of row 1 (stopped),-0.949,-4.325,0.363,,,,runs/14_speed_grade_closure.rst
+42,8547a6c,detailed route with bank 0 beside u_link and each bank's byte registered beside its bank (flow 6648c33),0.228,0.000,0.358,,,,runs/14_speed_grade_closure.rst

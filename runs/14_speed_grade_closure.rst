@@ -1,0 +1,132 @@
+Closing the speed grade (release 2.0)
+=====================================
+
+The trial at 10 ns (runs 35 and 36) missed on three causes: pl_req's fanout
+to the request registers' enables, the core reset in shift, and the distance
+of the north and east port registers from their pins. Each was fixed where
+it lies, and the next runs were judged first by path class at placement and
+stitching and then by the flow's own figures after the tree and routing.
+
+Fixes
+-----
+
+- RTL (commit 52c29c3). circuit_1 and frame_1 load in every cycle that the
+  request spacing leaves open, so pl_req reaches only served[1], spaced[1]
+  and the spacing counter. The lane aligner's drain in core reset reads the
+  reset synchronizer's second stage, so that in shift core_rst_n reaches
+  reset pins only. No stage boundary moved, and the fault hunt on the
+  changed sections (design review G3 to G8) found no fault in either change.
+- Synthesis (commit bec2664) aims at 93% of the period, for the clock skew
+  that its estimate leaves out.
+- Floorplan and stitching (commit 918be7d). The north and east port
+  registers are fenced beside their pins. The core reset synchronizer and
+  its bypass mux move to the reset pins' mean place, where the rebuilt tree
+  is rooted, and the pin's own loads hang on one buffer at the pin. The
+  buffer stripping now also takes bufbuf cells, which had kept 1,910 of the
+  3,848 reset pins behind a chain of placement repair buffers in the trial.
+
+Runs
+----
+
+Run 37 had the RTL, synthesis and floorplan changes and the tree's new
+root. Placed, at ss with ideal clocks, every func class met but one path of
+the register port (address to circuit_word, -0.096 ns), since the north fence
+moves the address register away from the circuit table's read select. The
+shift class at placement (-0.521 ns) is that of the placement repair's
+chain, which stitching replaces. After stitching the shift reset still
+missed by 1.2 ns::
+
+   core_rst_n (in)                       0.17
+   ... 17 buffers of placement and stitching repair
+   _31398_/X (sky130_fd_sc_hd__mux2_4)   5.30   bypass mux at the tree's root
+   core_reset_tree_root/X                5.52
+   ... 5 tree levels and their repeaters
+   u_register_port.cfg_rdata[16]/RESET_B 11.51  (required 10.30)
+
+The pin's own net, which also feeds the lane synchronizers, still ran as
+one chain through the placement repair's buffers, and the tree's root was
+reached last. The flow's figures in func were -0.141 ns after the tree,
+-0.109 ns after global route and +0.023 ns after detailed route, and
+-3.456 ns in shift.
+
+Run 38 added one buffer at the pin for its 13 loads. After stitching the
+shift reset met with 1.439 ns to spare, and the flow's figures were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (ss)
+     - Trial (run 36)
+     - Run 37
+     - Run 38
+   * - Clock tree, func
+     - -0.973
+     - -0.141
+     - -0.085
+   * - Shift hold stage, shift
+     - -1.925
+     - -3.456
+     - +0.517
+   * - Global route, func
+     - -0.299
+     - -0.109
+     - -0.166
+   * - Detailed route, func
+     - -0.083
+     - +0.023
+     - +0.093
+
+Run 39 was the first whole ``make signoff`` of these changes, from a clean
+checkout of commit 918be7d with an empty build folder. It rebuilt run 38's
+layout exactly. Every check of the command that ran before DRC passed (lock,
+design, bench, coverage, mutants, size, structure, crossings, equiv, rtl,
+gatesim, placement, macros, grid, routing, antenna, parasitics, electrical,
+corners, clocks, sdc, constrained, exceptions, power, ir and lvs) but one::
+
+   fail setup/func/ss_100C_1v60: -0.058907 ns (at least 0), u_link.u_macro/dout1[7] to u_payload0.u_macro/addr1[7]; 1 of 21873 endpoints miss
+
+The run was stopped during DRC, once the next layout was ready, so DRC, the
+faults, goals and record checks and the own scripts did not run on it.
+
+The miss is the link entry's next page into bank 0's address, a half-cycle
+read from u_link's read data at the east end of C1 to bank 0 at its west
+end, 1.5 mm of wire behind two levels of muxes. The flow's own extraction
+read that path at +0.093 ns, so the timing ECO stage found nothing to mend.
+The project's path listing on run 39's layout gave the other half-cycle
+reads of the playout engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Slack (ns, flow extraction)
+   * - u_ctx_playout
+     - u_link, bank 0, bank 2 addresses
+     - +0.082, +0.081, +0.264
+   * - u_link
+     - bank 0 address
+     - -0.044
+   * - banks 0, 2
+     - byte_4
+     - +0.128, +0.044
+
+Three floorplans were tried against it, each with the synthesized netlist of
+run 39 or the RTL change below:
+
+- Run 40 swapped banks 0 and 1 in row 1, which put bank 0 beside the link
+  SRAM's corner. The context read then reached bank 1 at the west end late
+  (-0.303 ns) and the banks' bytes missed byte_4 by up to 0.211 ns, -0.171
+  ns after detailed route.
+- Run 41 put u_ctx_playout in the middle of row 1, between banks 1 and 0.
+  The context read into the link SRAM's address then ran 4.4 ns through the
+  walker's address mux, placed far from both, and the run was stopped at
+  -0.949 ns after the tree.
+- Run 42 kept u_ctx_playout under u_link, put bank 0 beside u_link in row 2
+  and bank 3 in the middle of row 1, and registered each bank's byte beside
+  its bank (commits 8547a6c and 6648c33). The flow read +0.140 ns after the
+  tree, +1.532 ns in shift, +0.092 ns after global route and +0.228 ns after
+  detailed route.
+
+Run 43 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit 6648c33.
