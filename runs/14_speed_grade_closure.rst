@@ -128,5 +128,32 @@ run 39 or the RTL change below:
   tree, +1.532 ns in shift, +0.092 ns after global route and +0.228 ns after
   detailed route.
 
-Run 43 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
-commit 6648c33.
+Run 43 was ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit 6648c33. The flow rebuilt run 42's layout exactly, and the command
+passed every check that ran before DRC, the bench, coverage, mutants,
+gatesim, equiv, rtl, crossings, power, IR drop, routing, LVS and setup and
+hold in func at every corner included, but one::
+
+   fail recovery/shift/ss_100C_1v60: -0.27128 ns (at least 0), core_rst_n to u_arrival_pipeline.silence[164][0]$_DFFE_PP0P_/RESET_B; 33 of 3996 endpoints miss
+
+The pin now reached the tree's root in 2.4 ns, but the tree took 8.2 ns from
+there::
+
+   _31512_/X (sky130_fd_sc_hd__mux2_1)          2.20   bypass mux
+   core_reset_tree_root/X (sky130_fd_sc_hd__buf_2) 2.40
+   ... 45 buffers, tree levels and repeaters of four repair stages, some clkbuf_1
+   u_arrival_pipeline.silence[164][0]/RESET_B  10.65  (required 10.38)
+
+The stitching stage had built the tree with buf_8 and buf_4 and repeaters no
+weaker than buf_4, and the run's own listing read +1.334 ns in shift after
+stitching. The later timing repairs time the tree only in func, where its
+bound counts from the synchronizer's clock and leaves about 2 ns, so they
+shrank its buffers and strung repeaters of each stage along it. The stitching
+stage now holds the reset tree as it holds the scan enable tree, and the
+later stages free both only for slew repair (commit a741ea0). The project's
+listing on the routed layout with the flow's extraction read -0.434 ns on
+run 43's layout, where the command read -0.271 ns, and +0.533 ns with the
+hold. The run was stopped during DRC.
+
+Run 44 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit a741ea0.

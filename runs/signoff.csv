@@ -16,6 +16,23 @@ butare_jbm,setup_slack_ns,1.04525
 butare_jbm,synth_cells,37644
 butare_jbm,timed_endpoints,51746
 butare_jbm,wire_length_um,3.04597e+06
+butare_jbm_100mhz,bench_arrival_interval_cycles,4
+butare_jbm_100mhz,bench_playout_interval_cycles,4
+butare_jbm_100mhz,bench_playout_latency_cycles,6
+butare_jbm_100mhz,bench_words_per_cycle,1
+butare_jbm_100mhz,cell_area_um2,651372
+butare_jbm_100mhz,core_area_um2,6.10742e+06
+butare_jbm_100mhz,die_area_um2,6.21683e+06
+butare_jbm_100mhz,excepted_endpoints,9410
+butare_jbm_100mhz,exceptions,13
+butare_jbm_100mhz,hold_slack_ns,0.096024
+butare_jbm_100mhz,max_delays_ns,10
+butare_jbm_100mhz,period_ns,10
+butare_jbm_100mhz,power_mw,190.379
+butare_jbm_100mhz,setup_slack_ns,0.106834
+butare_jbm_100mhz,synth_cells,38232
+butare_jbm_100mhz,timed_endpoints,51919
+butare_jbm_100mhz,wire_length_um,3.25762e+06
 butare_jbm_eco1,bench_arrival_interval_cycles,4
 butare_jbm_eco1,bench_playout_interval_cycles,4
 butare_jbm_eco1,bench_playout_latency_cycles,6
