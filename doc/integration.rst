@@ -9,30 +9,29 @@ chip's scan controller, and join its supply at the ends of its met5 straps.
 The behaviour at the ports is given in Butare-JBM interface, and the rest
 of what you need to build the chip around the block is given here.
 
-Release 1.2 is a functional ECO of release 1.1, and nothing changes at the
-pins. The ports, their pin shapes and order, the outline, the supply straps
-and the process monitor corner are those of release 1.1. The sign-off
-command's frozen check holds the ECO layout to release 1.1's ports, pins,
-pin order and outline, and the hand-off check finds the straps and the
-corner as before. Two things change in
-behaviour, both described in Butare-JBM interface:
+Release 2.0 is a speed grade of release 1.2: core_clk runs at 100 MHz
+(10.0 ns) in the functional mode, against 75 MHz before, and nothing changes
+at the pins. The ports, their pin shapes and order, the outline, the supply
+straps and the process monitor corner are those of release 1.2, which the
+hand-off check confirms. For the chip this means:
 
-- The lane aligner holds a start bit that only some lanes show for one lane
-  cycle of the other lanes, and otherwise drops it as a lone start bit and
-  discards words until all four lanes show a start bit together (Packet
-  checks). A lone start bit now costs at most two packets, where release 1.1
-  left the lane a packet behind until rx_rst_n. Lanes one word apart still
-  realign, but the packet of the control word at which they realign is
-  discarded. Lanes two or more words apart are no longer realigned
-  (release 1.1 realigned up to three), so apply rx_rst_n when FRAMING keeps
-  counting.
-- The page allocator reuses freed pages before it chases the free list, so a
-  disable of a long chain beside line-rate traffic no longer drops packets
-  as OVERFLOW. PAGES can count a freed page a few cycles later than in
-  release 1.1.
+- Drive core_clk at 10.0 ns. Scan shift stays at 25 MHz, and the lane
+  clocks at 62.5 MHz DDR.
+- The port budgets keep their 6.0 ns east and 7.0 ns north outside the
+  block, and the scan ports take half the period, 5.0 ns, in the functional
+  mode. The block's registers now have 4.0 and 3.0 ns of the period, so the
+  least slack at its ports is smaller (tables below).
+- Power on the workload rises from 164.5 to 190.4 mW, and the block's
+  static drop from 0.49% to 0.55% of each rail (Power).
+- core_rst_n must stay asserted for at least six core cycles with core_clk
+  running and pl_req low (Resets).
 
-The hand-off views are rebuilt from the ECO layout, so the port timing in
-the tables below is that of release 1.2.
+The function, the cycle latencies and the register map are release 1.2's.
+Release 1.2 changed two behaviours of release 1.1, which Butare-JBM
+interface describes: the lane aligner drops a start bit that only some
+lanes show for longer than one lane cycle (Packet checks), so apply rx_rst_n
+when FRAMING keeps counting, and the page allocator reuses freed pages
+before it chases the free list.
 
 Figures that will change with the final layout are kept in tables, each
 with the run of ``runs/runs.csv`` that it comes from. Every figure that
@@ -205,13 +204,12 @@ What was run
 ~~~~~~~~~~~~
 
 ``make lane-table``, ``make handoff`` and ``make handoff-check`` ran on
-release 1.2's layout of run 33 with the parasitics of that run's sign-off.
-Every view was written and every check passed, the timing views at
-scan_in[0] included, so ``make handoff-check`` passes.
-``make handoff-selftest`` ran on the views of run 33, and each of its bad
+release 2.0's layout of run 44 with the parasitics of that run's sign-off.
+Every view was written and every check passed.
+``make handoff-selftest`` ran on the views of run 44, and each of its bad
 inputs failed on its expected item.
 
-.. list-table:: Results on release 1.2's layout (run 33)
+.. list-table:: Results on release 2.0's layout (run 44)
    :header-rows: 1
 
    * - Check
@@ -220,16 +218,16 @@ inputs failed on its expected item.
      - 144 ports in every view, inside 2783.92 x 2233.12 um, corner clear,
        pin order kept
    * - Abstract and netlist
-     - 222 masters for 57,766 instances, each with a layout and a timing
+     - 233 masters for 60,547 instances, each with a layout and a timing
        view, and 144 ports matched
    * - Timing views in the wrapper
-     - PASS. 135 of 135 ports at each corner lie within 0.006 ns of flat
-       timing. The setup slack at scan_in[0] is 3.322 ns in the view and
-       in flat timing at ss, 4.757 ns at tt and 5.302 ns at ff.
+     - PASS. 135 of 135 ports at each corner lie within 0.007 ns of flat
+       timing. The least setup slack in the views is 0.586 ns at ss, 1.625 ns
+       at tt and 1.968 ns at ff.
    * - Netlist, parasitics and constraints, functional
-     - setup 1.230 ns at ss, hold 0.109 ns at ff, equal to the layout's
+     - setup 0.107 ns at ss, hold 0.096 ns at ff, equal to the layout's
    * - Netlist, parasitics and constraints, scan shift
-     - setup 1.197 ns at ss, hold 0.123 ns at ff, equal to the layout's
+     - setup 0.699 ns at ss, hold 0.090 ns at ff, equal to the layout's
 
 The miss of release 1.0 at scan_in[0] is closed. Chain 0 then started at a
 lane 2 register. The block bounded the path from scan_in[0] to it by the
@@ -310,8 +308,8 @@ budgets.
      - 7.0 / 0
      - mean core_clk arrival
    * - scan_in, scan_out in functional mode
-     - 6.667 / 0
-     - 6.667 / 0
+     - 5.0 / 0
+     - 5.0 / 0
      - mean core_clk arrival
    * - scan_in, scan_out in scan shift
      - 20.0 / 0
@@ -322,7 +320,7 @@ budgets.
      -
      - the lane clock at the pin
    * - core_rst_n, rx_rst_n
-     - 0, bounded to 13.333 ns inside
+     - 0, bounded to 10.0 ns inside
      -
      - core_clk at its source
 
@@ -331,30 +329,26 @@ lane clock at the block's pins, so the chip's routing of a lane must keep
 its data and clock within that window of each other. The lanes may arrive
 up to one lane cycle apart.
 
-.. list-table:: Mean core_clk arrival at the registers (ns)
+.. list-table:: Mean core_clk arrival at the registers (ns, run 44, ``make handoff``)
    :header-rows: 1
 
    * - Corner
-     - With the constraints' buf_2 driver (run 33)
-     - From an ideal edge at the pin (run 33, ``make handoff``)
+     - From an ideal edge at the pin
      - Insertion range in the timing view, ideal edge
    * - ss_100C_1v60
-     - 2.873
-     - 2.676
-     - 2.531 to 2.773
+     - 3.033 (3.293 with the constraints' buf_2 driver)
+     - 2.836 to 3.232
    * - tt_025C_1v80
-     - 1.623
-     - 1.514
-     - 1.429 to 1.579
+     - 1.714
+     - 1.607 to 1.810
    * - ff_n40C_1v95
-     - 1.103
-     - 1.029
-     - 0.970 to 1.068
+     - 1.159
+     - 1.084 to 1.228
 
 At ss with an ideal edge, for example, an east input must therefore arrive
-within 8.68 ns of the core_clk edge at the block's pin.
+within 9.03 ns of the core_clk edge at the block's pin.
 
-.. list-table:: Least slack at the ports with the block's constraints and derates, ideal clock edges (ns, run 33, ``make handoff-check``)
+.. list-table:: Least slack at the ports with the block's constraints and derates, ideal clock edges (ns, run 44, ``make handoff-check``)
    :header-rows: 1
 
    * - Ports
@@ -363,47 +357,47 @@ within 8.68 ns of the core_clk edge at the block's pin.
      - Setup, ff
      - Hold, ff
    * - Lane inputs
-     - 2.347
-     - 1.199
-     - 2.179
-     - 1.896
+     - 2.365
+     - 1.163
+     - 2.175
+     - 1.873
    * - East inputs
-     - 2.440
-     - 0.909
-     - 5.452
-     - 0.248
+     - 0.392
+     - 0.796
+     - 2.481
+     - 0.244
    * - East outputs
-     - 4.078
-     - 0.861
-     - 5.982
-     - 0.266
+     - 2.281
+     - 0.782
+     - 3.141
+     - 0.225
    * - North inputs
-     - 3.253
-     - 0.544
-     - 5.043
-     - 0.171
+     - 0.219
+     - 0.405
+     - 1.832
+     - 0.085
    * - North outputs
-     - 2.472
-     - 1.792
-     - 4.790
-     - 0.621
+     - 1.078
+     - 0.550
+     - 2.103
+     - 0.134
    * - Scan inputs, functional
-     - 2.518
-     - 1.487
-     - 4.981
-     - 0.462
+     - 0.987
+     - 0.965
+     - 3.412
+     - 0.268
    * - Scan outputs, functional
-     - 1.960
-     - 2.010
-     - 4.780
-     - 0.662
+     - 0.628
+     - 1.783
+     - 3.241
+     - 0.581
    * - Resets
-     - 8.049
+     - 5.451
      - not checked
-     - 11.458
+     - 8.402
      - not checked
 
-.. list-table:: Least slack at the ports without derates, as the timing views give it (ns, run 33, ``make handoff-check``)
+.. list-table:: Least slack at the ports without derates, as the timing views give it (ns, run 44, ``make handoff-check``)
    :header-rows: 1
 
    * - Ports
@@ -412,40 +406,40 @@ within 8.68 ns of the core_clk edge at the block's pin.
      - Setup, ff
      - Hold, ff
    * - Lane inputs
-     - 2.439
-     - 1.279
-     - 2.202
-     - 1.926
+     - 2.428
+     - 1.261
+     - 2.198
+     - 1.909
    * - East inputs
-     - 2.876
-     - 1.221
-     - 5.612
-     - 0.366
+     - 0.798
+     - 1.138
+     - 2.635
+     - 0.376
    * - East outputs
-     - 4.397
-     - 1.111
-     - 6.085
-     - 0.346
+     - 2.406
+     - 0.894
+     - 3.198
+     - 0.279
    * - North inputs
-     - 3.611
-     - 0.846
-     - 5.178
-     - 0.289
+     - 0.586
+     - 0.722
+     - 1.968
+     - 0.206
    * - North outputs
-     - 2.820
-     - 2.091
-     - 4.875
-     - 0.690
+     - 1.338
+     - 0.787
+     - 2.199
+     - 0.223
    * - Scan inputs, functional
-     - 2.917
-     - 1.827
-     - 5.132
-     - 0.591
+     - 1.417
+     - 1.319
+     - 3.571
+     - 0.402
    * - Scan outputs, functional
-     - 2.348
-     - 2.321
-     - 4.909
-     - 0.763
+     - 1.003
+     - 1.947
+     - 3.377
+     - 0.654
 
 The scan input row includes scan_in[0], which the views of release 1.0
 overstated (Trying the views).
@@ -465,7 +459,7 @@ Clocks
      - Edges used
    * - core_clk
      - the chip PLL
-     - 13.333 ns (75 MHz), 40 ns (25 MHz) in scan shift
+     - 10.0 ns (100 MHz), 40 ns (25 MHz) in scan shift
      - rising
    * - rx_lclk0 to rx_lclk3
      - forwarded by the classifier with each lane's data
@@ -483,12 +477,12 @@ The circuit table contains 256 clock gates (sdlclkp_4), one for each
 circuit's 12-bit desired delay. Each gate is a sink of the core_clk tree and
 drives a row of 12 registers placed around it. It opens only in the cycle in
 which its circuit's delay is written. The gated registers are counted in the
-figures below. In run 33 the latest register in both modes is not a gated
-one but a circuit's length register
-(``u_circuit_table.g_circuit[182].length_row[2]``). The gates need nothing
+figures below. In run 44 the latest register at ss in both modes is a
+gated one, a circuit's desired delay register
+(``u_circuit_table.g_circuit[176].desired_row[4]``). The gates need nothing
 from the chip beyond scan_en (Scan).
 
-.. list-table:: Clock trees at ss (run 33, the project's clock script)
+.. list-table:: Clock trees at ss (run 44, the project's clock script)
    :header-rows: 1
 
    * - Clock
@@ -496,16 +490,16 @@ from the chip beyond scan_en (Scan).
      - Skew (ns)
      - Limits (ns)
    * - core_clk
-     - 2.970 at a register clock pin, mean 2.87 at the registers
-     - 0.242
+     - 3.432 at a register clock pin, mean 3.29 at the registers
+     - 0.335
      - 3.5 and 0.7
    * - rx_lclk0 to rx_lclk3
-     - at most 1.608
-     - at most 0.196
+     - at most 1.701
+     - at most 0.230
      - 3.0 and 0.5
    * - core_clk in scan shift, lane registers included
-     - 2.970
-     - 0.433
+     - 3.432
+     - 0.535
      - 3.5 and 0.7
 
 Every clock meets its limits in both modes, at ff as well.
@@ -546,52 +540,52 @@ Scan
 ----
 
 The block has eight scan chains, each from scan_in[N] to scan_out[N], which
-hold all 10,555 registers. In scan shift test_mode and scan_en are 1, core_clk
+hold all 10,587 registers. In scan shift test_mode and scan_en are 1, core_clk
 runs at 25 MHz and every reset synchronizer takes core_rst_n, so you must
 hold core_rst_n high while shifting. In functional operation both must be 0, and
 test_mode is static.
 
 scan_en reaches 10,811 pins inside the block: the scan enables of the
-10,555 registers and the test enables of the circuit table's 256 clock
+10,587 registers and the test enables of the circuit table's 256 clock
 gates. While scan_en is 1 every gate is open, so the chains shift through the
 gated registers as through the others. With scan_en at 0, in capture as in
 functional operation, each gate follows its own enable.
 
-.. list-table:: Chains (run 33, scan shift script)
+.. list-table:: Chains (run 44, scan shift script)
    :header-rows: 1
 
    * - Chain
      - Registers
      - Shift cycles from scan_in to scan_out
    * - 0
-     - 1,328, of which 20 falling-edge lane registers
-     - 1,327
+     - 1,324, of which 20 falling-edge lane registers
+     - 1,323
    * - 1 to 6
-     - 1,319 each
-     - 1,319
+     - 1,324 each
+     - 1,324
    * - 7
-     - 1,313
-     - 1,313
+     - 1,319
+     - 1,319
 
 Chain 0 starts with a rising-edge core_clk register, followed by the
 falling-edge lane registers, which hand each bit on half a cycle later, so
-it shifts in one cycle fewer than its length. It also holds the nine
-registers that release 1.2 adds, so it is nine registers longer than in
-release 1.1. In scan shift the scan ports
-have half the 40 ns period as input and output delay against the mean
-core_clk arrival, and the lane pins are not timed.
+it shifts in one cycle fewer than its length. Release 2.0 adds 32 registers,
+one byte beside each payload bank, so the chains are about four registers
+longer than in release 1.2. In scan shift the scan ports have half the 40 ns
+period as input and output delay against the mean core_clk arrival, and the
+lane pins are not timed.
 
-.. list-table:: Scan shift timing (run 33)
+.. list-table:: Scan shift timing (run 44)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Input and output delay of scan_in and scan_out
      - 20.0 ns max, 0 ns min
-   * - Setup slack at ss, recovery from core_rst_n included
-     - 1.198 ns
+   * - Setup slack at ss, recovery from core_rst_n within 10.0 ns included
+     - 0.700 ns
    * - Hold slack at ff
-     - 0.123 ns
+     - 0.105 ns
 
 Process monitor corner
 ----------------------
@@ -617,7 +611,7 @@ the full width, and ``signoff/butare_jbm.sources.toml``, written by
 ``flow/power_sources.py``, lists the feed points that the sign-off drop
 analysis used.
 
-.. list-table:: Supply (run 33, the final sign-off run)
+.. list-table:: Supply (run 44, the final sign-off run)
    :header-rows: 1
 
    * - Figure
@@ -625,21 +619,19 @@ analysis used.
    * - met5 straps
      - 40 VDD and 41 VSS
    * - Static drop of the block, each rail
-     - at most 0.49% (8.7 mV) of the 3% limit
+     - at most 0.55% (9.8 mV) of the 3% limit
    * - Left for the chip grid
-     - 2.51% (45 mV) of each rail
-   * - Power on the workload run, functional mode at tt
-     - 164.5 mW
-   * - of which SRAMs
-     - 120.3 mW
+     - 2.45% (44 mV) of each rail
+   * - Power on the workload run at 10 ns, functional mode at tt
+     - 190.4 mW
    * - of which registers
-     - 24.3 mW
+     - 32.2 mW
    * - of which clock tree
-     - 16.8 mW
+     - 22.5 mW
    * - of which other logic
-     - 3.0 mW
-   * - Leakage, within the figures above
-     - 0.14 mW
+     - 3.7 mW
+   * - of which SRAMs, the rest
+     - 132.0 mW
 
 The power comes from the testbench's sustained workload run at line rate,
 with its activity taken without cell delays, so glitch power is left out.
@@ -647,7 +639,7 @@ The SRAM power rests on their typical-only views and is an estimate, as is
 the drop analysis, which takes 10 mW for each 512x32 and 7 mW for each
 256x32 SRAM. The drop limit of 3% is shared between the block and the chip,
 since their drops add, so the chip grid must keep its own drop to the
-feed points within the 2.51% that the block leaves.
+feed points within the 2.45% that the block leaves.
 
 Page budget
 -----------

@@ -328,3 +328,15 @@ F1 shows only in the message model. A push never goes ahead of a link entry
 at either size, so the pipeline model would pass without the rule of three
 waiting pages and does not check it. The room that line-rate traffic leaves
 for pushes rests on the specification's Port table and the disable_walk run.
+
+Release 2.0
+-----------
+
+Release 2.0 changes the playout engine's pipeline table: circuit_1 and
+frame_1 load in every cycle that the spacing leaves open, and each payload
+bank's byte is registered beside the bank at E4 and chosen in C4. Neither
+model holds the request fields or the payload bytes, since they decide no
+ownership, order or port access, so neither model changed. ``make model``
+ran again on release 2.0 and gave the same figures as in the table above
+(6,876,376, 3,146,510 and 3,845,006 states, no error), and each of the ten
+rule constants set to false brought back its counterexample.

@@ -128,6 +128,11 @@ Taps (every cell within the kit's 14 um of one), scan flops and the buffers
 of timing driven placement add about 4 points, and the placed design fills 50.4% of
 the core.
 
+The die was fixed at RTL freeze (Butare-JBM specification, RTL freeze), and
+later netlists keep its core. Release 2.0's synthesized netlist counts
+38,232 cells (10,587 registers) with 421,275 um2 of cell area, which fills
+45.81% of the fixed core with the SRAMs, against the limit of 46%.
+
 Channels and macro rows
 -----------------------
 
@@ -406,14 +411,19 @@ to the last register. The stitching stage first moves the synchronizer and
 its mux to the reset pin nearest the pins' mean place, in channel C2 near
 the die's centre, and roots the tree there, so that no register lies more
 than about 2.7 mm of wire from the root. It also drives the core_rst_n
-pin's own 13 loads, the synchronizers and their bypass muxes, from one
-buffer at the pin, so that the wire from the pin to the root is about
-0.8 mm. Placement had put the synchronizer in the west channel, 1.8 mm from
-the pin, and its repair had strung the pin's net into one chain, which in
-the trial at 10 ns took 4.3 ns before the tree's root (run records, Trial at
-10 ns). The tree splitter and the buffer stripping follow every buffer kind
-that repair uses, bufbuf included, which release 1.2's left in place on half
-of the reset pins.
+pin's own loads (12 in run 44), the synchronizers and their bypass muxes,
+from one buffer at the pin, so that the wire from the pin to the root is
+about 0.8 mm. Placement had put the synchronizer in the west channel, 1.8 mm
+from the pin, and its repair had strung the pin's net into one chain, which
+in the trial at 10 ns took 4.3 ns before the tree's root (run records, Trial
+at 10 ns). The tree splitter and the buffer stripping follow every buffer
+kind that repair uses, bufbuf included, which release 1.2's left in place on
+half of the reset pins. The stitching stage then holds the reset tree as it
+holds the scan enable tree, and the later stages free both only for slew
+repair. The timing repairs time the tree only in func, where its bound
+counts from the synchronizer's clock, and without the hold they shrank its
+buffers until in shift it took 8.2 ns from its root. In run 44 the latest
+reset pin is reached with 0.700 ns to spare in shift.
 
 Shift paths run from a flop's output straight into the next scan input, so
 only hold can fail there. ``flow/shift_hold.tcl`` repairs shift hold with a
@@ -452,5 +462,14 @@ modes at ss, tt and ff, slew, equivalence with the patched RTL, gate-level
 simulation, crossings and the frozen check pass, with 1,838 cells added,
 840 removed and none moved. The project's own scripts pass on that layout,
 with the starting utilization at 45.75% against 46%, and
-the pending list was empty. The SRAM views are typical only, so every
-figure that involves a macro arc is an estimate.
+the pending list was empty.
+
+Release 2.0's layout comes from the stages above with the speed grade's
+constraints, built in run 44 from a clean checkout of commit a741ea0, and
+the sign-off command gave SIGNOFF PASS on it. Detailed routing and antenna
+repair leave no violation, and DRC, LVS, antennas, the IR analysis (at
+most 0.55% of drop on each rail), setup and hold in both modes at ss, tt
+and ff, slew, equivalence with the RTL, gate-level simulation and
+crossings pass. The project's own scripts pass on that layout, with the
+starting utilization at 45.81% against 46%. The SRAM views are typical
+only, so every figure that involves a macro arc is an estimate.

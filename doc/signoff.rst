@@ -167,20 +167,20 @@ The command's skew figure
 The sign-off command also reports one ``clock_skew_ns`` figure in
 ``report.json``, the largest spread of arrivals at register clock pins over
 every clock, mode and corner. It does not judge it against a limit. In run
-33 it reads 0.434 ns on the ECO layout and 0.420 ns on release 1.1's.
+44 it reads 0.536 ns.
 
 The project's clock script reads core_clk in shift mode at ss, with the
-same parasitics, as 0.433 ns of skew, from a lane 2 capture register
-(``g_lane[2].u_capture.held_byte[2]``, 2.537 ns) to a gated register of the
-circuit table (``u_circuit_table.g_circuit[182].length_row[2]``, 2.970 ns),
+same parasitics, as 0.535 ns of skew, from a lane 2 capture register
+(``g_lane[2].u_capture.fall_start``, 2.896 ns) to a gated register of the
+circuit table (``u_circuit_table.g_circuit[176].desired_row[4]``, 3.432 ns),
 within the limits of 0.7 ns and 3.5 ns. The two figures agree within 1 ps.
-The script also counts the 20 SRAM clock pins (10,575 pins against the
-command's 10,555 registers), but in shift mode neither end of the spread is
-an SRAM. In the functional mode the lane registers are on their own clocks,
-and the script reads 0.242 ns of skew on core_clk at ss, from an SRAM clock
-pin (``u_payload1``, 2.728 ns) to the same gated register. The larger shift
-figure therefore comes from the lane trees, which core_clk reaches through
-the lane clock muxes.
+The script also counts the 20 SRAM clock pins (10,607 pins against the
+command's 10,587 registers). In the functional mode the lane registers are
+on their own clocks, and the script reads 0.335 ns of skew on core_clk at
+ss, from a north port register (``u_register_port.write_data[12]``,
+3.096 ns) to the same gated register. The larger shift figure therefore
+comes from the lane trees, which core_clk reaches through the lane clock
+muxes.
 
 Lane table
 ~~~~~~~~~~
@@ -297,30 +297,28 @@ about 3 s on an empty build folder.
 What was run
 ------------
 
-The last whole run is run 33 of ``runs/runs.csv``. ``make signoff
-SIGNOFF_ARGS=--record`` rebuilt release 1.1 from a clean checkout of commit
-8353431 with an empty build folder, found its final DEF equal to run 31's,
-and built the ECO on it. The command ended in SIGNOFF PASS on both
-configurations: 29 checks passed on release 1.1's layout, with lock, frozen,
-rebuilt, levels and faults not applicable and the figures within run 31's
-record, and 30 on the ECO layout, with lock, rebuilt, levels and record not
-applicable, since that run wrote the ECO's record. The lock check was not
-applicable only because that checkout stood where the project's lock could
-not be seen, so nothing was compared against it.
-Run 34, the release run on the same layout at commit 13211cd, also ended in
-SIGNOFF PASS under ``signoff/butare_jbm_eco1.toml``, with 32 checks passed,
-the lock compared and the recorded figures within their bounds.
+The last whole run is run 44 of ``runs/runs.csv``. ``make signoff
+SIGNOFF_ARGS=--record`` built the layout from a clean checkout of commit
+a741ea0 with an empty build folder, in a checkout that could see the
+project's lock. The command ended in SIGNOFF PASS under
+``signoff/butare_jbm_100mhz.toml`` with 30 checks passed, the lock compared,
+and frozen, rebuilt, levels and record not applicable, since that run wrote
+the record. Run 45, the release run on the same layout at commit ff6cbae,
+which holds the record, ended in SIGNOFF PASS with the release bars, 31
+checks passed, the lock compared and the recorded figures within their
+bounds.
 
-On the ECO layout the setup slack is 1.198 ns and the hold slack 0.109 ns.
-DRC and LVS passed with the SRAMs as black boxes, and metal density was not
-checked. The rtl check passed with one of its 32,288 compare points
-(``u_arrival_pipeline.expected_product[9]``) resting on 20,000 random
-cycles rather than a proof, as in release 1.1. The equiv and rtl checks
-compare with scan_en at 0 and leave the scan outputs out, which the scan
-shift script covers. The scripts then ran on the ECO layout with that run's
-parasitics, the scan shift and the four-state check on its final netlist.
-Every script passed, and the pending list was empty. The self-tests are
-not part of ``make signoff`` and ran in CI.
+Setup slack at ss is 0.107 ns in func and 0.700 ns in shift, and hold slack
+at ff 0.096 ns in func and 0.105 ns in shift. DRC and LVS passed with the
+SRAMs as black boxes, and metal density was not checked. The rtl check
+passed with two of its 32,384 compare points
+(``u_arrival_pipeline.expected_product[9]`` and ``slot_product[9]``)
+resting on 20,000 random cycles rather than a proof. The equiv and rtl
+checks compare with scan_en at 0 and leave the scan outputs out, which the
+scan shift script covers. The scripts then ran on the same layout with that
+run's parasitics, the scan shift and the four-state check on its final
+netlist. Every script passed, and the pending list was empty. The
+self-tests are not part of ``make signoff`` and ran in CI.
 
 .. list-table::
    :header-rows: 1
@@ -328,55 +326,50 @@ not part of ``make signoff`` and ran in CI.
    * - Script
      - Result
    * - scan shift
-     - PASS. Eight chains hold all 10,555 scan flops. Chain 0 has 1,328
-       flops, the nine new registers of the ECO among them, and shifts in
-       1,327 cycles, chains 1 to 6 have 1,319 flops and chain 7 has 1,313.
-       Chain 0 starts with a rising-edge core_clk register
-       (``u_burst_fifo.g_entry[22].word[26]``), then the 20 falling-edge
-       lane registers. Every bit arrived intact with rx_rst_n high and with
-       it low.
+     - PASS. Eight chains hold all 10,587 scan flops. Chains 0 to 6 have
+       1,324 flops and chain 7 has 1,319. Chain 0 starts with a rising-edge
+       core_clk register, then the 20 falling-edge lane registers, and
+       shifts in 1,323 cycles. Every bit arrived intact with rx_rst_n high
+       and with it low.
    * - clock skew and insertion
-     - PASS. In the functional mode core_clk has 0.242 ns of skew and
-       2.970 ns of insertion at ss, and 0.098 ns and 1.142 ns at ff. In
-       shift mode it has 0.433 ns and 2.970 ns at ss, and 0.247 ns and
-       1.142 ns at ff. The lane clocks have at most 0.196 ns of skew and
-       1.608 ns of insertion.
+     - PASS. In the functional mode core_clk has 0.335 ns of skew and
+       3.432 ns of insertion at ss, and 0.129 ns and 1.308 ns at ff. In
+       shift mode it has 0.535 ns and 3.432 ns at ss, and 0.304 ns and
+       1.308 ns at ff. The lane clocks have at most 0.230 ns of skew and
+       1.701 ns of insertion.
    * - lane table
-     - PASS. The least setup slack is 2.166 ns (lane 2) and the least hold
-       slack 1.201 ns (lane 1) over all lanes, registers and both corners.
+     - PASS. The least setup slack is 2.159 ns (lane 0) and the least hold
+       slack 1.170 ns (lane 2) over all lanes, registers and both corners.
    * - outline
      - PASS. The die is 2783.92 x 2233.12 um as fixed at RTL freeze, the
-       core is 1.249:1 and the floorplan uses 45.75% of the core against
+       core is 1.249:1 and the floorplan uses 45.81% of the core against
        46%.
    * - four-state check
-     - PASS on the patched RTL and on the ECO netlist. No control output
-       was unknown in 500 cycles, and 3 of 3 accesses and 8 of 8 requests
-       were answered.
+     - PASS on the RTL and on the final netlist. No control output was
+       unknown in 500 cycles, and 3 of 3 accesses and 8 of 8 requests were
+       answered.
 
-``make eco-scripts`` printed:
+The clock script printed:
 
 .. code-block:: text
 
    ========  =====  ============  =====  =========  =====  ==============  =====  ======
    Clock     Mode   Corner        Pins   Skew (ns)  Limit  Insertion (ns)  Limit  Result
    ========  =====  ============  =====  =========  =====  ==============  =====  ======
-   core_clk  func   ss_100C_1v60  10127  0.242      0.7    2.970           3.5    pass
-   rx_lclk0  func   ss_100C_1v60  112    0.196      0.5    1.584           3.0    pass
-   rx_lclk1  func   ss_100C_1v60  112    0.034      0.5    1.536           3.0    pass
-   rx_lclk2  func   ss_100C_1v60  112    0.174      0.5    1.360           3.0    pass
-   rx_lclk3  func   ss_100C_1v60  112    0.180      0.5    1.608           3.0    pass
-   core_clk  func   ff_n40C_1v95  10127  0.098      0.7    1.142           3.5    pass
-   rx_lclk0  func   ff_n40C_1v95  112    0.022      0.5    0.532           3.0    pass
-   rx_lclk1  func   ff_n40C_1v95  112    0.113      0.5    0.589           3.0    pass
-   rx_lclk2  func   ff_n40C_1v95  112    0.051      0.5    0.468           3.0    pass
-   rx_lclk3  func   ff_n40C_1v95  112    0.031      0.5    0.547           3.0    pass
-   core_clk  shift  ss_100C_1v60  10575  0.433      0.7    2.970           3.5    pass
-   core_clk  shift  ff_n40C_1v95  10575  0.247      0.7    1.142           3.5    pass
+   core_clk  func   ss_100C_1v60  10159  0.335      0.7    3.432           3.5    pass
+   rx_lclk0  func   ss_100C_1v60  112    0.159      0.5    1.577           3.0    pass
+   rx_lclk1  func   ss_100C_1v60  112    0.174      0.5    1.344           3.0    pass
+   rx_lclk2  func   ss_100C_1v60  112    0.082      0.5    1.701           3.0    pass
+   rx_lclk3  func   ss_100C_1v60  112    0.230      0.5    1.483           3.0    pass
+   core_clk  func   ff_n40C_1v95  10159  0.129      0.7    1.308           3.5    pass
+   rx_lclk0  func   ff_n40C_1v95  112    0.040      0.5    0.543           3.0    pass
+   rx_lclk1  func   ff_n40C_1v95  112    0.034      0.5    0.448           3.0    pass
+   rx_lclk2  func   ff_n40C_1v95  112    0.118      0.5    0.638           3.0    pass
+   rx_lclk3  func   ff_n40C_1v95  112    0.023      0.5    0.500           3.0    pass
+   core_clk  shift  ss_100C_1v60  10607  0.535      0.7    3.432           3.5    pass
+   core_clk  shift  ff_n40C_1v95  10607  0.304      0.7    1.308           3.5    pass
    ========  =====  ============  =====  =========  =====  ==============  =====  ======
 
-Release 1.1's figures for the same scripts are in the record of run 31
-(Release 1.1 in ``runs/``).
-
-The first run on the final netlist failed chain 0 on every bit, because the
-trace took an inverting buffer (bufinv) for a plain one and so expected the
-chain inverted. The trace now counts it as an inverter.
+The records of runs 33 and 31 (``runs/12_eco1.rst``,
+``runs/11_release_1_1.rst``) give the same scripts' figures for releases
+1.2 and 1.1 at 75 MHz.

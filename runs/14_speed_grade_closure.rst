@@ -155,5 +155,111 @@ listing on the routed layout with the flow's extraction read -0.434 ns on
 run 43's layout, where the command read -0.271 ns, and +0.533 ns with the
 hold. The run was stopped during DRC.
 
-Run 44 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
-commit a741ea0.
+Run 44 was ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit a741ea0 with an empty build folder, in a checkout that could see the
+project's lock. It ended in::
+
+   PASS  slack        45 of 45 items passed, 411 s
+   PASS  drc          3 of 3 items passed, 3043 s
+   PASS  faults       1 of 1 items passed, 28 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS butare_jbm_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, record
+   ...
+   utilization: 45.81% of the core at the floorplan, cells and macros, against 46%
+   own sign-off scripts PASS
+
+Run 45 was the release run, ``signoff run signoff/butare_jbm_100mhz.toml
+--release`` at commit ff6cbae, which holds run 44's record, on run 44's
+layout in the same checkout, with its own output folder so that run 44's
+parasitics stayed for the hand-off views::
+
+   PASS  faults       1 of 1 items passed, 38 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS butare_jbm_100mhz: 31 passed; not applicable: frozen, rebuilt, levels
+
+``make handoff``, ``make handoff-check`` and ``make handoff-selftest`` then
+passed on run 44's layout (Butare-JBM integration notes, Trying the views).
+
+Worst paths
+-----------
+
+Setup at ss and hold at ff, three of each mode, from the command's reports
+of run 44 (slack in ns)::
+
+   func  setup  0.107  cfg_wdata[2] -> u_register_port.write_data[2]
+   func  setup  0.131  u_ctx_playout.u_macro -> u_payload2.u_macro (address, half cycle)
+   func  setup  0.152  u_ctx_playout.u_macro -> u_link.u_macro (address, half cycle)
+   shift setup  0.700  core_rst_n -> u_circuit_table.playout_active[137] (recovery)
+   shift setup  0.700  core_rst_n -> u_circuit_table.restart_pending[163] (recovery)
+   shift setup  0.700  core_rst_n -> u_circuit_table.restart_pending[167] (recovery)
+   func  hold   0.096  g_lane[0].u_lane_write_reset.second_stage -> g_lane[0].u_fifo.u_read_gray_sync.data_out[1] (removal)
+   func  hold   0.096  g_lane[0].u_lane_write_reset.second_stage -> g_lane[0].u_fifo.u_read_gray_sync.first_stage[1] (removal)
+   func  hold   0.099  g_lane[1].u_lane_write_reset.second_stage -> g_lane[1].u_fifo.u_read_gray_sync.first_stage[2] (removal)
+   shift hold   0.105  cfg_addr[4] -> u_register_port.address[4]
+   shift hold   0.141  g_lane[0].u_capture.held_byte[4] -> g_lane[1].u_capture.held_byte[1]
+   shift hold   0.141  g_lane[0].u_fifo.entries[1][1] -> u_lane_align.word_data[1]
+
+Against release 1.2
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 33, 13.333 ns)
+     - Release 2.0 (run 44, 10 ns)
+   * - Cells at synthesis (the command's count), registers
+     - 38,472, 10,555
+     - 38,232, 10,587
+   * - Synthesized cell area, starting utilization
+     - 414,344 um2 (its RTL), 45.75% on release 1.1's floorplan
+     - 421,275 um2, 45.81%
+   * - Cell area after routing
+     - 627,198 um2
+     - 651,372 um2
+   * - Setup at ss, func / shift
+     - +1.231 / +1.198 ns
+     - +0.107 / +0.700 ns
+   * - Hold at ss, func / shift
+     - +0.388 / +0.559 ns
+     - +0.361 / +0.476 ns
+   * - Hold at ff, func / shift
+     - +0.109 / +0.123 ns
+     - +0.096 / +0.105 ns
+   * - Setup at ff, func / shift
+     - not recorded
+     - +1.794 / +6.750 ns
+   * - core_clk skew at ss, func / shift
+     - 0.242 / 0.433 ns
+     - 0.335 / 0.535 ns
+   * - core_clk insertion at ss
+     - 2.970 ns
+     - 3.432 ns
+   * - Lane clocks, skew / insertion at ss
+     - 0.196 / 1.608 ns
+     - 0.230 / 1.701 ns
+   * - Least lane capture slack, setup / hold
+     - 2.166 / 1.201 ns
+     - 2.159 / 1.170 ns
+   * - Power on the workload
+     - 164.5 mW
+     - 190.4 mW
+   * - Static IR drop, worst rail
+     - 0.49% (8.7 mV)
+     - 0.55% (9.8 mV)
+   * - DRC, LVS, antennas
+     - 0, pass, 0
+     - 0, pass, 0
+
+The core_clk tree came out 0.46 ns later than release 1.2's, at a gated
+desired-delay register of the circuit table. The cause was not analysed.
+At 3.432 ns it is within 0.07 ns of its limit, and the least functional
+setup slack of 0.107 ns is a north input. The plan's estimate of power at
+100 MHz, about 191 mW, held.
+
+Not run
+-------
+
+Density of the metal layers was not checked, and DRC and LVS took the SRAMs
+as black boxes. No run covers design review G6. The rtl check rests two
+compare points of the arrival pipeline on random cycles.

@@ -42,4 +42,5 @@ run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,r
 41,8547a6c,clock tree with u_ctx_playout in the middle of row 1 (stopped),-0.949,-4.325,0.363,,,,runs/14_speed_grade_closure.rst
 42,8547a6c,detailed route with bank 0 beside u_link and each bank's byte registered beside its bank (flow 6648c33),0.228,0.000,0.358,,,,runs/14_speed_grade_closure.rst
 43,8547a6c,full sign-off from a clean checkout (commit 6648c33; stopped during DRC; recovery in shift -0.271 ns at 33 registers),-0.271,-5.317,0.100,,,,runs/14_speed_grade_closure.rst
-44,8547a6c,full sign-off from a clean checkout (commit a741ea0): SIGNOFF PASS under butare_jbm_100mhz and every own script passing,0.107,0.000,0.096,,0,651370,runs/14_speed_grade_closure.rst
+44,8547a6c,full sign-off from a clean checkout (commit a741ea0): SIGNOFF PASS under butare_jbm_100mhz and every own script passing,0.107,0.000,0.096,,0,651372,runs/14_speed_grade_closure.rst
+45,8547a6c,release run (signoff run --release) on the layout of run 44 at commit ff6cbae: SIGNOFF PASS,0.107,0.000,0.096,,0,651372,runs/14_speed_grade_closure.rst
