@@ -22,7 +22,7 @@ CORNER_RC_ff_n40C_1v95 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.s
 SCRIPT_LEFS = $(CELL_LEF) $(SRAM_LEFS)
 SCRIPT_SRAM_MODELS := $(foreach sram,$(SRAMS),$(SCRIPTS_DIR)/models/$(sram).v)
 
-SCRIPTS_TARGETS := scan-shift clock-tree lane-table outline xcheck-netlist signoff-scripts scripts-selftest
+SCRIPTS_TARGETS := scan-shift clock-tree lane-table outline xcheck-netlist signoff-scripts scripts-selftest power-breakdown clock-levels select-paths tree-trial
 TIMING_FIGURES := $(SCRIPTS_DIR)/timing/done
 .PHONY: $(SCRIPTS_TARGETS) FORCE
 $(SCRIPTS_TARGETS) $(TIMING_FIGURES): TOOL_THREADS = $(SCRIPTS_THREADS)
@@ -96,6 +96,41 @@ xcheck-netlist: $(SCRIPT_SRAM_MODELS) $(SIGNOFF_NETLIST)
 	test $$status -eq 0 && grep -q "^XCHECK PASS" $(SCRIPTS_DIR)/xcheck/netlist.log \
 		|| { tail -20 $(SCRIPTS_DIR)/xcheck/netlist.log; exit 1; }
 
+# power by unit, cell class and register group, from the sign-off power run of the final layout
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+power-breakdown:
+	@mkdir -p $(SCRIPTS_DIR)
+	python3 scripts/power_breakdown.py --instances $(SIGNOFF_OUT)/power/instances.tsv --netlist $(SIGNOFF_NETLIST) \
+		--activity $(SIGNOFF_OUT)/activity/activity.tcl --layout "$(LAYOUT_NAME)" > $(SCRIPTS_DIR)/power.rst
+	@cat $(SCRIPTS_DIR)/power.rst
+
+# core_clk tree level by level at ss, with the sign-off parasitics
+clock-levels: $(FLOW_DIR)/views/done
+	@mkdir -p $(SCRIPTS_DIR)/clock_levels
+	SCRIPTS_DB=$(SIGNOFF_DB) SCRIPTS_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SCRIPTS_SDC=$(FUNC_SDC) \
+		SCRIPTS_SPEF=$(SIGNOFF_SPEF_DIR)/ss_100C_1v60.spef SCRIPTS_OUT=$(SCRIPTS_DIR)/clock_levels \
+		$(PNR_RUN) -log $(SCRIPTS_DIR)/clock_levels/run.log scripts/clock_levels.tcl > /dev/null
+
+# setup at ss and hold at ff of every SRAM chip select, with the sign-off parasitics
+select-paths: $(FLOW_DIR)/views/done
+	@mkdir -p $(SCRIPTS_DIR)/selects
+	SCRIPTS_DB=$(SIGNOFF_DB) SCRIPTS_CORNER=ss_100C_1v60 SCRIPTS_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SCRIPTS_SDC=$(FUNC_SDC) \
+		SCRIPTS_SPEF=$(SIGNOFF_SPEF_DIR)/ss_100C_1v60.spef SCRIPTS_OUT=$(SCRIPTS_DIR)/selects/ss_100C_1v60.tsv \
+		$(PNR_RUN) -log $(SCRIPTS_DIR)/selects/ss_100C_1v60.log scripts/select_paths.tcl > /dev/null
+	SCRIPTS_DB=$(SIGNOFF_DB) SCRIPTS_CORNER=ff_n40C_1v95 SCRIPTS_LIBS="$(FAST_LIB) $(SRAM_LIBS)" SCRIPTS_SDC=$(FUNC_SDC) \
+		SCRIPTS_SPEF=$(SIGNOFF_SPEF_DIR)/ff_n40C_1v95.spef SCRIPTS_OUT=$(SCRIPTS_DIR)/selects/ff_n40C_1v95.tsv \
+		$(PNR_RUN) -log $(SCRIPTS_DIR)/selects/ff_n40C_1v95.log scripts/select_paths.tcl > /dev/null
+	@cat $(SCRIPTS_DIR)/selects/ss_100C_1v60.tsv $(SCRIPTS_DIR)/selects/ff_n40C_1v95.tsv
+
+# the builder's tree on a stitched layout, rebuilt in memory; TREE_DROP_GROUPS leaves placement groups out
+TREE_DROP_GROUPS ?=
+tree-trial: $(FLOW_DIR)/views/done
+	@mkdir -p $(SCRIPTS_DIR)
+	SCRIPTS_DB=$(FLOW_DIR)/6_stitch.odb SCRIPTS_LIBS="$(LIB_FILES)" SCRIPTS_FAST_LIBS="$(FAST_LIB_FILES)" \
+		SCRIPTS_SDC=$(FUNC_SDC) SCRIPTS_DROP_GROUPS='$(TREE_DROP_GROUPS)' \
+		$(PNR_RUN) -log $(SCRIPTS_DIR)/tree_trial.log scripts/tree_trial.tcl > /dev/null
+	@tail -n 40 $(SCRIPTS_DIR)/tree_trial.log
+
 # every script, each one run even after another fails
 signoff-scripts:
 	@failed=; \
@@ -134,4 +169,8 @@ scripts-selftest: $(FLOW_DIR)/views/done
 	grep -q "^FAIL cell views: .*nothing fails under its pending row" $(SCRIPTS_DIR)/selftest/pending.log
 	grep -q "^FAIL no_such_item: the pending list names" $(SCRIPTS_DIR)/selftest/pending.log
 	@echo "outline fails on the stale pending rows of tests/cases/pending_stale_rows as it should"
+	! python3 scripts/power_breakdown.py --instances tests/cases/power_short_line.tsv --netlist $(SIGNOFF_NETLIST) \
+		> $(SCRIPTS_DIR)/selftest/power.log 2>&1
+	grep -q "power_short_line.tsv:3: 5 fields, 6 expected" $(SCRIPTS_DIR)/selftest/power.log
+	@echo "power breakdown fails on tests/cases/power_short_line.tsv as it should"
 	@echo "scripts selftest PASS"
