@@ -57,9 +57,9 @@ $(FLOW_DIR)/sums/shift.sum: flow/shift_hold.tcl flow/checks.tcl flow/common.tcl 
 	$(call content_sum,)
 $(FLOW_DIR)/sums/groute.sum: flow/groute.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(call content_sum,)
-$(FLOW_DIR)/sums/route.sum: flow/route.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/sums/route.sum: flow/route.tcl flow/extract.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(call content_sum,)
-$(FLOW_DIR)/sums/eco.sum: flow/eco.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/sums/eco.sum: flow/eco.tcl flow/extract.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(call content_sum,)
 $(FLOW_DIR)/sums/stitch.sum: flow/scan_stitch.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(call content_sum,)

@@ -22,7 +22,7 @@ CORNER_RC_ff_n40C_1v95 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.s
 SCRIPT_LEFS = $(CELL_LEF) $(SRAM_LEFS)
 SCRIPT_SRAM_MODELS := $(foreach sram,$(SRAMS),$(SCRIPTS_DIR)/models/$(sram).v)
 
-SCRIPTS_TARGETS := scan-shift clock-tree lane-table outline xcheck-netlist signoff-scripts scripts-selftest power-breakdown clock-levels select-paths tree-trial
+SCRIPTS_TARGETS := scan-shift clock-tree lane-table outline xcheck-netlist signoff-scripts scripts-selftest power-breakdown clock-levels select-paths tree-trial timing-correlation
 TIMING_FIGURES := $(SCRIPTS_DIR)/timing/done
 .PHONY: $(SCRIPTS_TARGETS) FORCE
 $(SCRIPTS_TARGETS) $(TIMING_FIGURES): TOOL_THREADS = $(SCRIPTS_THREADS)
@@ -131,6 +131,21 @@ tree-trial: $(FLOW_DIR)/views/done
 		$(PNR_RUN) -log $(SCRIPTS_DIR)/tree_trial.log scripts/tree_trial.tcl > /dev/null
 	@tail -n 40 $(SCRIPTS_DIR)/tree_trial.log
 
+# the flow's slack against the sign-off's on the worst endpoints of each mode, from both runs' parasitics of the final layout
+CORRELATION_DIR := $(SCRIPTS_DIR)/correlation
+timing-correlation: $(FLOW_DIR)/views/done
+	@mkdir -p $(CORRELATION_DIR)
+	@for mode in $(SCRIPT_MODES); do \
+		CORRELATION_DB=$(SIGNOFF_DB) CORRELATION_SDC=constraints/butare_jbm_$$mode.sdc CORRELATION_MODE=$$mode \
+		CORRELATION_OUT=$(CORRELATION_DIR)/$$mode.tsv \
+		CORRELATION_FLOW_SLOW_SPEF=$(FLOW_DIR)/11_final_slow.spef CORRELATION_FLOW_FAST_SPEF=$(FLOW_DIR)/11_final_fast.spef \
+		CORRELATION_SIGNOFF_SLOW_SPEF=$(SIGNOFF_SPEF_DIR)/ss_100C_1v60.spef \
+		CORRELATION_SIGNOFF_FAST_SPEF=$(SIGNOFF_SPEF_DIR)/ff_n40C_1v95.spef \
+		$(PNR_RUN) -log $(CORRELATION_DIR)/$$mode.log scripts/timing_correlation.tcl > /dev/null \
+			|| { tail -20 $(CORRELATION_DIR)/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/timing_correlation.py --limit 0.05 $(CORRELATION_DIR)/func.tsv $(CORRELATION_DIR)/shift.tsv
+
 # every script, each one run even after another fails
 signoff-scripts:
 	@failed=; \
@@ -173,4 +188,7 @@ scripts-selftest: $(FLOW_DIR)/views/done
 		> $(SCRIPTS_DIR)/selftest/power.log 2>&1
 	grep -q "power_short_line.tsv:3: 5 fields, 6 expected" $(SCRIPTS_DIR)/selftest/power.log
 	@echo "power breakdown fails on tests/cases/power_short_line.tsv as it should"
+	! python3 scripts/timing_correlation.py tests/cases/correlation_empty.tsv > $(SCRIPTS_DIR)/selftest/correlation.log 2>&1
+	grep -q "^FAIL tests/cases/correlation_empty.tsv: no endpoints" $(SCRIPTS_DIR)/selftest/correlation.log
+	@echo "timing correlation fails on tests/cases/correlation_empty.tsv as it should"
 	@echo "scripts selftest PASS"
