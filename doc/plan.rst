@@ -70,7 +70,8 @@ Units
 
 SRAMs, clock gates, clock muxes and synchronizers are used only through the
 wrappers mem_512x32, mem_256x32, clock_gate, clock_mux, sync_2ff and
-reset_sync. Each memory wrapper holds one macro named u_macro.
+reset_sync. Each memory wrapper holds one macro named u_macro and the clock
+gates of its two ports (Clock gating).
 
 Memories
 --------
@@ -223,11 +224,9 @@ core_rst_n clears enable, length, both active bits and restart_pending.
 desired has no reset, because nothing reads it while the circuit is not
 active, and the register port reads it as 0 then.
 
-Each circuit's desired field is clocked through a clock_gate of its own,
-which opens only in the cycle in which the arrival pipeline writes that
-circuit's desired delay. The other fields are enabled registers. scan_en
-drives the gates' test enable, so every gate is open while the chains shift
-and works as in the functional mode otherwise.
+Each circuit's desired and length fields are clocked through clock gates of
+their own (Clock gating), which open only in the cycles in which that field
+is written. The single-bit fields are enabled registers.
 
 The table has two read selects. The arrival pipeline has one of its own for
 enable, length and arrival_active, which it reads in the first cycle of each
@@ -738,10 +737,131 @@ In test_mode every reset synchronizer takes core_rst_n, and every clock mux
 gives core_clk. The lane aligner reads the core reset as data, since it
 drains the lanes together in core reset. It takes the core synchronizer's
 second stage in every mode, so that in test_mode core_rst_n reaches reset
-pins only. The clock gates of the circuit table take scan_en on their
-test-enable pin, so every gate is open in scan shift. The playout request
+pins only. Every clock gate takes scan_en on its test-enable pin, so every
+gate is open in scan shift. The playout request
 delay line (pl_req to pl_valid) has no reset, so a request made during
 core_rst_n is still answered.
+
+Clock gating
+------------
+
+Every SRAM clock pin and four kinds of register group are clocked through a
+clock_gate (sdlclkp_4) of their own. A gate passes the core_clk edge that
+ends a cycle in which its enable is asserted, and scan_en on its test enable
+opens it in scan shift. Each enable is formed from registers that core_rst_n
+clears, or is held at 0 by such a register, so no gate's latch is unknown
+after reset.
+
+The SRAM gates sit in the memory wrappers beside their macro. A gate opens
+exactly in the cycles in which its port's chip select is asserted, and the
+chip select itself is unchanged. A port that several users or stages share
+opens for each of them: bank 0's read port for the head read in C2 and for
+the next page's read in C3, u_link's read port for the playout engine and
+the walker, and u_ctx_playout's port 0 for the write-back, a new stream and
+the walker's context read. Every select is formed from registers, and none
+depends on read data of the same cycle. A select that feeds a gate must meet
+the gate's enable setup (up to 0.46 ns at ss) at the gate's clock pin, which
+is reached ahead of the macro pin, so it has about 0.65 ns less slack than
+at the chip select pin.
+
+A register group is gated only where all its bits load under one condition,
+so that the gate replaces every hold multiplexer of the group. The gated
+length and silence count keep their reset, which acts whatever the gate
+does.
+
+.. list-table:: Clock gates (rates are open cycles per core cycle)
+   :header-rows: 1
+
+   * - Gates
+     - Clock of
+     - Enable
+     - Test enable
+     - Workload
+     - Line rate
+   * - ``u_payload0..3.u_port0_gate``
+     - Bank port 0
+     - Payload writer's word for that bank
+     - scan_en
+     - 0.014
+     - 1/4
+   * - ``u_payload0..3.u_port1_gate``
+     - Bank port 1
+     - Head read, and on bank 0 also the next page's read
+     - scan_en
+     - 0.219 (bank 0: 0.438)
+     - 1/4 (bank 0: 1/2)
+   * - ``u_link.u_port0_gate``
+     - u_link port 0
+     - Chase, link entry or push
+     - scan_en
+     - 0.050
+     - at most 5/6
+   * - ``u_link.u_port1_gate``
+     - u_link port 1
+     - Head read or walker read
+     - scan_en
+     - 0.221
+     - 1/4, walker in other cycles
+   * - ``u_ctx_playout.u_port0_gate``
+     - u_ctx_playout port 0
+     - Write-back, new stream or walker read
+     - scan_en
+     - 0.201
+     - 1/4
+   * - ``u_ctx_playout.u_port1_gate``
+     - u_ctx_playout port 1
+     - Context read in C1
+     - scan_en
+     - 0.219
+     - 1/4
+   * - ``u_ctx_arrival.u_port0_gate``, ``u_window0..2.u_port0_gate``
+     - Port 0 of each
+     - Context and window write in A3
+     - scan_en
+     - 0.018
+     - 1/4
+   * - ``u_ctx_arrival.u_port1_gate``
+     - u_ctx_arrival port 1
+     - Slot start in A0, arrival or disable
+     - scan_en
+     - 0.020
+     - 1/4
+   * - ``u_window0..2.u_port1_gate``
+     - Port 1 of each
+     - Arrival slot start in A0
+     - scan_en
+     - 0.018
+     - 1/4
+   * - ``u_circuit_table.g_circuit[c].u_length_gate``
+     - length of circuit c (5 bits)
+     - Configuration write to circuit c
+     - scan_en
+     - 0.00001
+     - register writes only
+   * - ``u_circuit_table.g_circuit[c].u_desired_gate``
+     - desired of circuit c (12 bits)
+     - Desired delay write of circuit c in A6
+     - scan_en
+     - 0.00007
+     - 1/4 over all circuits
+   * - ``u_arrival_pipeline.g_silence[c].u_silence_gate``
+     - Silence count of circuit c (3 bits)
+     - Context write of circuit c, or a change of the sub-window index while
+       the count is below four
+     - scan_en
+     - 0.00012
+     - 1/4 over all circuits, and each index change
+   * - ``u_burst_fifo.g_entry[e].g_slice[s].u_word_gate``
+     - Bits 0 to 10, 11 to 21 or 22 to 31 of burst FIFO entry e
+     - Parser's write to entry e
+     - scan_en
+     - 0.0014
+     - 1/40
+
+The workload rates are those of the workload run of the testbench at 10 ns
+(56,062 core cycles), counted by tb/load_rates.sv, and for a register group
+they are the mean over its gates. The line rates of the SRAM ports are those
+of the port table.
 
 Size
 ----
@@ -763,6 +883,46 @@ words) and the tail of the one before it, which the writer is still popping
 because its command comes about six cycles after its last word. That needs
 at least 36 words, and the linerate bench run drops packets at 36 and none at
 40. The corrected planned size is therefore about 38,000 cells.
+
+Release 2.1 adds the clock gates of Clock gating, 652 of them beside the 256
+of the desired delays. Each register gate takes the place of its group's
+hold multiplexers, so synthesis counts 34,393 cells (10,587 registers) and
+404,123 um2 of cell area, against 38,242 cells and 421,275 um2 for release
+2.0, and the starting utilization falls from 45.81% to 45.5%. Each burst
+FIFO entry has three gates, since one x4 gate keeps the clock slew at its
+registers within the limit for about twelve of them. The units change as
+follows, by the synthesis that keeps every module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates added
+     - Cell area, release 2.0 (um2)
+     - Cell area, release 2.1 (um2)
+   * - Memory wrappers, clocks and resets
+     - 20
+     - 363
+     - 901
+   * - circuit_table (length)
+     - 256
+     - 205,731
+     - 197,760
+   * - arrival_pipeline (silence counts)
+     - 256
+     - 68,308
+     - 70,470
+   * - burst_fifo (entries)
+     - 120
+     - 48,839
+     - 38,366
+   * - All units
+     - 652
+     - 421,074
+     - 406,215
+
+The silence counts cost area, because their three bits had cheap hold logic,
+and they are gated for their clock power alone.
 
 RTL freeze
 ----------
