@@ -239,6 +239,11 @@ layout-picture: $(FLOW_DIR)/11_final.def
 sources: $(FLOW_DIR)/3_pdn.def
 	python3 flow/power_sources.py --def $< --out signoff/butare_jbm.sources.toml
 
+# the extra testbench input of the silence counts, from the reference model
+.PHONY: extra-cases
+extra-cases: tb/make_extra_cases.py tb/script.py model/jbm_model.py
+	python3 tb/make_extra_cases.py --out tests/cases
+
 # design.json lists the RTL exactly as rtl/files.f does
 check-design-files:
 	@python3 -c "import json, sys; listed = json.load(open('design.json'))['files']; \

@@ -71,6 +71,12 @@ from = ["rx_rst_n"]
 modes = ["func"]
 reason = "The lane reset asserts at once and is released through reset synchronizers in each lane domain, and the core sees it through its own synchronizer."
 
+# The silences run plays silences of exactly two and three sub-windows on every circuit, for the gated silence counts, which the locked runs reach on one circuit only.
+[[extra_bench]]
+top = "butare_jbm_tb"
+files = ["tb/butare_jbm_tb.sv"]
+plusargs = ["+test=silences +period_ns=10"]
+
 # The register port's test fault: a read of CIRCUIT[c] that takes its word without waiting for the playout engine's read.
 [[fault]]
 patch = "tests/faults/y8_read_without_valid.patch"
