@@ -19,7 +19,7 @@ POWER_COLUMNS = ("internal_w", "switching_w", "leakage_w", "total_w")
 
 # register groups, matched against the whole instance name less the synthesis suffix ($_DFF...)
 GROUPS = [
-    ("desired-delay rows", r"u_circuit_table\.g_circuit\[\d+\]\.desired_row\[\d+\]"),
+    ("desired-delay rows", r"u_circuit_table\.g_circuit\[\d+\]\.(desired_row|g_desired\[\d\]\.bits)\[\d+\]"),
     ("circuit lengths", r"u_circuit_table\.g_circuit\[\d+\]\.length_row\[\d+\]"),
     ("circuit control bits", r"u_circuit_table\.(enable|arrival_active|playout_active|restart_pending)\[\d+\]"),
     ("burst FIFO words", r"u_burst_fifo\.g_entry\[\d+\]\.(word|g_slice\[\d\]\.bits)\[\d+\]"),
