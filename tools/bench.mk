@@ -76,3 +76,19 @@ xcheck-selftest:
 		> $(BENCH_DIR)/xcheck/selftest_netlist.log 2>&1
 	grep -q "^xcheck: unknown control output at .* pl_underrun x" $(BENCH_DIR)/xcheck/selftest_netlist.log
 	@echo "xcheck fails on tests/cases/xcheck_unreset_netlist.v at gate level as it should"
+
+# open cycles of every clock gate on one run, counted by tb/load_rates.sv bound into the RTL; LOAD_RATES_RUN names the run
+LOAD_RATES_DIR := $(BENCH_DIR)/load_rates
+LOAD_RATES_RUN ?= +test=workload +period_ns=10
+.PHONY: load-rates
+$(LOAD_RATES_DIR)/obj/bench: $(BENCH_SOURCES) tb/load_rates.sv $(BENCH_RTL_LIST) $(BENCH_RTL) $(BENCH_SRAM_MODELS)
+	@mkdir -p $(LOAD_RATES_DIR)
+	$(SIM_TOOL) verilate $(BENCH_FLAGS) --Mdir $(LOAD_RATES_DIR)/obj -o bench \
+		-f $(BENCH_RTL_LIST) $(BENCH_SRAM_MODELS) \
+		-v $(BENCH_CELLS)/primitives.v -v $(BENCH_CELLS)/sky130_fd_sc_hd.v \
+		$(BENCH_SOURCES) tb/load_rates.sv > $(LOAD_RATES_DIR)/build.log 2>&1 || { tail -30 $(LOAD_RATES_DIR)/build.log; exit 1; }
+
+load-rates: $(LOAD_RATES_DIR)/obj/bench $(BENCH_CASES)
+	$(LOAD_RATES_DIR)/obj/bench +verilator+seed+1 $(LOAD_RATES_RUN) > $(LOAD_RATES_DIR)/run.log 2>&1; status=$$?; \
+	grep "^load rates" $(LOAD_RATES_DIR)/run.log; \
+	test $$status -eq 0 && grep -q "^BENCH PASS" $(LOAD_RATES_DIR)/run.log
