@@ -1,0 +1,111 @@
+// SRAM wrappers with port 0's clock gate held open
+
+module mem_512x32 (
+    input  logic        clk,
+    input  logic        test_enable,
+    input  logic        p0_en,
+    input  logic        p0_we,
+    input  logic [3:0]  p0_mask,
+    input  logic [8:0]  p0_addr,
+    input  logic [31:0] p0_wdata,
+    output logic [31:0] p0_rdata,
+    input  logic        p1_en,
+    input  logic [8:0]  p1_addr,
+    output logic [31:0] p1_rdata
+);
+
+    // The macro draws power on every edge at its clock pins, selected or not, so each port's clock runs only in the
+    // cycles in which that port is selected. The test enable opens both gates while the chains shift.
+    logic port0_clk;
+    logic port1_clk;
+    logic port1_open;
+
+    // Open port 1 also at every port 0 write, with its select off. The macro keeps the word line of its last access on
+    // while its clock rests low, so a read row left open would fight the write on that row's bitlines.
+    assign port1_open = p1_en || (p0_en && p0_we);
+
+    // hold port 0 open
+    clock_gate u_port0_gate (
+        .clk         (clk),
+        .enable      (1'b1),
+        .test_enable (test_enable),
+        .gated_clk   (port0_clk)
+    );
+
+    clock_gate u_port1_gate (
+        .clk         (clk),
+        .enable      (port1_open),
+        .test_enable (test_enable),
+        .gated_clk   (port1_clk)
+    );
+
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+        .clk0   (port0_clk),
+        .csb0   (~p0_en),
+        .web0   (~p0_we),
+        .wmask0 (p0_mask),
+        .addr0  (p0_addr),
+        .din0   (p0_wdata),
+        .dout0  (p0_rdata),
+        .clk1   (port1_clk),
+        .csb1   (~p1_en),
+        .addr1  (p1_addr),
+        .dout1  (p1_rdata)
+    );
+
+endmodule
+
+module mem_256x32 (
+    input  logic        clk,
+    input  logic        test_enable,
+    input  logic        p0_en,
+    input  logic        p0_we,
+    input  logic [3:0]  p0_mask,
+    input  logic [7:0]  p0_addr,
+    input  logic [31:0] p0_wdata,
+    output logic [31:0] p0_rdata,
+    input  logic        p1_en,
+    input  logic [7:0]  p1_addr,
+    output logic [31:0] p1_rdata
+);
+
+    // The macro draws power on every edge at its clock pins, selected or not, so each port's clock runs only in the
+    // cycles in which that port is selected. The test enable opens both gates while the chains shift.
+    logic port0_clk;
+    logic port1_clk;
+    logic port1_open;
+
+    // Open port 1 also at every port 0 write, with its select off. The macro keeps the word line of its last access on
+    // while its clock rests low, so a read row left open would fight the write on that row's bitlines.
+    assign port1_open = p1_en || (p0_en && p0_we);
+
+    // hold port 0 open
+    clock_gate u_port0_gate (
+        .clk         (clk),
+        .enable      (1'b1),
+        .test_enable (test_enable),
+        .gated_clk   (port0_clk)
+    );
+
+    clock_gate u_port1_gate (
+        .clk         (clk),
+        .enable      (port1_open),
+        .test_enable (test_enable),
+        .gated_clk   (port1_clk)
+    );
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+        .clk0   (port0_clk),
+        .csb0   (~p0_en),
+        .web0   (~p0_we),
+        .wmask0 (p0_mask),
+        .addr0  (p0_addr),
+        .din0   (p0_wdata),
+        .dout0  (p0_rdata),
+        .clk1   (port1_clk),
+        .csb1   (~p1_en),
+        .addr1  (p1_addr),
+        .dout1  (p1_rdata)
+    );
+
+endmodule
