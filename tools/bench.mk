@@ -92,3 +92,70 @@ load-rates: $(LOAD_RATES_DIR)/obj/bench $(BENCH_CASES)
 	$(LOAD_RATES_DIR)/obj/bench +verilator+seed+1 $(LOAD_RATES_RUN) > $(LOAD_RATES_DIR)/run.log 2>&1; status=$$?; \
 	grep "^load rates" $(LOAD_RATES_DIR)/run.log; \
 	test $$status -eq 0 && grep -q "^BENCH PASS" $(LOAD_RATES_DIR)/run.log
+
+# SRAM port clocks against their selects and held rows, by tb/sram_clock_check.sv bound into the memory wrappers
+SRAM_CLOCK_DIR := $(BENCH_DIR)/sram_clock
+SRAM_CLOCK_SOURCES := $(BENCH_SOURCES) tb/sram_clock_check.sv
+SRAM_CLOCK_RUNS := workload linerate pages disable_walk resets
+SRAM_CLOCK_MACROS := 10
+# The simulator stops at its first $error unless the limit is raised, and the summaries would then be lost.
+SRAM_CLOCK_ARGS := +verilator+seed+1 +verilator+error+limit+1000 +period_ns=10
+.PHONY: sram-clock-check sram-clock-check-selftest
+
+# build one bench: file list, folder
+sram_clock_build = $(SIM_TOOL) verilate $(BENCH_FLAGS) --Mdir $(2)/obj -o bench \
+	-f $(1) $(BENCH_SRAM_MODELS) -v $(BENCH_CELLS)/primitives.v -v $(BENCH_CELLS)/sky130_fd_sc_hd.v \
+	$(SRAM_CLOCK_SOURCES) > $(2)/build.log 2>&1 || { tail -30 $(2)/build.log; exit 1; }
+
+# run one bench: program, run, log
+sram_clock_run = $(1) $(SRAM_CLOCK_ARGS) +test=$(2) > $(3) 2>&1; echo "exit $$?" >> $(3)
+
+$(SRAM_CLOCK_DIR)/obj/bench: $(SRAM_CLOCK_SOURCES) $(BENCH_RTL_LIST) $(BENCH_RTL) $(BENCH_SRAM_MODELS)
+	@mkdir -p $(SRAM_CLOCK_DIR)
+	$(call sram_clock_build,$(BENCH_RTL_LIST),$(SRAM_CLOCK_DIR))
+
+sram-clock-check: $(SRAM_CLOCK_DIR)/obj/bench $(BENCH_CASES)
+	@mkdir -p $(SRAM_CLOCK_DIR)/runs
+	@failed=0; for run in $(SRAM_CLOCK_RUNS); do \
+		log=$(SRAM_CLOCK_DIR)/runs/$$run.log; \
+		echo "sram clock check $$run ..."; \
+		start=$$(date +%s); \
+		$(call sram_clock_run,$(SRAM_CLOCK_DIR)/obj/bench,$$run,$$log); \
+		grep "^sram clock check: " $$log | sed 's/^/    /'; \
+		grep -m 5 "Error" $$log | sed 's/^/    /'; \
+		if grep -qx "exit 0" $$log && grep -qx "BENCH PASS" $$log && grep -qx "SRAM CLOCK CHECK PASS" $$log \
+			&& test $$(grep -c "^sram clock check: .*: cycles [0-9]*, " $$log) -eq $(SRAM_CLOCK_MACROS); then \
+			verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		echo "sram clock check $$run: $$verdict in $$(($$(date +%s) - start)) s (log $$log)"; \
+	done; \
+	echo "sram clock check: $$failed of $(words $(SRAM_CLOCK_RUNS)) runs failed"; test $$failed -eq 0
+
+# Each bad case replaces both memory wrappers in a copy of the file list.
+.PRECIOUS: $(SRAM_CLOCK_DIR)/selftest/%/files.f
+$(SRAM_CLOCK_DIR)/selftest/%/files.f: $(BENCH_RTL_LIST) tests/cases/sram_%.sv
+	@mkdir -p $(@D)
+	sed -e '\:^rtl/mem_512x32\.sv$$:d' -e 's:^rtl/mem_256x32\.sv$$:tests/cases/sram_$*.sv:' $(BENCH_RTL_LIST) > $@
+	grep -qx "tests/cases/sram_$*.sv" $@ && ! grep -q "mem_512x32\|mem_256x32" $@ \
+		|| { rm -f $@; echo "$(BENCH_RTL_LIST) no longer lists both wrappers"; exit 1; }
+
+$(SRAM_CLOCK_DIR)/selftest/%/obj/bench: $(SRAM_CLOCK_DIR)/selftest/%/files.f $(SRAM_CLOCK_SOURCES) $(BENCH_RTL) $(BENCH_SRAM_MODELS)
+	@echo "sram clock check self-test: building with tests/cases/sram_$*.sv"
+	$(call sram_clock_build,$<,$(SRAM_CLOCK_DIR)/selftest/$*)
+
+# The check must fail on a port 0 gate held open and on a port 1 gate that leaves a read row open at a write.
+sram-clock-check-selftest: $(foreach case,gate_open read_row_open,$(SRAM_CLOCK_DIR)/selftest/$(case)/obj/bench) $(BENCH_CASES)
+	@echo "sram clock check self-test: registers run with tests/cases/sram_gate_open.sv"
+	@$(call sram_clock_run,$(SRAM_CLOCK_DIR)/selftest/gate_open/obj/bench,registers,$(SRAM_CLOCK_DIR)/selftest/gate_open.log)
+	@grep -m 3 "Error" $(SRAM_CLOCK_DIR)/selftest/gate_open.log | sed 's/^/    /'
+	@grep "^SRAM CLOCK CHECK" $(SRAM_CLOCK_DIR)/selftest/gate_open.log | sed 's/^/    /'
+	@grep -q "Error.*: cycle [0-9]*: port 0 clock without select" $(SRAM_CLOCK_DIR)/selftest/gate_open.log
+	@grep -q "^SRAM CLOCK CHECK FAIL: [1-9][0-9]* errors" $(SRAM_CLOCK_DIR)/selftest/gate_open.log
+	@echo "sram clock check fails on tests/cases/sram_gate_open.sv as it should"
+	@echo "sram clock check self-test: workload run with tests/cases/sram_read_row_open.sv"
+	@$(call sram_clock_run,$(SRAM_CLOCK_DIR)/selftest/read_row_open/obj/bench,workload,$(SRAM_CLOCK_DIR)/selftest/read_row_open.log)
+	@grep -m 3 "row collision" $(SRAM_CLOCK_DIR)/selftest/read_row_open.log | sed 's/^/    /'
+	@grep "^sram clock check: .*: cycles \|^SRAM CLOCK CHECK" $(SRAM_CLOCK_DIR)/selftest/read_row_open.log | sed 's/^/    /'
+	@grep -q "Error.*: cycle [0-9]*: row collision: port 0 writes row \([0-9]*\) .* port 1 holds row \1 open" \
+		$(SRAM_CLOCK_DIR)/selftest/read_row_open.log
+	@grep -q "^SRAM CLOCK CHECK FAIL: [1-9][0-9]* errors" $(SRAM_CLOCK_DIR)/selftest/read_row_open.log
+	@echo "sram clock check fails on tests/cases/sram_read_row_open.sv as it should"
