@@ -752,17 +752,30 @@ opens it in scan shift. Each enable is formed from registers that core_rst_n
 clears, or is held at 0 by such a register, so no gate's latch is unknown
 after reset.
 
-The SRAM gates sit in the memory wrappers beside their macro. A gate opens
-exactly in the cycles in which its port's chip select is asserted, and the
-chip select itself is unchanged. A port that several users or stages share
-opens for each of them: bank 0's read port for the head read in C2 and for
-the next page's read in C3, u_link's read port for the playout engine and
-the walker, and u_ctx_playout's port 0 for the write-back, a new stream and
-the walker's context read. Every select is formed from registers, and none
-depends on read data of the same cycle. A select that feeds a gate must meet
-the gate's enable setup (up to 0.46 ns at ss) at the gate's clock pin, which
-is reached ahead of the macro pin, so it has about 0.65 ns less slack than
-at the chip select pin.
+The SRAM gates sit in the memory wrappers beside their macro. The port 0
+gate opens exactly in the cycles in which port 0's chip select is asserted.
+The port 1 gate opens in those of port 1's chip select and also in every
+cycle of a port 0 write, and the chip selects themselves are unchanged. A
+port that several users or stages share opens for each of them: bank 0's
+read port for the head read in C2 and for the next page's read in C3,
+u_link's read port for the playout engine and the walker, and u_ctx_playout's
+port 0 for the write-back, a new stream and the walker's context read. Every
+select is formed from registers, and none depends on read data of the same
+cycle. A select that feeds a gate must meet the gate's enable setup (up to
+0.46 ns at ss) at the gate's clock pin, which is reached ahead of the macro
+pin, so it has about 0.65 ns less slack than at the chip select pin.
+
+The extra port 1 edge is needed because the macro latches its select at the
+rising edge and holds the word line of the selected row on for as long as
+its clock is low. With the clock stopped after a read, port 1 would keep its
+last row open, and a later port 0 write to that row would fight port 1's
+bitlines. In a simulation of one column of the macro's own cells at ss, such
+a write was lost. At the write's edge port 1 latches its select as off, so
+its word line is off before the write. Port 0 needs no such edge, because
+port 1 never writes. A read on both ports of one row, or a port 1 read of
+the row that port 0 last wrote, sees the row's own value. The macros' Verilog
+models do not show this, so the testbench cannot, and tb/sram_clock_check.sv
+checks it in simulation (Verification).
 
 A register group is gated only where all its bits load under one condition,
 so that the gate replaces every hold multiplexer of the group. The gated
@@ -786,22 +799,24 @@ does.
      - 1/4
    * - ``u_payload0..3.u_port1_gate``
      - Bank port 1
-     - Head read, and on bank 0 also the next page's read
+     - Head read, on bank 0 also the next page's read, and every port 0
+       write of the bank
      - scan_en
-     - 0.219 (bank 0: 0.438)
-     - 1/4 (bank 0: 1/2)
+     - 0.229 (bank 0: 0.446)
+     - up to 1/2 (bank 0: 3/4)
    * - ``u_link.u_port0_gate``
      - u_link port 0
      - Chase, link entry or push
      - scan_en
      - 0.050
-     - at most 5/6
+     - 5/6 for the chase and link entries, and up to every cycle with
+       pushes during a walk
    * - ``u_link.u_port1_gate``
      - u_link port 1
-     - Head read or walker read
+     - Head read, walker read, or a link entry or push on port 0
      - scan_en
-     - 0.221
-     - 1/4, walker in other cycles
+     - 0.248
+     - 1/4, the walker and the port 0 writes in other cycles
    * - ``u_ctx_playout.u_port0_gate``
      - u_ctx_playout port 0
      - Write-back, new stream or walker read
@@ -810,10 +825,11 @@ does.
      - 1/4
    * - ``u_ctx_playout.u_port1_gate``
      - u_ctx_playout port 1
-     - Context read in C1
+     - Context read in C1, or a write-back or new stream on port 0
      - scan_en
-     - 0.219
-     - 1/4
+     - 0.224
+     - 1/4 with one request every four cycles, since each write-back is
+       latched with the next request's context read, and up to 1/2
    * - ``u_ctx_arrival.u_port0_gate``, ``u_window0..2.u_port0_gate``
      - Port 0 of each
      - Context and window write in A3
@@ -822,25 +838,26 @@ does.
      - 1/4
    * - ``u_ctx_arrival.u_port1_gate``
      - u_ctx_arrival port 1
-     - Slot start in A0, arrival or disable
+     - Slot start in A0 (arrival or disable), or the context write in A3
      - scan_en
-     - 0.020
-     - 1/4
+     - 0.038
+     - 1/2
    * - ``u_window0..2.u_port1_gate``
      - Port 1 of each
-     - Arrival slot start in A0
+     - Arrival slot start in A0, or the window write in A3
      - scan_en
-     - 0.018
-     - 1/4
+     - 0.036
+     - 1/2
    * - ``u_circuit_table.g_circuit[c].u_length_gate``
      - length of circuit c (5 bits)
      - Configuration write to circuit c
      - scan_en
      - 0.00001
      - register writes only
-   * - ``u_circuit_table.g_circuit[c].u_desired_gate``
-     - desired of circuit c (12 bits)
-     - Desired delay write of circuit c in A6
+   * - ``u_circuit_table.g_circuit[c].g_desired[h].u_desired_gate``
+     - Bits 0 to 5 or 6 to 11 of desired of circuit c
+     - Write of circuit c's desired delay, three cycles after its slot's
+       A3
      - scan_en
      - 0.00007
      - 1/4 over all circuits
@@ -852,7 +869,7 @@ does.
      - 0.00012
      - 1/4 over all circuits, and each index change
    * - ``u_burst_fifo.g_entry[e].g_slice[s].u_word_gate``
-     - Bits 0 to 10, 11 to 21 or 22 to 31 of burst FIFO entry e
+     - Byte s of burst FIFO entry e
      - Parser's write to entry e
      - scan_en
      - 0.0014
@@ -884,14 +901,15 @@ because its command comes about six cycles after its last word. That needs
 at least 36 words, and the linerate bench run drops packets at 36 and none at
 40. The corrected planned size is therefore about 38,000 cells.
 
-Release 2.1 adds the clock gates of Clock gating, 652 of them beside the 256
-of the desired delays. Each register gate takes the place of its group's
-hold multiplexers, so synthesis counts 34,393 cells (10,587 registers) and
-404,123 um2 of cell area, against 38,242 cells and 421,275 um2 for release
-2.0, and the starting utilization falls from 45.81% to 45.5%. Each burst
-FIFO entry has three gates, since one x4 gate keeps the clock slew at its
-registers within the limit for about twelve of them. The units change as
-follows, by the synthesis that keeps every module.
+Release 2.1 adds the clock gates of Clock gating, 948 of them beside the 256
+that release 2.0 had for the desired delays. Each register gate takes the
+place of its group's hold multiplexers, so synthesis counts 34,626 cells
+(10,587 registers) and 409,951 um2 of cell area, against 38,242 cells and
+421,275 um2 for release 2.0, and the starting utilization falls from 45.81%
+to 45.62%. No gate drives more than eight registers: at ss the x4 gate
+reached 0.24 ns of slew at a gathered row of twelve, where the clock slew
+limit is 150 ps at typical. The units change as follows, by the synthesis
+that keeps every module.
 
 .. list-table::
    :header-rows: 1
@@ -903,23 +921,23 @@ follows, by the synthesis that keeps every module.
    * - Memory wrappers, clocks and resets
      - 20
      - 363
-     - 901
-   * - circuit_table (length)
-     - 256
+     - 880
+   * - circuit_table (length, second desired gate)
+     - 512
      - 205,731
-     - 197,760
+     - 204,316
    * - arrival_pipeline (silence counts)
      - 256
      - 68,308
-     - 70,470
+     - 70,665
    * - burst_fifo (entries)
-     - 120
+     - 160
      - 48,839
-     - 38,366
+     - 39,833
    * - All units
-     - 652
+     - 948
      - 421,074
-     - 406,215
+     - 413,583
 
 The silence counts cost area, because their three bits had cheap hold logic,
 and they are gated for their clock power alone.
@@ -1073,3 +1091,18 @@ self-checking testbench in tb/ is written from Butare-JBM interface. Two
 Murphi models in model/ check page ownership, order and deadlock, and the
 arrival and playout pipelines cycle by cycle. You run them with
 ``make model``, and Butare-JBM models gives their sizes and results.
+
+The silences run is an extra run of the same testbench, outside its twelve,
+whose input tb/make_extra_cases.py writes from the model. It plays silences
+of exactly two and three sub-windows on every circuit, so that a silence
+count that reaches four early changes a desired delay that the register
+port reads back.
+
+The macros' Verilog models take no notice of a word line left on, so the
+SRAM clock check (``make sram-clock-check``) runs the testbench with a
+monitor bound into the memory wrappers (tb/sram_clock_check.sv). It fails
+when a port clock pulses in a cycle that its gate's rule does not open or
+misses one that it does, and when a port 0 write is latched on the row that
+port 1 still holds open. ``make sram-clock-check-selftest`` shows it failing
+on wrappers whose port 0 gate is held open and on wrappers whose port 1 gate
+opens with port 1's select alone.

@@ -31,16 +31,17 @@ if {$spef eq "" || ![file exists $spef]} {
 }
 read_spef $spef
 
-# Time every chip select pin of every macro, setup and hold, with its startpoint and the clock at the macro pin.
+# Time every chip select pin of every macro and the enable of every SRAM clock gate, setup and hold, with its startpoint and the clock at the pin.
 set block [ord::get_db_block]
 set table [open $out w]
 puts $table "corner\tpin\tcheck\tslack_ns\tstartpoint\tarrival_ns\trequired_ns\tclock_ns"
 set count 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-    if {![[$inst getMaster] isBlock]} continue
+    set sram_gate [string match {*u_port[01]_gate.u_cell} [string map {\\ ""} [$inst getName]]]
+    if {![[$inst getMaster] isBlock] && !$sram_gate} continue
     foreach iterm [$inst getITerms] {
         set port [[$iterm getMTerm] getName]
-        if {![string match csb* $port]} continue
+        if {!($sram_gate && $port eq "GATE") && !(!$sram_gate && [string match csb* $port])} continue
         set pin [sta::db_to_sta_pin $iterm]
         set name [string map {\\ ""} [get_full_name $pin]]
         foreach {check delay} {setup max hold min} {
@@ -59,7 +60,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 close $table
 if {$count == 0} {
-    puts "select paths: error: no chip select pin found"
+    puts "select paths: error: no chip select or gate enable pin found"
     exit 1
 }
 puts "select paths: $count checks written to $out"
