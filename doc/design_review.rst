@@ -16,7 +16,9 @@ and the new head of scan chain 0. The sixth (Z) hunted faults in the lane
 aligner of release 1.2 in two rounds, the second on the rule that the first
 round's fixes gave, the seventh (A) in the page allocator of release 1.2,
 and the eighth (G) in the budgets of the 100 MHz speed grade and then in
-the sections that it changed.
+the sections that it changed. The ninth (P) reviewed the plan of the power
+recovery of release 2.1, and the tenth (Q) hunted faults in its clock gates,
+first in the RTL and then in the changed Clock gating section.
 
 Each row names the bench run (``test=NAME``), model or flow check that covers
 it. The Murphi models are described in Butare-JBM models.
@@ -881,3 +883,149 @@ path.
        Resets row says so, and the Meeting points row covers requests
        outside core reset.
      - test=resets
+
+
+Power recovery review
+---------------------
+
+The reviewer had the requirements, the plan's power recovery at 100 MHz with
+its three levers, the locked limits, and this specification, the interface,
+the physical design guide, the speed grade's run record and the RTL for
+facts. It recomputed the power and timing figures from the Liberty views and
+the port table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan opened an SRAM gate on a registered superset such as a
+       stage's valid bit where a select came from read data. No select does,
+       and bank 0's read port is read twice per request, at the head read and
+       at the next page's read. A gate opened on the head read alone gives no
+       edge for the second read, so dout1 still holds the head page's word
+       and a wrong byte is played at every page crossing.
+     - major
+     - Each SRAM gate opens with its port's chip select, for every user and
+       stage of the port (Clock gating).
+     - test=pages, test=disable_walk, test=linerate on the RTL and on the
+       final netlist (gatesim of run 51), make sram-clock-check
+   * - P2
+     - The release's one target, at most 150 mW, was checked by nothing, so
+       a layout at 151 mW got SIGNOFF PASS.
+     - major
+     - The locked limits of butare_jbm_100mhz hold a goal of at most 150 mW
+       on the command's power figure.
+     - the goals check failing on release 2.0's layout (run 46, 190.38 mW)
+       and passing in run 51
+   * - P3
+     - The plan gave a gate's enable 0.3 ns less slack than the chip select
+       has. The gate's own enable setup at ss (0.29 ns rising, 0.46 ns
+       falling) exceeds the macro's select setup (0.10 ns), so the loss is
+       about 0.65 ns, and a select at +0.45 ns misses.
+     - minor
+     - The loss is stated as about 0.65 ns, and the 20 selects were screened
+       on run 44 before the RTL changed (least +1.618 ns).
+     - make select-paths, the gating checks in slack (run 51)
+   * - P4
+     - One gate per circuit row for the row's other fields removes no hold
+       multiplexer, since those fields load under different conditions, and
+       adds 5,765 um2. Gating single-bit fields adds more area than it saves.
+     - minor
+     - Only groups of several registers with one load condition are gated,
+       chosen from their load rate on the workload and counted net of the
+       gates in power and area. The starting utilization stays at most 46%.
+     - make load-rates, make area, the outline script (run 51)
+   * - P5
+     - The plan's estimate did not add up (190.4 - 33 - 10 is 147.4 mW, not
+       145) and left out the gates' own power.
+     - minor
+     - Each lever is counted net of its gates, in the run record.
+     - runs 47, 48 and 51 (Power recovery at 100 MHz)
+
+The first fault hunt had the requirements, the plan, this specification and
+the RTL change. It worked every user of every SRAM port cycle by cycle, the
+macro's latched state across gated cycles, the gated registers' resets, the
+silence count's rewrite against the old counter in all its states, the
+burst FIFO's slices, scan shift and the four-state start, partly in
+simulation, and read the macros' own netlists. The second had only the
+requirements and the changed plan, after the first's fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The macro latches its select at the rising edge and holds the
+       selected row's word line on while its clock is low. Gated, u_ctx_arrival's
+       port 1 keeps circuit 17's row open after the slot's A0 read, and the
+       A3 write of that row meets port 1's discharged bitline. In a
+       simulation of one column of the macro's cells at ss with 40 fF of
+       bitline the write was lost. On the workload this happens at every
+       context and window write (1,006 each).
+     - critical
+     - Port 1's gate also opens at every port 0 write, with its select off,
+       so its word line falls before the write.
+     - make sram-clock-check, which fails on the first rule with 1,006 row
+       collisions on each window macro on the workload
+   * - Q2
+     - The gate table gave u_link port 0 at most 5/6 of cycles, where the
+       port table lets pushes take every cycle during a walk.
+     - minor
+     - The row gives both.
+     - make load-rates
+   * - Q3
+     - Q1's fix takes port 0's write into port 1's gate, beside clk1 at the
+       far corner of the macro, about 1 mm round it on met1 to met4. The
+       screen of P3 covered the chip selects only.
+     - major as reported
+     - The screen now times every SRAM gate's enable too. On run 50's
+       routed layout the least is +1.084 ns at ss (u_link's port 1 gate,
+       from the allocator's link_count), and the gates' clock pins are
+       reached 0.30 to 0.37 ns before the macro pins.
+     - make select-paths, the gating checks in slack (run 51)
+   * - Q4
+     - The Size section still counted 652 gates and three per burst FIFO
+       entry, and claimed that one x4 gate keeps twelve registers within
+       the clock slew limit, which run 48 had disproved.
+     - minor
+     - Restated from the synthesis of the gates as built (948 gates,
+       409,951 um2, 45.62%), with no gate over eight registers.
+     - synthesis and the outline script (run 51), clocks (clock slew)
+   * - Q5
+     - The line rates of u_link port 0 (2/3) and u_ctx_playout port 1 (1/2)
+       did not follow the port table: two chases and three link entries in
+       six cycles give 5/6, and at one request every four cycles each
+       write-back is latched with the next request's context read.
+     - minor
+     - Both rows corrected.
+     - make load-rates
+   * - Q6
+     - The desired gates' enable was named by a stage A6 that the arrival
+       pipeline's table does not have.
+     - minor
+     - The row names the write three cycles after the slot's A3.
+     - test=silences, test=recenter
+   * - Q7
+     - Clock gating sent the reader to Verification for the SRAM clock check,
+       which Verification did not describe.
+     - minor
+     - Verification states the check's rules and the bad inputs it fails on.
+     - make sram-clock-check-selftest
+
+The reviewers found no fault in the gates' enables against their users, the
+same-cycle and back-to-back accesses, a read of a row that port 0 last
+wrote, read data holding, the silence count's rewrite, the burst FIFO's
+slices and rollback, resets and power-up, scan shift, the 0.65 ns figure for
+each port's own select, or the clock slew of the pieces of six and eight.
+
