@@ -83,8 +83,17 @@ timing is repaired at both corners, then shift hold is repaired with the
 shift constraints. Global routing repairs timing again and adds antenna
 diodes, and detailed routing fills the rows. The ECO stage times the routed
 design with the parasitics of the last sign-off run, where they are newer
-than the routed design, and mends any setup, hold, slew or load miss with
-incremental routing. Placement keeps out of the gaps between neighbouring
+than the routed design, and else with its own, and mends any setup, hold,
+slew or load miss with incremental routing. The routed stages extract their
+wires as the sign-off does, with OpenRCX and the kit's widest and narrowest
+rules, one corner a run on the stage's DEF with the kit's via resistances
+(``flow/extract.tcl``), and read the constraints again over them, since the
+port delays count from the registers' mean clock arrival. On release 2.0's
+layout the flow's slack then agreed with the sign-off's within 0.05 ns on
+399 of the 400 endpoints compared (the 100 worst of setup and of hold in
+each mode), where the router's own extraction had read them up to 0.658 ns
+optimistic
+(``make timing-correlation``; run records, Power recovery at 100 MHz). Placement keeps out of the gaps between neighbouring
 SRAMs and 20 um beyond their ends, which the wires crossing a macro row need.
 
 Placement is timing driven, then the router's slew, load and fanout repair
@@ -248,23 +257,29 @@ each at the slow corner, within the 3.5 ns insertion limit. The flow does
 not place that trunk by hand: ``flow/cts.tcl`` lets the router's tree
 builder build the whole core_clk tree with a skew bound of 0.4 ns and a
 clkbuf_16 root, and the aligned gaps give it the straight path down the
-middle. The SRAM clock pins are sinks of that tree like the registers, so
-the builder balances them at the registers' level. Leaves hold at most 14
+middle. Each SRAM clock pin is driven by a clock gate of its own, and the
+gates are sinks of that tree like the registers, so the builder balances
+through them and the macro pins come at the registers' level. Leaves hold at most 14
 sinks: leaves of 16, the fanout limit, made the tree 0.3 ns later and its
 skew twice as large at the placement estimate. The port budgets of 6.0 ns
 (east) and 7.0 ns (north) count from the mean clock arrival at the
 registers, so the insertion delay does not eat into them.
 
-The circuit table has 256 clock gates, one for each circuit's desired
-delay, and each drives that circuit's twelve registers directly. Global
-placement spreads such a row along the bit slices of the table's read
-selects, up to 760 um, and a gate then drove its row with 0.75 ns of slew
-while the whole tree came out 0.6 ns later. ``flow/place.tcl`` therefore
-gathers each gate's registers around it, at their median place, before the
-legalizer. The gates stay sinks of the core_clk tree and the builder
-balances through them, so a gate is reached about 0.4 ns ahead of the
-registers. Trees built behind the gates as well made the core_clk tree
-0.5 ns later still.
+Release 2.1 has 1,204 clock gates (Clock gating in Butare-JBM
+specification). Global placement spreads a gated group along the bit slices
+of the read selects that it feeds, up to 760 um for a desired-delay row of
+release 1.1, and a gate then drove its row with 0.75 ns of slew while the
+whole tree came out 0.6 ns later. ``flow/place.tcl`` therefore gathers each
+register gate's registers around it, at their median place, before the
+legalizer, and stands each SRAM gate just outside its macro's edge at the
+clock pin, so that the gated clock has a few microns of wire. The gates stay
+sinks of the core_clk tree and the builder balances through them, so a gate
+is reached about 0.3 to 0.4 ns ahead of its registers or macro pin. Trees
+built behind the gates made the core_clk tree 0.5 ns later still. With the
+1,184 register gates of release 2.1 the legalizer spreads the crowded groups
+over up to 95 um, so no gate drives more than eight registers: a gathered
+row of twelve reached 0.24 ns of clock slew at ss and missed the limit of
+150 ps at typical by 1.9 ps (run 48).
 
 Each lane tree starts at its lane's clock mux. In shift the mux passes
 core_clk, and the lane registers must then sit near the core registers'
@@ -392,7 +407,7 @@ mode and in the hand-off views. Release 1.0 had a lane 2 register there,
 whose path from scan_in[0] the views could not time. The floorplan check
 counts the chains once they are stitched.
 
-scan_en reaches its 10,802 pins (the 10,546 scan registers and the 256 clock
+scan_en reaches its 11,791 pins (the 10,587 scan registers and the 1,204 clock
 gates) through a tree of its own, built at stitching by splitting the pins
 into quarters by place down to groups of 16, with buf_8 above the leaves and
 buf_4 at them. Its long wires get repeaters every 250 um, none weaker than

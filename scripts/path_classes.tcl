@@ -34,6 +34,9 @@ proc path_class {start end start_clock end_clock} {
     if {![string match */* $start] || ![string match */* $end]} {
         return ports
     }
+    if {[string match *_gate.u_cell/GATE $end]} {
+        return "clock gate enables"
+    }
     if {[string match *u_macro/* $start]} {
         if {[regexp {u_ctx_arrival|u_window} $start] || [string match u_arrival_pipeline* $end]} {
             return "arrival loop (macro read)"
