@@ -3,11 +3,12 @@ Butare-JBM sign-off
 
 Butare-JBM is signed off as one flat block. The installed ``signoff``
 command judges the design, the testbench, the netlists and the routed layout
-against ``signoff/butare_jbm_100mhz.toml`` for release 2.0, the 100 MHz
-speed grade, in the functional and the scan shift mode, at the slow
+against ``signoff/butare_jbm_100mhz.toml`` for releases 2.0 and 2.1, the
+100 MHz speed grade, in the functional and the scan shift mode, at the slow
 (ss_100C_1v60) and fast (ff_n40C_1v95) corners and at the typical one. Its
 limits are the block's with core_clk at 10.0 ns in func and 10.0 ns as the
-longest set_max_delay. ``signoff/butare_jbm.toml`` holds the 75 MHz limits
+longest set_max_delay, and from release 2.1 a goal of at most 150 mW on the
+workload's power. ``signoff/butare_jbm.toml`` holds the 75 MHz limits
 of releases 1.0 to 1.2 and is kept for reference. The command does not
 measure a few targets of the specification, and the project's scripts in
 ``scripts/`` check those. The block is signed off when one run of the
@@ -19,7 +20,8 @@ Running the sign-off
 
 ``make signoff`` builds the layout from a clean checkout to GDS, runs the
 command on it and then the project's scripts. The configuration's bench
-runs the twelve runs of the testbench at 10 ns, and its faults check plants
+runs the twelve runs of the testbench at 10 ns, its extra bench the
+silences run for coverage and mutants, and its faults check plants
 the register port's test fault (``tests/faults/``), which the
 read_after_request run must catch. You can also run the parts alone from
 the project root:
@@ -99,6 +101,12 @@ Own scripts
      - four-state simulation of the RTL and of the final netlist after
        reset, with register accesses and playout requests
      - no unknown control output, every request answered
+   * - ``make sram-clock-check``
+     - ``tb/sram_clock_check.sv``
+     - every SRAM port clock against its gate's rule, and every port 0
+       write against the row that port 1 holds, in the runs workload,
+       linerate, pages, disable_walk and resets on the RTL (in CI)
+     - no clock edge outside the rule or missing, no row collision
 
 The Makefile names the final layout, DEF and netlist in ``SIGNOFF_DB``,
 ``SIGNOFF_DEF`` and ``SIGNOFF_NETLIST`` before it includes
@@ -290,6 +298,17 @@ xcheck-selftest`` does the same for the four-state check.
      - ``xcheck_unreset_netlist.v``, a gate-level stand-in with an unreset
        underrun flag, run as the final netlist is
      - pl_underrun unknown
+   * - ``power_breakdown.py``
+     - ``power_short_line.tsv``, a power table with a short line
+     - the line's field count
+   * - ``timing_correlation.py``
+     - ``correlation_empty.tsv``, a table with no endpoint
+     - no endpoints
+   * - ``sram_clock_check.sv``
+     - ``sram_gate_open.sv``, wrappers whose port 0 gate is held open, and
+       ``sram_read_row_open.sv``, wrappers whose port 1 gate opens with
+       port 1's select alone (``make sram-clock-check-selftest``)
+     - a port 0 clock without select, and a row collision
 
 CI runs both self-tests and ``make xcheck`` on every landing. They take
 about 3 s on an empty build folder.
