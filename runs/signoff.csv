@@ -20,19 +20,19 @@ butare_jbm_100mhz,bench_arrival_interval_cycles,4
 butare_jbm_100mhz,bench_playout_interval_cycles,4
 butare_jbm_100mhz,bench_playout_latency_cycles,6
 butare_jbm_100mhz,bench_words_per_cycle,1
-butare_jbm_100mhz,cell_area_um2,651372
+butare_jbm_100mhz,cell_area_um2,633560
 butare_jbm_100mhz,core_area_um2,6.10742e+06
 butare_jbm_100mhz,die_area_um2,6.21683e+06
-butare_jbm_100mhz,excepted_endpoints,9410
+butare_jbm_100mhz,excepted_endpoints,9422
 butare_jbm_100mhz,exceptions,13
-butare_jbm_100mhz,hold_slack_ns,0.096024
+butare_jbm_100mhz,hold_slack_ns,0.100703
 butare_jbm_100mhz,max_delays_ns,10
 butare_jbm_100mhz,period_ns,10
-butare_jbm_100mhz,power_mw,190.379
-butare_jbm_100mhz,setup_slack_ns,0.106834
-butare_jbm_100mhz,synth_cells,38232
-butare_jbm_100mhz,timed_endpoints,51919
-butare_jbm_100mhz,wire_length_um,3.25762e+06
+butare_jbm_100mhz,power_mw,132.575
+butare_jbm_100mhz,setup_slack_ns,0.273356
+butare_jbm_100mhz,synth_cells,34616
+butare_jbm_100mhz,timed_endpoints,53815
+butare_jbm_100mhz,wire_length_um,3.13017e+06
 butare_jbm_eco1,bench_arrival_interval_cycles,4
 butare_jbm_eco1,bench_playout_interval_cycles,4
 butare_jbm_eco1,bench_playout_latency_cycles,6
