@@ -6,8 +6,10 @@ the packets of up to 256 TDM circuits from four DDR lanes, stores their
 payload in pages of SRAM, tracks each circuit's packet delay, and plays each
 circuit out one byte per TDM frame to the mapper. It is one flat block in
 sky130hd, timed at 100 MHz on core_clk (release 2.0, the speed grade below;
-releases 1.0 to 1.2 ran at 75 MHz), with ten SRAM macros. This
-specification describes how the block works inside. The behaviour at the
+releases 1.0 to 1.2 ran at 75 MHz), with ten SRAM macros. Release 2.1 has
+the same function at the ports and clocks its SRAMs and most register groups
+through clock gates (Clock gating), to draw less power. This specification
+describes how the block works inside. The behaviour at the
 ports is given in Butare-JBM interface, and the floorplan, clock trees and
 power grid in Butare-JBM physical design.
 
