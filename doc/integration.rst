@@ -9,20 +9,29 @@ chip's scan controller, and join its supply at the ends of its met5 straps.
 The behaviour at the ports is given in Butare-JBM interface, and the rest
 of what you need to build the chip around the block is given here.
 
-Release 2.0 is a speed grade of release 1.2: core_clk runs at 100 MHz
-(10.0 ns) in the functional mode, against 75 MHz before, and nothing changes
-at the pins. The ports, their pin shapes and order, the outline, the supply
-straps and the process monitor corner are those of release 1.2, which the
-hand-off check confirms. For the chip this means:
+Release 2.1 is release 2.0 with its power recovered. Every SRAM clock pin
+and four kinds of register group are clocked through clock gates, 1,204 in
+all (Clocks). Each gate has scan_en as its test enable, so in scan shift
+every macro clock runs as in release 2.0. Nothing changes at the pins. The
+ports, their pin shapes and order, the outline, the supply straps and the
+process monitor corner are those of release 2.0, which the hand-off check
+confirms, and the abstract differs only in the pins' antenna figures, which
+follow the new routing. For the chip this means:
 
-- Drive core_clk at 10.0 ns. Scan shift stays at 25 MHz, and the lane
-  clocks at 62.5 MHz DDR.
+- Power on the workload falls from 190.4 to 132.6 mW, and the block's
+  static drop from 0.55% to 0.39% of each rail (Power).
+- The clock tree was built anew, and the mean core_clk arrival at the
+  registers is about 0.43 ns earlier at ss than in release 2.0. Balance the
+  chip's clock tree to the figures under Pins and port timing.
+
+Release 2.0 is the speed grade of release 1.2, and release 2.1 keeps its
+clocks, budgets and resets:
+
+- Drive core_clk at 10.0 ns (100 MHz) in the functional mode. Scan shift
+  stays at 25 MHz, and the lane clocks at 62.5 MHz DDR.
 - The port budgets keep their 6.0 ns east and 7.0 ns north outside the
   block, and the scan ports take half the period, 5.0 ns, in the functional
-  mode. The block's registers now have 4.0 and 3.0 ns of the period, so the
-  least slack at its ports is smaller (tables below).
-- Power on the workload rises from 164.5 to 190.4 mW, and the block's
-  static drop from 0.49% to 0.55% of each rail (Power).
+  mode. The block's registers have 4.0 and 3.0 ns of the period.
 - core_rst_n must stay asserted for at least six core cycles with core_clk
   running and pl_req low (Resets).
 
@@ -203,13 +212,14 @@ fail. Both run each session with four threads.
 What was run
 ~~~~~~~~~~~~
 
-``make lane-table``, ``make handoff`` and ``make handoff-check`` ran on
-release 2.0's layout of run 44 with the parasitics of that run's sign-off.
-Every view was written and every check passed.
-``make handoff-selftest`` ran on the views of run 44, and each of its bad
-inputs failed on its expected item.
+``make handoff`` and ``make handoff-check`` ran on release 2.1's layout of
+run 51, in a clean checkout of commit e8b892a, with the parasitics of run
+51's sign-off. That commit holds the lane table that run 51's ``make
+lane-table`` wrote. Every view was written and every check passed. ``make
+handoff-selftest`` ran on the same views, and each of its bad inputs failed
+on its expected item.
 
-.. list-table:: Results on release 2.0's layout (run 44)
+.. list-table:: Results on release 2.1's layout (run 51, ``make handoff-check``)
    :header-rows: 1
 
    * - Check
@@ -218,25 +228,23 @@ inputs failed on its expected item.
      - 144 ports in every view, inside 2783.92 x 2233.12 um, corner clear,
        pin order kept
    * - Abstract and netlist
-     - 233 masters for 60,547 instances, each with a layout and a timing
+     - 229 masters for 56,657 instances, each with a layout and a timing
        view, and 144 ports matched
    * - Timing views in the wrapper
-     - PASS. 135 of 135 ports at each corner lie within 0.007 ns of flat
-       timing. The least setup slack in the views is 0.586 ns at ss, 1.625 ns
-       at tt and 1.968 ns at ff.
+     - PASS. 135 of 135 ports at each corner lie within 0.004 ns of flat
+       timing. The least setup slack in the views is 0.734 ns at ss, 1.699 ns
+       at tt and 2.015 ns at ff.
    * - Netlist, parasitics and constraints, functional
-     - setup 0.107 ns at ss, hold 0.096 ns at ff, equal to the layout's
+     - setup 0.273 ns at ss, equal to the layout's, and hold 0.101 ns at ff
    * - Netlist, parasitics and constraints, scan shift
-     - setup 0.699 ns at ss, hold 0.090 ns at ff, equal to the layout's
+     - setup 0.304 ns at ss, equal to the layout's, and hold 0.137 ns at ff
 
-The miss of release 1.0 at scan_in[0] is closed. Chain 0 then started at a
-lane 2 register. The block bounded the path from scan_in[0] to it by the
-set_max_delay of one core period to rx_lclk2, which the timing view does not
-carry, so the view read 5.855 ns of setup slack against 1.916 ns in flat
-timing at ss. Chain 0 now starts at a core_clk register
-(``u_burst_fifo.g_entry[22].word[26]`` on this layout), and scan_in[0] is an
-ordinary core_clk input in the views as in the block's constraints. The
-views therefore give usable figures at every scan input.
+Chain 0 starts at a core_clk register
+(``u_burst_fifo.g_entry[26].g_slice[3].bits[4]`` on this layout), so
+scan_in[0] is an ordinary core_clk input in the views as in the block's
+constraints, and the views give usable figures at every scan input. In
+release 1.0 chain 0 started at a lane 2 register, and the views overstated
+the slack at scan_in[0].
 
 The views still model only the functional mode, in which scan_en is held at
 0. Time the scan ports at the chip level in scan shift with the netlist, the
@@ -329,26 +337,27 @@ lane clock at the block's pins, so the chip's routing of a lane must keep
 its data and clock within that window of each other. The lanes may arrive
 up to one lane cycle apart.
 
-.. list-table:: Mean core_clk arrival at the registers (ns, run 44, ``make handoff``)
+.. list-table:: Mean core_clk arrival at the registers (ns, run 51, ``make handoff`` on run 51's layout)
    :header-rows: 1
 
    * - Corner
      - From an ideal edge at the pin
      - Insertion range in the timing view, ideal edge
    * - ss_100C_1v60
-     - 3.033 (3.293 with the constraints' buf_2 driver)
-     - 2.836 to 3.232
+     - 2.599 (2.869 with the constraints' buf_2 driver)
+     - 2.414 to 2.848
    * - tt_025C_1v80
-     - 1.714
-     - 1.607 to 1.810
+     - 1.480
+     - 1.381 to 1.609
    * - ff_n40C_1v95
-     - 1.159
-     - 1.084 to 1.228
+     - 1.012
+     - 0.947 to 1.084
 
-At ss with an ideal edge, for example, an east input must therefore arrive
-within 9.03 ns of the core_clk edge at the block's pin.
+Release 2.0 had 3.033 ns at ss from an ideal edge. At ss with an ideal
+edge, for example, an east input must now arrive within 8.60 ns of the
+core_clk edge at the block's pin.
 
-.. list-table:: Least slack at the ports with the block's constraints and derates, ideal clock edges (ns, run 44, ``make handoff-check``)
+.. list-table:: Least slack at the ports with the block's constraints and derates, ideal clock edges (ns, run 51, ``make handoff-check`` on run 51's layout)
    :header-rows: 1
 
    * - Ports
@@ -357,47 +366,47 @@ within 9.03 ns of the core_clk edge at the block's pin.
      - Setup, ff
      - Hold, ff
    * - Lane inputs
-     - 2.365
-     - 1.163
-     - 2.175
-     - 1.873
+     - 2.501
+     - 1.198
+     - 2.188
+     - 1.903
    * - East inputs
-     - 0.392
-     - 0.796
-     - 2.481
-     - 0.244
+     - 0.673
+     - 0.785
+     - 2.589
+     - 0.195
    * - East outputs
-     - 2.281
-     - 0.782
-     - 3.141
-     - 0.225
+     - 2.227
+     - 0.569
+     - 3.125
+     - 0.158
    * - North inputs
-     - 0.219
-     - 0.405
-     - 1.832
-     - 0.085
+     - 0.413
+     - 0.666
+     - 1.894
+     - 0.205
    * - North outputs
-     - 1.078
-     - 0.550
-     - 2.103
-     - 0.134
+     - 1.016
+     - 0.686
+     - 2.079
+     - 0.189
    * - Scan inputs, functional
-     - 0.987
-     - 0.965
-     - 3.412
-     - 0.268
+     - 0.663
+     - 1.420
+     - 3.250
+     - 0.428
    * - Scan outputs, functional
-     - 0.628
-     - 1.783
-     - 3.241
+     - 0.742
+     - 1.751
+     - 3.248
      - 0.581
    * - Resets
-     - 5.451
+     - 5.849
      - not checked
-     - 8.402
+     - 8.536
      - not checked
 
-.. list-table:: Least slack at the ports without derates, as the timing views give it (ns, run 44, ``make handoff-check``)
+.. list-table:: Least slack at the ports without derates, as the timing views give it (ns, run 51, ``make handoff-check`` on run 51's layout)
    :header-rows: 1
 
    * - Ports
@@ -406,40 +415,40 @@ within 9.03 ns of the core_clk edge at the block's pin.
      - Setup, ff
      - Hold, ff
    * - Lane inputs
-     - 2.428
-     - 1.261
-     - 2.198
-     - 1.909
+     - 2.605
+     - 1.294
+     - 2.221
+     - 1.940
    * - East inputs
-     - 0.798
-     - 1.138
-     - 2.635
-     - 0.376
+     - 1.031
+     - 1.086
+     - 2.726
+     - 0.310
    * - East outputs
-     - 2.406
-     - 0.894
-     - 3.198
-     - 0.279
+     - 2.467
+     - 0.791
+     - 3.214
+     - 0.243
    * - North inputs
-     - 0.586
-     - 0.722
-     - 1.968
-     - 0.206
+     - 0.734
+     - 0.954
+     - 2.015
+     - 0.320
    * - North outputs
-     - 1.338
-     - 0.787
-     - 2.199
-     - 0.223
+     - 1.240
+     - 0.887
+     - 2.160
+     - 0.265
    * - Scan inputs, functional
-     - 1.417
-     - 1.319
-     - 3.571
-     - 0.402
+     - 1.077
+     - 1.739
+     - 3.404
+     - 0.550
    * - Scan outputs, functional
-     - 1.003
-     - 1.947
-     - 3.377
-     - 0.654
+     - 1.098
+     - 2.038
+     - 3.378
+     - 0.688
 
 The scan input row includes scan_in[0], which the views of release 1.0
 overstated (Trying the views).
@@ -473,16 +482,52 @@ Gray pointers or a reset synchronizer, and is bounded to one core period. In sca
 test_mode switches every lane register onto core_clk, and the lane clocks
 are not used.
 
-The circuit table contains 256 clock gates (sdlclkp_4), one for each
-circuit's 12-bit desired delay. Each gate is a sink of the core_clk tree and
-drives a row of 12 registers placed around it. It opens only in the cycle in
-which its circuit's delay is written. The gated registers are counted in the
-figures below. In run 44 the latest register at ss in both modes is a
-gated one, a circuit's desired delay register
-(``u_circuit_table.g_circuit[176].desired_row[4]``). The gates need nothing
-from the chip beyond scan_en (Scan).
+Every SRAM clock pin and four kinds of register group are clocked through
+gates of their own, 1,204 in all (Butare-JBM specification, Clock gating).
+Release 2.0 had only the 256 gates of the circuit table's desired delays,
+one for each circuit's 12 bits. Each gate is a sink of the core_clk tree.
+The SRAM gates stand beside their clock pins, and the registers of a group
+are placed around their gate.
 
-.. list-table:: Clock trees at ss (run 44, the project's clock script)
+.. list-table:: Clock gates (run 51's netlist)
+   :header-rows: 1
+
+   * - Gates
+     - Count
+     - Each clocks
+     - Opens in each cycle of
+   * - SRAM ports
+     - 20
+     - one macro clock pin
+     - its port's chip select, and on port 1 also every port 0 write
+   * - Circuit lengths
+     - 256
+     - 5 registers
+     - a configuration write to the circuit
+   * - Desired delays
+     - 512
+     - 6 registers, two gates for each circuit
+     - a write of the circuit's desired delay
+   * - Silence counts
+     - 256
+     - 3 registers
+     - a context write of the circuit, or a change of sub-window while the
+       count is below four
+   * - Burst FIFO entries
+     - 160
+     - 8 registers, four gates for each entry
+     - the parser's write to the entry
+
+The gates are sdlclkp_4 cells, except the 20 SRAM gates and 92 of the
+silence count gates, which are sdlclkp_1 in run 51's netlist. The gated
+registers and SRAM pins are counted in the figures below. In run 51 the
+latest clock pin at ss in the functional mode is an SRAM clock pin behind
+its gate (``u_window0.u_macro/clk1``, 3.030 ns). In scan shift it is a lane
+register, which core_clk reaches through its lane clock mux
+(``g_lane[1].u_fifo.entries[2][3]``, 3.067 ns). The gates need nothing from
+the chip beyond scan_en (Scan).
+
+.. list-table:: Clock trees at ss (run 51, the project's clock script)
    :header-rows: 1
 
    * - Clock
@@ -490,16 +535,16 @@ from the chip beyond scan_en (Scan).
      - Skew (ns)
      - Limits (ns)
    * - core_clk
-     - 3.432 at a register clock pin, mean 3.29 at the registers
-     - 0.335
+     - 3.030 at an SRAM clock pin, mean 2.87 at the registers
+     - 0.345
      - 3.5 and 0.7
    * - rx_lclk0 to rx_lclk3
-     - at most 1.701
-     - at most 0.230
+     - at most 1.695
+     - at most 0.203
      - 3.0 and 0.5
    * - core_clk in scan shift, lane registers included
-     - 3.432
-     - 0.535
+     - 3.067
+     - 0.383
      - 3.5 and 0.7
 
 Every clock meets its limits in both modes, at ff as well.
@@ -545,13 +590,14 @@ runs at 25 MHz and every reset synchronizer takes core_rst_n, so you must
 hold core_rst_n high while shifting. In functional operation both must be 0, and
 test_mode is static.
 
-scan_en reaches 10,811 pins inside the block: the scan enables of the
-10,587 registers and the test enables of the circuit table's 256 clock
-gates. While scan_en is 1 every gate is open, so the chains shift through the
-gated registers as through the others. With scan_en at 0, in capture as in
-functional operation, each gate follows its own enable.
+scan_en reaches 11,791 pins inside the block in run 51's netlist: the scan
+enables of the 10,587 registers and the test enables of the 1,204 clock
+gates. While scan_en is 1 every gate is open, so the chains shift through
+the gated registers as through the others, and every SRAM clock pin runs.
+With scan_en at 0, in capture as in functional operation, each gate follows
+its own enable.
 
-.. list-table:: Chains (run 44, scan shift script)
+.. list-table:: Chains (run 51, scan shift script)
    :header-rows: 1
 
    * - Chain
@@ -569,13 +615,13 @@ functional operation, each gate follows its own enable.
 
 Chain 0 starts with a rising-edge core_clk register, followed by the
 falling-edge lane registers, which hand each bit on half a cycle later, so
-it shifts in one cycle fewer than its length. Release 2.0 adds 32 registers,
-one byte beside each payload bank, so the chains are about four registers
-longer than in release 1.2. In scan shift the scan ports have half the 40 ns
+it shifts in one cycle fewer than its length. The clock gates add no
+register, so the chains have the lengths of release 2.0, and their order
+follows the new placement. In scan shift the scan ports have half the 40 ns
 period as input and output delay against the mean core_clk arrival, and the
 lane pins are not timed.
 
-.. list-table:: Scan shift timing (run 44)
+.. list-table:: Scan shift timing (run 51, the sign-off command)
    :header-rows: 1
 
    * - Figure
@@ -583,9 +629,13 @@ lane pins are not timed.
    * - Input and output delay of scan_in and scan_out
      - 20.0 ns max, 0 ns min
    * - Setup slack at ss, recovery from core_rst_n within 10.0 ns included
-     - 0.700 ns
+     - 0.307 ns
    * - Hold slack at ff
-     - 0.105 ns
+     - 0.137 ns
+
+The least setup slack in scan shift, against 0.700 ns in release 2.0, is
+the recovery of core_rst_n at the register port's read data
+(``u_register_port.cfg_rdata[22]``).
 
 Process monitor corner
 ----------------------
@@ -611,7 +661,7 @@ the full width, and ``signoff/butare_jbm.sources.toml``, written by
 ``flow/power_sources.py``, lists the feed points that the sign-off drop
 analysis used.
 
-.. list-table:: Supply (run 44, the final sign-off run)
+.. list-table:: Supply (run 51, the sign-off run)
    :header-rows: 1
 
    * - Figure
@@ -619,27 +669,31 @@ analysis used.
    * - met5 straps
      - 40 VDD and 41 VSS
    * - Static drop of the block, each rail
-     - at most 0.55% (9.8 mV) of the 3% limit
+     - at most 0.39% (7.1 mV, on VSS) of the 3% limit, 0.37% (6.6 mV) on
+       VDD
    * - Left for the chip grid
-     - 2.45% (44 mV) of each rail
+     - 2.61% (47 mV) of each rail
    * - Power on the workload run at 10 ns, functional mode at tt
-     - 190.4 mW
+     - 132.6 mW (190.4 mW in release 2.0)
+   * - of which SRAMs
+     - 90.5 mW, of which 85.0 mW are the fixed figures of the ten SRAMs and
+       5.5 mW their clock pins
    * - of which registers
-     - 32.2 mW
-   * - of which clock tree
-     - 22.5 mW
+     - 17.6 mW
+   * - of which clock tree and gates
+     - 20.0 mW, of which 3.3 mW in the 1,204 gates
    * - of which other logic
-     - 3.7 mW
-   * - of which SRAMs, the rest
-     - 132.0 mW
+     - 4.4 mW
 
-The power comes from the testbench's sustained workload run at line rate,
-with its activity taken without cell delays, so glitch power is left out.
-The SRAM power rests on their typical-only views and is an estimate, as is
-the drop analysis, which takes 10 mW for each 512x32 and 7 mW for each
-256x32 SRAM. The drop limit of 3% is shared between the block and the chip,
-since their drops add, so the chip grid must keep its own drop to the
-feed points within the 2.45% that the block leaves.
+The power comes from the testbench's sustained workload run, with its
+activity taken without cell delays, so glitch power is left out. It was
+measured in the functional mode only. In scan shift every gate is open, so
+the gates save nothing there. The SRAM power rests on their typical-only
+views and is an estimate, as is the drop analysis, which takes 10 mW for
+each 512x32 and 7 mW for each 256x32 SRAM whatever it does. The drop limit
+of 3% is shared between the block and the chip, since their drops add, so
+the chip grid must keep its own drop to the feed points within the 2.61%
+that the block leaves.
 
 Page budget
 -----------

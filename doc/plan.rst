@@ -748,7 +748,8 @@ Clock gating
 ------------
 
 Every SRAM clock pin and four kinds of register group are clocked through a
-clock_gate (sdlclkp_4) of their own. A gate passes the core_clk edge that
+clock_gate of their own (sdlclkp_4, which the layout's repair may size down
+where a gate drives a single pin or a few registers). A gate passes the core_clk edge that
 ends a cycle in which its enable is asserted, and scan_en on its test enable
 opens it in scan shift. Each enable is formed from registers that core_rst_n
 clears, or is held at 0 by such a register, so no gate's latch is unknown

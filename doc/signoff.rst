@@ -150,8 +150,8 @@ layout, and otherwise extracts them with the PDK's maximum (ss) or minimum
 (ff) RC rules. A layout without routing only gets placement estimates, and
 both timing scripts then fail. The insertion of a clock is the latest
 arrival at any of its register and macro clock pins, and its skew is the
-spread of those arrivals. The clock pins of the circuit table's 256 clock
-gates are not counted, and the arrival at a gated register includes its
+spread of those arrivals. The clock pins of the 1,204 clock gates are not
+counted, and the arrival at a gated register or SRAM clock pin includes its
 gate. The arrivals are taken without the 5% derates, because the skew judges
 the tree's balance and the command's timing already derates every path.
 
@@ -175,20 +175,20 @@ The command's skew figure
 The sign-off command also reports one ``clock_skew_ns`` figure in
 ``report.json``, the largest spread of arrivals at register clock pins over
 every clock, mode and corner. It does not judge it against a limit. In run
-44 it reads 0.536 ns.
+51 it reads 0.382 ns, and in run 44 it read 0.536 ns.
 
 The project's clock script reads core_clk in shift mode at ss, with the
-same parasitics, as 0.535 ns of skew, from a lane 2 capture register
-(``g_lane[2].u_capture.fall_start``, 2.896 ns) to a gated register of the
-circuit table (``u_circuit_table.g_circuit[176].desired_row[4]``, 3.432 ns),
-within the limits of 0.7 ns and 3.5 ns. The two figures agree within 1 ps.
-The script also counts the 20 SRAM clock pins (10,607 pins against the
-command's 10,587 registers). In the functional mode the lane registers are
-on their own clocks, and the script reads 0.335 ns of skew on core_clk at
-ss, from a north port register (``u_register_port.write_data[12]``,
-3.096 ns) to the same gated register. The larger shift figure therefore
-comes from the lane trees, which core_clk reaches through the lane clock
-muxes.
+same parasitics, as 0.383 ns of skew in run 51, from a playout engine
+register (``u_playout_engine.bank2_byte_4[3]``, 2.684 ns) to a lane 1 FIFO
+entry (``g_lane[1].u_fifo.entries[2][3]``, 3.067 ns), within the limits of
+0.7 ns and 3.5 ns. The two figures agree within 1 ps. The script also
+counts the 20 SRAM clock pins (10,607 pins against the command's 10,587
+registers). In the functional mode the lane registers are on their own
+clocks, and the script reads 0.345 ns of skew on core_clk at ss, from the
+same playout register to u_window0's port 1 clock pin (3.030 ns), behind its
+gate. In run 44 the shift figure was 0.535 ns, from a lane 2 capture
+register to a gated desired-delay register, since core_clk reaches the
+lane trees through the lane clock muxes.
 
 Lane table
 ~~~~~~~~~~
@@ -316,28 +316,34 @@ about 3 s on an empty build folder.
 What was run
 ------------
 
-The last whole run is run 44 of ``runs/runs.csv``. ``make signoff
+The last whole run is run 51 of ``runs/runs.csv``. ``make signoff
 SIGNOFF_ARGS=--record`` built the layout from a clean checkout of commit
-a741ea0 with an empty build folder, in a checkout that could see the
+7973091 with an empty build folder, in a checkout that could see the
 project's lock. The command ended in SIGNOFF PASS under
 ``signoff/butare_jbm_100mhz.toml`` with 30 checks passed, the lock compared,
 and frozen, rebuilt, levels and record not applicable, since that run wrote
-the record. Run 45, the release run on the same layout at commit ff6cbae,
-which holds the record, ended in SIGNOFF PASS with the release bars, 31
-checks passed, the lock compared and the recorded figures within their
-bounds.
+the record. The goals check passed with power_mw at 132.58 mW against at
+most 150.
+Run 52, the release run on the same layout at commit e8b892a, which holds the record, RELEASE_RESULT.
 
-Setup slack at ss is 0.107 ns in func and 0.700 ns in shift, and hold slack
-at ff 0.096 ns in func and 0.105 ns in shift. DRC and LVS passed with the
+Setup slack at ss is 0.273 ns in func and 0.307 ns in shift, and hold slack
+at ff 0.101 ns in func and 0.137 ns in shift. DRC and LVS passed with the
 SRAMs as black boxes, and metal density was not checked. The rtl check
-passed with two of its 32,384 compare points
-(``u_arrival_pipeline.expected_product[9]`` and ``slot_product[9]``)
-resting on 20,000 random cycles rather than a proof. The equiv and rtl
-checks compare with scan_en at 0 and leave the scan outputs out, which the
-scan shift script covers. The scripts then ran on the same layout with that
-run's parasitics, the scan shift and the four-state check on its final
-netlist. Every script passed, and the pending list was empty. The
-self-tests are not part of ``make signoff`` and ran in CI.
+passed with one of its 32,404 compare points
+(``u_arrival_pipeline.expected_product[9]``) resting on 20,000 random
+cycles rather than a proof. The equiv and rtl checks compare with scan_en at
+0 and leave the scan outputs out, which the scan shift script covers. The
+mutants check caught 30 of 30 and 20 of 20 in control with the silences run,
+and 96.7% and 95.0% with the twelve runs alone, which is what binds at a
+release. It set mutant 23, which holds u_link's port 1 select on and so its
+gate open, aside by its rule for a RAM's idle pins, without proof. The SRAM
+clock check fails on a gate held open (Self-test).
+
+The scripts then ran on the same layout with that run's parasitics, the
+scan shift and the four-state check on its final netlist. Every script
+passed, and the pending list was empty. The SRAM clock check runs on the
+RTL and is not part of ``make signoff``. It passed in CI, as did the
+self-tests.
 
 .. list-table::
    :header-rows: 1
@@ -349,19 +355,19 @@ self-tests are not part of ``make signoff`` and ran in CI.
        1,324 flops and chain 7 has 1,319. Chain 0 starts with a rising-edge
        core_clk register, then the 20 falling-edge lane registers, and
        shifts in 1,323 cycles. Every bit arrived intact with rx_rst_n high
-       and with it low.
+       and with it low, in 3,160 shift cycles at 40 ns.
    * - clock skew and insertion
-     - PASS. In the functional mode core_clk has 0.335 ns of skew and
-       3.432 ns of insertion at ss, and 0.129 ns and 1.308 ns at ff. In
-       shift mode it has 0.535 ns and 3.432 ns at ss, and 0.304 ns and
-       1.308 ns at ff. The lane clocks have at most 0.230 ns of skew and
-       1.701 ns of insertion.
+     - PASS. In the functional mode core_clk has 0.345 ns of skew and
+       3.030 ns of insertion at ss, and 0.118 ns and 1.163 ns at ff. In
+       shift mode it has 0.383 ns and 3.067 ns at ss, and 0.193 ns and
+       1.163 ns at ff. The lane clocks have at most 0.203 ns of skew and
+       1.695 ns of insertion.
    * - lane table
-     - PASS. The least setup slack is 2.159 ns (lane 0) and the least hold
-       slack 1.170 ns (lane 2) over all lanes, registers and both corners.
+     - PASS. The least setup slack is 2.178 ns (lane 1) and the least hold
+       slack 1.223 ns (lane 2) over all lanes, registers and both corners.
    * - outline
      - PASS. The die is 2783.92 x 2233.12 um as fixed at RTL freeze, the
-       core is 1.249:1 and the floorplan uses 45.81% of the core against
+       core is 1.249:1 and the floorplan uses 45.62% of the core against
        46%.
    * - four-state check
      - PASS on the RTL and on the final netlist. No control output was
@@ -375,20 +381,24 @@ The clock script printed:
    ========  =====  ============  =====  =========  =====  ==============  =====  ======
    Clock     Mode   Corner        Pins   Skew (ns)  Limit  Insertion (ns)  Limit  Result
    ========  =====  ============  =====  =========  =====  ==============  =====  ======
-   core_clk  func   ss_100C_1v60  10159  0.335      0.7    3.432           3.5    pass
-   rx_lclk0  func   ss_100C_1v60  112    0.159      0.5    1.577           3.0    pass
-   rx_lclk1  func   ss_100C_1v60  112    0.174      0.5    1.344           3.0    pass
-   rx_lclk2  func   ss_100C_1v60  112    0.082      0.5    1.701           3.0    pass
-   rx_lclk3  func   ss_100C_1v60  112    0.230      0.5    1.483           3.0    pass
-   core_clk  func   ff_n40C_1v95  10159  0.129      0.7    1.308           3.5    pass
-   rx_lclk0  func   ff_n40C_1v95  112    0.040      0.5    0.543           3.0    pass
-   rx_lclk1  func   ff_n40C_1v95  112    0.034      0.5    0.448           3.0    pass
-   rx_lclk2  func   ff_n40C_1v95  112    0.118      0.5    0.638           3.0    pass
-   rx_lclk3  func   ff_n40C_1v95  112    0.023      0.5    0.500           3.0    pass
-   core_clk  shift  ss_100C_1v60  10607  0.535      0.7    3.432           3.5    pass
-   core_clk  shift  ff_n40C_1v95  10607  0.304      0.7    1.308           3.5    pass
+   core_clk  func   ss_100C_1v60  10159  0.345      0.7    3.030           3.5    pass
+   rx_lclk0  func   ss_100C_1v60  112    0.203      0.5    1.583           3.0    pass
+   rx_lclk1  func   ss_100C_1v60  112    0.037      0.5    1.695           3.0    pass
+   rx_lclk2  func   ss_100C_1v60  112    0.196      0.5    1.636           3.0    pass
+   rx_lclk3  func   ss_100C_1v60  112    0.176      0.5    1.565           3.0    pass
+   core_clk  func   ff_n40C_1v95  10159  0.118      0.7    1.163           3.5    pass
+   rx_lclk0  func   ff_n40C_1v95  112    0.036      0.5    0.540           3.0    pass
+   rx_lclk1  func   ff_n40C_1v95  112    0.107      0.5    0.633           3.0    pass
+   rx_lclk2  func   ff_n40C_1v95  112    0.039      0.5    0.565           3.0    pass
+   rx_lclk3  func   ff_n40C_1v95  112    0.025      0.5    0.526           3.0    pass
+   core_clk  shift  ss_100C_1v60  10607  0.383      0.7    3.067           3.5    pass
+   core_clk  shift  ff_n40C_1v95  10607  0.193      0.7    1.163           3.5    pass
    ========  =====  ============  =====  =========  =====  ==============  =====  ======
 
-The records of runs 33 and 31 (``runs/12_eco1.rst``,
-``runs/11_release_1_1.rst``) give the same scripts' figures for releases
-1.2 and 1.1 at 75 MHz.
+In the functional mode the latest core_clk pin at ss is an SRAM clock pin
+behind its gate (``u_window0.u_macro/clk1``), and in shift a lane 1
+register that core_clk reaches through the lane clock mux
+(``g_lane[1].u_fifo.entries[2][3]``). The run record Power recovery at
+100 MHz (release 2.1), Sign-off, sets these figures against release 2.0's
+run 44, and the records Functional ECO 1 (release 1.2) and Release 1.1 give
+them for releases 1.2 and 1.1 at 75 MHz.
