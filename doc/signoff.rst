@@ -323,8 +323,10 @@ project's lock. The command ended in SIGNOFF PASS under
 ``signoff/butare_jbm_100mhz.toml`` with 30 checks passed, the lock compared,
 and frozen, rebuilt, levels and record not applicable, since that run wrote
 the record. The goals check passed with power_mw at 132.58 mW against at
-most 150.
-Run 52, the release run on the same layout at commit e8b892a, which holds the record, RELEASE_RESULT.
+most 150. Run 52, the release run on the same layout at commit e8b892a,
+which holds the record, ended in SIGNOFF PASS with the release bars, 31
+checks passed, the lock compared and the recorded figures within their
+bounds.
 
 Setup slack at ss is 0.273 ns in func and 0.307 ns in shift, and hold slack
 at ff 0.101 ns in func and 0.137 ns in shift. DRC and LVS passed with the

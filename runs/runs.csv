@@ -44,3 +44,10 @@ run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,r
 43,8547a6c,full sign-off from a clean checkout (commit 6648c33; stopped during DRC; recovery in shift -0.271 ns at 33 registers),-0.271,-5.317,0.100,,,,runs/14_speed_grade_closure.rst
 44,8547a6c,full sign-off from a clean checkout (commit a741ea0): SIGNOFF PASS under butare_jbm_100mhz and every own script passing,0.107,0.000,0.096,,0,651372,runs/14_speed_grade_closure.rst
 45,8547a6c,release run (signoff run --release) on the layout of run 44 at commit ff6cbae: SIGNOFF PASS,0.107,0.000,0.096,,0,651372,runs/14_speed_grade_closure.rst
+46,8547a6c,goals of the release 2.1 limits on run 44's layout (signoff --only power and goals at 3c566b1): power 190.38 mW against at most 150 fails,0.107,0.000,0.096,,0,651372,runs/15_power_recovery.rst
+47,dcb6b35,trial of the 20 SRAM clock gates alone on release 2.0's RTL to detailed route: 149.73 mW (flow's own extraction),0.120,0.000,0.107,,0,,runs/15_power_recovery.rst
+48,90894a8,trial of the SRAM and register group gates to detailed route (flow dcb6b35): 130.97 mW; one desired row's clock slew 151.86 ps at tt against 150,0.293,0.000,0.121,789,0,,runs/15_power_recovery.rst
+49,90894a8,run 48's layout rebuilt with the routed stages' OpenRCX extraction (commit 17512a0): the flow read +0.293 / +0.121 ns where the command read +0.293 / +0.121 ns on run 48,0.293,0.000,0.121,789,0,,runs/15_power_recovery.rst
+50,45e0f84,detailed route with gates of at most eight registers and port 1 opened at port 0 writes (flow e1b1ec4),0.273,0.000,0.101,377,0,,runs/15_power_recovery.rst
+51,45e0f84,full sign-off from a clean checkout (commit 7973091): SIGNOFF PASS under butare_jbm_100mhz with the 150 mW goal (132.58 mW) and every own script passing,0.273,0.000,0.101,377,0,633560,runs/15_power_recovery.rst
+52,45e0f84,release run (signoff run --release) on the layout of run 51 at commit e8b892a: SIGNOFF PASS,0.273,0.000,0.101,,0,633560,runs/15_power_recovery.rst
