@@ -180,8 +180,8 @@ Closed:
   checks, the flow through placement at 10 ns with its own stops,
   equivalence of the placed netlist, the early sign-off run, the floorplan
   check with its bad cases, the own scripts' self-tests, the four-state
-  check and the SRAM clock check with its bad wrappers (919 s on a clean
-  clone of f6b5a5a).
+  check and the SRAM clock check with its bad wrappers (835 s on a clean
+  clone of 0463770 with an empty HOME, 19 steps passed).
 - The hand-off views of run 51's layout (`make handoff`), tried in new
   sessions by `make handoff-check`, which also fails on each of its bad
   inputs (`make handoff-selftest`), and the integration notes for release
