@@ -535,7 +535,8 @@ writes.
    * - 0x000
      - ID
      - RO
-     - 0x4A424D01
+     - 0x4A424D01: [31:8] 0x4A424D, the design, and [7:0] 0x01, the
+       revision, which a metal-only fix may change
    * - 0x001
      - CONTROL
      - RW
@@ -755,4 +756,6 @@ Scan
 For scan shift you drive test_mode and scan_en to 1 and run core_clk at
 25 MHz. Every register, the lane registers included, is then clocked by
 core_clk, and each reset synchronizer takes core_rst_n. There are eight chains, scan_in[i] to
-scan_out[i].
+scan_out[i]. A bit driven on scan_in[i] appears on scan_out[i] after exactly as
+many core_clk cycles as chain i has registers, and the hand-off gives each
+chain's length and register order (Butare-JBM integration notes).
