@@ -49,7 +49,7 @@ $(FLOW_DIR)/sums/pdn.sum: flow/pdn.tcl flow/checks.tcl flow/common.tcl flow/sett
 	$(call content_sum,)
 $(FLOW_DIR)/sums/scan.sum: flow/scan_swap.tcl flow/common.tcl flow/settings.tcl FORCE
 	$(call content_sum,)
-$(FLOW_DIR)/sums/place.sum: flow/place.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/sums/place.sum: flow/place.tcl flow/spares.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(call content_sum,)
 $(FLOW_DIR)/sums/cts.sum: flow/cts.tcl flow/checks.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(call content_sum,)
@@ -260,12 +260,21 @@ SIGNOFF_NETLIST := $(FLOW_DIR)/11_final.v
 SCAN_NETLIST := $(FLOW_DIR)/11_final.v
 -include scripts/scripts.mk
 
-# Build the layout to GDS, then run the sign-off command and every own script on it, each even after the other fails.
-# SIGNOFF_ARGS passes options to the sign-off command, for example --record.
+# Build the layout to GDS, then run the sign-off command under each set of limits and every own script on it, each
+# even after another fails. The speed grade's limits and the block's own judge the one layout, side by side, each
+# run logged in build/; SIGNOFF_ARGS passes options to the sign-off command, for example --record.
 SIGNOFF_ARGS ?=
+SIGNOFF_NAMES := butare_jbm_100mhz butare_jbm
 signoff: $(GDS) $(FLOW_DIR)/6_stitch.def
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	runs=""; \
+	for name in $(SIGNOFF_NAMES); do \
+		signoff run signoff/$$name.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff-$$name.log 2>&1 & runs="$$runs $$!:$$name"; \
+	done; \
+	for run in $$runs; do \
+		wait $${run%%:*} || status=1; \
+		echo "$${run#*:}: $$(tail -1 $(BUILD)/signoff-$${run#*:}.log)"; \
+	done; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 

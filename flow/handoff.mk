@@ -16,7 +16,7 @@ KIT_LIB_DIR := $(KIT)/sky130_fd_sc_hd/lib
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, butare_jbm.gds butare_jbm.lef butare_jbm.v butare_jbm_pins.toml \
-	lane_table.rst $(foreach corner,$(HANDOFF_CORNERS),butare_jbm_$(corner).lib butare_jbm_$(corner).spef) \
+	butare_jbm_scan_chains.txt lane_table.rst $(foreach corner,$(HANDOFF_CORNERS),butare_jbm_$(corner).lib butare_jbm_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),butare_jbm_$(mode).sdc))
 HANDOFF_LAYOUT := $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_DIR)/$(corner).spef)
 HANDOFF_RUN = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) $(PNR_RUN)
@@ -84,6 +84,14 @@ $(HANDOFF_DIR)/butare_jbm_pins.toml: $(HANDOFF_WORK)/layout.sum flow/pin_order.p
 $(HANDOFF_DIR)/lane_table.rst: runs/lane_table.rst
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The chain order comes from a passing make scan-shift on the final netlist, and must be newer than that netlist.
+SCAN_CHAINS := $(SCRIPTS_DIR)/scan/chains.txt
+$(HANDOFF_DIR)/butare_jbm_scan_chains.txt: $(HANDOFF_WORK)/layout.sum $(wildcard $(SCAN_CHAINS))
+	@mkdir -p $(@D)
+	@test -f $(SCAN_CHAINS) || { echo "handoff: $(SCAN_CHAINS) is missing; run make scan-shift first"; exit 1; }
+	@test $(SCAN_CHAINS) -nt $(SCAN_NETLIST) || { echo "handoff: $(SCAN_CHAINS) is older than $(SCAN_NETLIST); run make scan-shift again"; exit 1; }
+	cp $(SCAN_CHAINS) $@
 
 $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $^) > SHA256SUMS
