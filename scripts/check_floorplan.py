@@ -187,10 +187,14 @@ if args.start:
         sizes[comp["master"]][0] * sizes[comp["master"]][1] for comp in start.components.values()
         if comp["master"] in sizes and "tapvpwrvgnd" not in comp["master"]))
     core_area = (start_core[2] - start_core[0]) * (start_core[3] - start_core[1])
-    utilization = area / core_area
-    report("utilization", abs(utilization - outline["utilization"]) <= 0.005,
-           f"{100 * utilization:.2f}% of the core at the floorplan, cells and macros, "
-           f"against {100 * outline['utilization']:.0f}%")
+    # The spare groups come in at placement, and count towards the starting utilization, which they must not push over its target.
+    spares = [comp["master"] for name, comp in design.components.items()
+              if re.fullmatch(r"spare_\d+_[a-z0-9]+_\d+", name)]
+    spare_area = sum(sizes[master][0] * sizes[master][1] for master in spares if master in sizes)
+    utilization = (area + spare_area) / core_area
+    report("utilization", outline["utilization"] - 0.005 <= utilization <= outline["utilization"],
+           f"{100 * utilization:.2f}% of the core at the floorplan, cells and macros, with {len(spares)} spare cells "
+           f"({spare_area:.0f} um2), against at most {100 * outline['utilization']:g}%")
 placed_area = sum(sizes[comp["master"]][0] * sizes[comp["master"]][1]
                   for comp in design.components.values() if comp["master"] in sizes)
 print(f"info: {100 * placed_area / (width * height):.1f}% of the core is used after placement, taps included", flush=True)

@@ -2,6 +2,7 @@
 # Outline and utilization check
 
 import argparse
+import collections
 import pathlib
 import re
 import sys
@@ -72,8 +73,9 @@ def read_def(path):
         rows.append((int(x) / units, int(y) / units,
                      (int(x) + int(across) * int(step_x)) / units, (int(y) + max(int(up) - 1, 0) * int(step_y)) / units))
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M) if section else []
-    return die, rows, masters
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M) if section else []
+    return die, rows, [master for _, master in components], [master for name, master in components
+                                                             if re.fullmatch(r"spare_\d+_[a-z0-9]+_\d+", name)]
 
 
 def core_of(rows, row_height):
@@ -82,8 +84,8 @@ def core_of(rows, row_height):
 
 
 print(f"outline: final layout {args.def_file}, floorplan {args.start}", flush=True)
-die, rows, masters = read_def(args.def_file)
-start_die, start_rows, start_masters = read_def(args.start)
+die, rows, masters, spares = read_def(args.def_file)
+start_die, start_rows, start_masters, _ = read_def(args.start)
 if not rows or not start_rows:
     report("rows", False, "a DEF has no rows")
     print("outline FAIL")
@@ -108,16 +110,22 @@ aspect = core_width / core_height
 report("aspect", abs(aspect - target_aspect) <= 0.02 and core_width > core_height,
        f"core {core_width:.1f} x {core_height:.1f} um, {aspect:.3f}:1 against {target_aspect}:1 wide east-west")
 
-# Count cells and macros over the core at the floorplan. Taps come later and are left out.
-unknown = sorted({master for master in start_masters if master not in sizes})
+# Count cells and macros over the core at the floorplan, and the spare groups that placement adds. Taps come later and are left out.
+unknown = sorted({master for master in start_masters + spares if master not in sizes})
 start_core = core_of(start_rows, row_height)
 start_area = (start_core[2] - start_core[0]) * (start_core[3] - start_core[1])
 used = sum(sizes.get(master, 0.0) for master in start_masters if "tapvpwrvgnd" not in master)
-utilization = 100 * used / start_area
-report("cell views", not unknown, f"{len(start_masters)} components with sizes" if not unknown
+spare_area = sum(sizes.get(master, 0.0) for master in spares)
+utilization = 100 * (used + spare_area) / start_area
+report("cell views", not unknown, f"{len(start_masters)} components and {len(spares)} spares with sizes" if not unknown
        else f"{len(unknown)} masters without a LEF size, first {unknown[0]}")
-report("utilization", abs(utilization - target_utilization) <= 0.5,
-       f"{utilization:.2f}% of the core at the floorplan, cells and macros, against {target_utilization:.0f}%")
+print(f"info: {len(spares)} spare cells of {args.def_file}, {spare_area:.1f} um2, "
+      f"{100 * spare_area / start_area:.2f} points of utilization", flush=True)
+for master, count in sorted(collections.Counter(spares).items()):
+    print(f"info:   {count} {master}", flush=True)
+report("utilization", target_utilization - 0.5 <= utilization <= target_utilization,
+       f"{utilization:.2f}% of the core at the floorplan, cells, macros and spares, against at most "
+       f"{target_utilization:.0f}%")
 final_used = sum(sizes.get(master, 0.0) for master in masters)
 print(f"info: {100 * final_used / (core_width * core_height):.1f}% of the core is used in the final layout, "
       f"every component included", flush=True)

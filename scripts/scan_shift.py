@@ -2,6 +2,7 @@
 # Scan shift simulation
 
 import argparse
+import hashlib
 import pathlib
 import random
 import re
@@ -24,6 +25,8 @@ args = parser.parse_args()
 
 out = pathlib.Path(args.out).resolve()
 out.mkdir(parents=True, exist_ok=True)
+order_file = out / "chains.txt"
+order_file.unlink(missing_ok=True)
 failures = []
 
 
@@ -150,6 +153,8 @@ def kind(cell):
         return "buffer"
     if re.fullmatch(r"sdf\w+", base):
         return "scan_flop"
+    if re.fullmatch(r"dl[xr][tb][np]", base):
+        return "latch"
     if base == "mux2":
         return "mux"
     return base
@@ -176,6 +181,8 @@ def scan_loads(net, inverted=False, depth=0):
         role = kind(cell)
         if role == "scan_flop" and pin == "SCD":
             found.append(("flop", inst, inverted))
+        elif role == "latch" and pin == "D":
+            found.append(("latch", inst, inverted))
         elif role in ("buffer", "inverter") and depth < 32:
             for output_pin, output_net in connections.items():
                 if output_pin in outputs.get(cell, ()):
@@ -219,76 +226,125 @@ for chain in range(args.chains):
     ending = None
     while True:
         reached = scan_loads(net, inversion)
-        flops = [entry for entry in reached if entry[0] == "flop"]
+        steps = [entry for entry in reached if entry[0] in ("flop", "latch")]
         ends = [entry for entry in reached if entry[0] == "port"]
-        if len(flops) > 1:
-            ending = f"forks into {len(flops)} scan inputs after {members[-1] if members else net}"
+        after = members[-1]["name"] if members else net
+        if len(steps) > 1:
+            ending = f"forks into {len(steps)} scan inputs after {after}"
             break
-        if flops and ends:
-            ending = f"reaches {ends[0][1]} and a scan input after {members[-1] if members else net}"
+        if steps and ends:
+            ending = f"reaches {ends[0][1]} and a scan input after {after}"
             break
         if ends:
             if ends[0][1] != f"scan_out[{chain}]" or len(ends) > 1:
                 ending = f"ends on {[entry[1] for entry in ends]}"
             inversion = ends[0][2]
             break
-        if not flops:
-            ending = f"stops after {members[-1] if members else net}"
+        if not steps:
+            ending = f"stops after {after}"
             break
-        _, inst, inversion = flops[0]
+        step, inst, inversion = steps[0]
         if inst in seen:
             ending = f"loops back to {inst}"
             break
         seen.add(inst)
         cell, connections = instances[inst]
-        source, parity = clock_source(connections.get("CLK", ""))
-        members.append((inst, source, "fall" if parity else "rise"))
+        if step == "latch":
+            # A latch with GATE_N is open while its gate net is low, one with GATE while it is high.
+            active_low = "GATE_N" in connections
+            source, parity = clock_source(connections.get("GATE_N" if active_low else "GATE", ""))
+            members.append({"name": inst, "cell": cell, "role": "latch", "clock": source,
+                            "sense": "low" if active_low != bool(parity) else "high"})
+        else:
+            source, parity = clock_source(connections.get("CLK", ""))
+            members.append({"name": inst, "cell": cell, "role": "register", "clock": source,
+                            "sense": "fall" if parity else "rise"})
         net = connections.get("Q", "")
         if "Q_N" in connections and not scan_loads(net):
             net = connections["Q_N"]
             inversion = not inversion
-    chains.append({"members": members, "inverted": inversion, "error": ending})
+    registers = [member for member in members if member["role"] == "register"]
+    chains.append({"members": members, "registers": registers, "latches": len(members) - len(registers),
+                   "inverted": inversion, "error": ending})
 
+# Each register is one shift position. A lockup latch must follow a register and close on that register's shift
+# edge, and a rising-edge register that feeds a falling-edge one needs such a latch between them.
 all_flops = {name for name, (cell, _) in instances.items() if kind(cell) == "scan_flop"}
-chained = {member[0] for chain in chains for member in chain["members"]}
+chained = {member["name"] for chain in chains for member in chain["registers"]}
 for index, chain in enumerate(chains):
-    report(f"chain {index} trace", chain["error"] is None and chain["members"],
-           f"{len(chain['members'])} flops" + (f", {chain['error']}" if chain["error"] else "")
-           + (", inverted" if chain["inverted"] else ""))
-    wrong_clock = [member for member in chain["members"] if member[1] != "core_clk"]
+    report(f"chain {index} trace", chain["error"] is None and chain["registers"],
+           f"{len(chain['registers'])} registers, {chain['latches']} latches"
+           + (f", {chain['error']}" if chain["error"] else "") + (", inverted" if chain["inverted"] else ""))
+    wrong_clock = [member for member in chain["members"] if member["clock"] != "core_clk"]
     report(f"chain {index} clock", not wrong_clock,
-           "every flop on core_clk" if not wrong_clock else f"{len(wrong_clock)} flops not on core_clk, first {wrong_clock[0]}")
+           "every register and latch on core_clk" if not wrong_clock
+           else f"{len(wrong_clock)} not on core_clk, first {wrong_clock[0]['name']} on {wrong_clock[0]['clock']}")
+    faults = []
+    members = chain["members"]
+    for position, member in enumerate(members):
+        feeder = members[position - 1] if position else None
+        if member["role"] == "latch":
+            if feeder is None or feeder["role"] != "register":
+                faults.append(f"latch {member['name']} follows {feeder['name'] if feeder else 'scan_in'}, not a register")
+            elif member["sense"] != ("low" if feeder["sense"] == "rise" else "high"):
+                faults.append(f"latch {member['name']} is open while core_clk is {member['sense']}, "
+                              f"so it does not hold across the {feeder['sense']} edge of {feeder['name']}")
+        elif feeder is not None and feeder["role"] == "register" and feeder["sense"] == "rise" \
+                and member["sense"] == "fall":
+            faults.append(f"rising-edge {feeder['name']} feeds falling-edge {member['name']} with no lockup latch")
+    if chain["latches"] or faults:
+        report(f"chain {index} lockup", not faults,
+               f"{chain['latches']} lockup latches, each holding across its feeder's edge" if not faults
+               else f"{len(faults)} faults, first: {faults[0]}")
 report("chain coverage", chained == all_flops, f"{len(chained)} of {len(all_flops)} scan flops in chains")
-if failures:
+
+# A lockup fault is left for the simulation to show, since the chain still shifts.
+if any(not name.endswith(" lockup") for name in failures):
     finish()
 
+for index, chain in enumerate(chains):
+    chain["expected"] = len(chain["registers"])
+    falling = sum(1 for member in chain["registers"] if member["sense"] == "fall")
+    print(f"scan shift: chain {index}: {len(chain['registers'])} registers ({falling} falling edge), "
+          f"{chain['latches']} latches, expect scan_out {chain['expected']} cycles after scan_in", flush=True)
 
-# Shift latency in half periods: scan_in changes a quarter period after a rising edge, a flop takes its input at the
-# next edge of its own sense, and scan_out is sampled a quarter period before the next rising edge. A falling-edge flop at
-# the head of a chain therefore shares a cycle with the rising-edge flop behind it.
-def latency(members):
-    time = 0.5
-    for _, _, edge in members:
-        parity = 1 if edge == "fall" else 0
-        time = int(time) + 1
-        if time % 2 != parity:
-            time += 1
-    return -(-(time - 1.5) // 2) if members else 0
-
-
-with open(out / "chains.txt", "w") as table:
-    for index, chain in enumerate(chains):
-        chain["latency"] = int(latency(chain["members"]))
-        falling = sum(1 for member in chain["members"] if member[2] == "fall")
-        table.write(f"# chain {index}: {len(chain['members'])} flops, {falling} on the falling edge, "
-                    f"latency {chain['latency']} cycles{', inverted' if chain['inverted'] else ''}\n")
-        for member in chain["members"]:
-            table.write(f"{index} {member[2]} {member[0]}\n")
-        print(f"scan shift: chain {index}: {len(chain['members'])} flops ({falling} falling edge), "
-              f"expect scan_out {chain['latency']} cycles after scan_in", flush=True)
+# Give each lockup latch cell a delay, since in zero delay the falling-edge register behind it can take the latch's
+# new value on the very edge that opens it.
+latch_cells = sorted({member["cell"] for chain in chains for member in chain["members"] if member["role"] == "latch"})
+latch_models = []
+for cell in latch_cells:
+    match = re.fullmatch(r"(sky130_fd_sc_\w+?__dlxt)([np])(_\d+)", cell)
+    if not match:
+        report("latch model", False, f"no delay model for {cell}")
+        finish()
+    gate = "GATE_N" if match.group(2) == "n" else "GATE"
+    latch_models += [
+        f"module {cell} (Q, D, {gate});",
+        "    output wire Q;",
+        "    input wire D;",
+        f"    input wire {gate};",
+        "",
+        "    // D is taken 50 ps late, as the feeding register's clock-to-Q would give it, because the kit's registers",
+        "    // switch in zero delay on the same edge that closes the latch.",
+        "    wire late_d;",
+        "    reg held;",
+        "    assign #0.05 late_d = D;",
+        f"    always @({gate} or late_d)",
+        f"        if ({'!' if gate == 'GATE_N' else ''}{gate})",
+        "            held = late_d;",
+        "    assign #0.1 Q = held;",
+        "",
+        "endmodule",
+        "",
+    ]
+latch_file = out / "lockup_latches.v"
+latch_file.unlink(missing_ok=True)
+if latch_models:
+    latch_file.write_text("`timescale 1ns/1ps\n\n" + "\n".join(latch_models))
+    print(f"scan shift: delay models of {', '.join(latch_cells)} in {latch_file}", flush=True)
 
 # patterns, one a phase
-cycles = max(chain["latency"] for chain in chains) + args.bits
+cycles = max(chain["expected"] for chain in chains) + 2 + args.bits
 generator = random.Random(args.seed)
 phases = ["rx_rst_n high", "rx_rst_n low"]
 patterns = [[[generator.randint(0, 1) for _ in range(args.chains)] for _ in range(cycles)] for _ in phases]
@@ -359,7 +415,7 @@ bench_file.write_text("\n".join(bench) + "\n")
 # simulation
 log_file = out / "simulation.log"
 command = shlex.split(args.simulator) + [str(bench_file), str(pathlib.Path(args.netlist).resolve())] + \
-    [str(pathlib.Path(model).resolve()) for model in args.models]
+    [str(pathlib.Path(model).resolve()) for model in args.models] + ([str(latch_file)] if latch_models else [])
 print(f"scan shift: simulating {2 * cycles} shift cycles at {args.period} ns, log in {log_file}", flush=True)
 with open(log_file, "w") as log:
     result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
@@ -368,26 +424,61 @@ samples = {}
 for match in re.finditer(r"^OUT (\d+) (\d+) ([01xzXZ]+)\s*$", log_text, re.M):
     samples[(int(match.group(1)), int(match.group(2)))] = match.group(3)[::-1]
 finished = "SHIFT DONE" in log_text
-report("simulation", result.returncode == 0 and finished and len(samples) == len(phases) * cycles,
-       f"exit {result.returncode}, {len(samples)} of {len(phases) * cycles} samples"
+simulated = result.returncode == 0 and finished and len(samples) == len(phases) * cycles
+report("simulation", simulated, f"exit {result.returncode}, {len(samples)} of {len(phases) * cycles} samples"
        + ("" if finished else ", no end marker"))
-if failures:
+if not simulated:
     print("\n".join(log_text.splitlines()[-20:]))
     finish()
 
-# compare each chain with its pattern, delayed by the chain's latency
+# Compare each chain with its pattern, delayed by the chain's register count, and find the delay that it shows.
+def wrong_bits(phase, index, delay):
+    inverted = int(chains[index]["inverted"])
+    return [(cycle, str(patterns[phase][cycle - delay][index] ^ inverted), samples[(phase, cycle)][index])
+            for cycle in range(delay, cycles)
+            if samples[(phase, cycle)][index] != str(patterns[phase][cycle - delay][index] ^ inverted)]
+
+
 for phase, phase_name in enumerate(phases):
     for index, chain in enumerate(chains):
-        delay = chain["latency"]
-        wrong = []
-        for cycle in range(delay, cycles):
-            expected = str(patterns[phase][cycle - delay][index] ^ int(chain["inverted"]))
-            seen = samples[(phase, cycle)][index]
-            if seen != expected:
-                wrong.append((cycle, expected, seen))
+        delay = chain["expected"]
+        wrong = wrong_bits(phase, index, delay)
+        measured = [other for other in range(max(0, delay - 2), delay + 3) if not wrong_bits(phase, index, other)]
+        chain.setdefault("measured", []).append(str(measured[0]) if measured else "none")
         checked = cycles - delay
         report(f"chain {index} {phase_name}", not wrong,
                f"{checked} bits arrive intact after {delay} cycles" if not wrong
-               else f"{len(wrong)} of {checked} bits wrong, first at cycle {wrong[0][0]} "
-                    f"(expected {wrong[0][1]}, saw {wrong[0][2]})")
+               else f"{len(wrong)} of {checked} bits wrong after {delay} cycles, first at cycle {wrong[0][0]} "
+                    f"(expected {wrong[0][1]}, saw {wrong[0][2]}), "
+                    + (f"the pattern arrives after {measured[0]} cycles" if measured
+                       else f"no delay from {max(0, delay - 2)} to {delay + 2} cycles matches"))
+
+# per chain: registers, latches, expected and measured latency
+for index, chain in enumerate(chains):
+    measured = " and ".join(f"{delay} ({name})" for delay, name in zip(chain["measured"], phases))
+    print(f"scan shift: chain {index}: {len(chain['registers'])} registers, {chain['latches']} latches, "
+          f"expected {chain['expected']} cycles, measured {measured}", flush=True)
+
+# Hand the chain order on only from a passing run.
+if not failures:
+    lines = [
+        f"# Scan chains of {args.top}, netlist sha256 {hashlib.sha256(pathlib.Path(args.netlist).read_bytes()).hexdigest()}",
+        "# Shift runs on core_clk with test_mode and scan_en at 1, and scan_in changes after the rising edge.",
+        "# A chain line gives its index, scan input, scan output and length in registers, which is also its shift",
+        "# latency in cycles. Each register follows with its position from scan_in, the edge that it shifts on and its",
+        "# instance. A lockup line names a latch between two registers and the core_clk level at which it is open.",
+        "# It takes no shift position.",
+    ]
+    for index, chain in enumerate(chains):
+        lines.append(f"chain {index} scan_in[{index}] scan_out[{index}] {len(chain['registers'])}"
+                     + (" inverted" if chain["inverted"] else ""))
+        position = 0
+        for member in chain["members"]:
+            if member["role"] == "latch":
+                lines.append(f"lockup {member['sense']} {member['name']}")
+            else:
+                position += 1
+                lines.append(f"{position} {member['sense']} {member['name']}")
+    order_file.write_text("\n".join(lines) + "\n")
+    print(f"scan shift: chain order in {order_file}", flush=True)
 finish()

@@ -22,7 +22,7 @@ CORNER_RC_ff_n40C_1v95 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.s
 SCRIPT_LEFS = $(CELL_LEF) $(SRAM_LEFS)
 SCRIPT_SRAM_MODELS := $(foreach sram,$(SRAMS),$(SCRIPTS_DIR)/models/$(sram).v)
 
-SCRIPTS_TARGETS := scan-shift clock-tree lane-table outline xcheck-netlist signoff-scripts scripts-selftest power-breakdown clock-levels select-paths tree-trial timing-correlation
+SCRIPTS_TARGETS := scan-shift clock-tree lane-table outline xcheck-netlist signoff-scripts scripts-selftest power-breakdown clock-levels select-paths tree-trial timing-correlation spare-map
 TIMING_FIGURES := $(SCRIPTS_DIR)/timing/done
 .PHONY: $(SCRIPTS_TARGETS) FORCE
 $(SCRIPTS_TARGETS) $(TIMING_FIGURES): TOOL_THREADS = $(SCRIPTS_THREADS)
@@ -32,7 +32,7 @@ $(SCRIPTS_DIR)/models/%.v: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/veril
 	@mkdir -p $(@D)
 	sed -e 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $< > $@
 
-# scan shift through every chain, with rx_rst_n high and then low
+# scan shift through every chain, with rx_rst_n high and then low, and the chain order for the hand-off
 scan-shift: $(SCRIPT_SRAM_MODELS) $(FLOW_DIR)/views/done
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --lef $(SCRIPT_LEFS) --models $(SCRIPT_SRAM_MODELS) \
 		--simulator "$(GATE_SIM_RUN) scan_shift_tb" --out $(SCRIPTS_DIR)/scan
@@ -85,6 +85,15 @@ lane-table: $(TIMING_FIGURES)
 outline: $(FLOW_DIR)/views/done
 	python3 scripts/outline.py --def $(SIGNOFF_DEF) --start $(FLOW_DIR)/2_floorplan.def --lef $(SCRIPT_LEFS) \
 		--frozen "$(FROZEN_OUTLINE)" --pending $(PENDING)
+
+# spare groups of the placed design: counts, area, each row's distance to the nearest group, and their map
+# (SPARE_PNG=doc/spare_map.png draws the documents' picture)
+SPARE_DEF ?= $(FLOW_DIR)/5_place.def
+SPARE_REACH ?= 200
+SPARE_PNG ?= $(SCRIPTS_DIR)/spare_map.png
+spare-map: $(FLOW_DIR)/views/done
+	@mkdir -p $(SCRIPTS_DIR)
+	python3 scripts/spare_map.py --def $(SPARE_DEF) --lef $(SCRIPT_LEFS) --reach $(SPARE_REACH) --png $(SPARE_PNG)
 
 # four-state check of the control outputs on the final netlist
 xcheck-netlist: $(SCRIPT_SRAM_MODELS) $(SIGNOFF_NETLIST)
@@ -149,7 +158,7 @@ timing-correlation: $(FLOW_DIR)/views/done
 # every script, each one run even after another fails
 signoff-scripts:
 	@failed=; \
-	for target in scan-shift clock-tree lane-table outline xcheck xcheck-netlist; do \
+	for target in scan-shift clock-tree lane-table outline spare-map xcheck xcheck-netlist; do \
 		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own sign-off scripts FAIL:$$failed"; exit 1; fi; \
@@ -191,4 +200,12 @@ scripts-selftest: $(FLOW_DIR)/views/done
 	! python3 scripts/timing_correlation.py tests/cases/correlation_empty.tsv > $(SCRIPTS_DIR)/selftest/correlation.log 2>&1
 	grep -q "^FAIL tests/cases/correlation_empty.tsv: no endpoints" $(SCRIPTS_DIR)/selftest/correlation.log
 	@echo "timing correlation fails on tests/cases/correlation_empty.tsv as it should"
+	! python3 scripts/spare_map.py --def tests/cases/outline_square.def --lef $(SCRIPT_LEFS) --reach 200 \
+		> $(SCRIPTS_DIR)/selftest/spares.log 2>&1
+	grep -q "^FAIL .*no spare groups" $(SCRIPTS_DIR)/selftest/spares.log
+	! python3 scripts/spare_map.py --def tests/cases/spares_far_row.def --lef $(SCRIPT_LEFS) --reach 200 \
+		> $(SCRIPTS_DIR)/selftest/spares_far.log 2>&1
+	grep -q "^FAIL group mix" $(SCRIPTS_DIR)/selftest/spares_far.log
+	grep -q "^FAIL reach" $(SCRIPTS_DIR)/selftest/spares_far.log
+	@echo "spare map fails on tests/cases/outline_square.def and tests/cases/spares_far_row.def as it should"
 	@echo "scripts selftest PASS"

@@ -1,6 +1,9 @@
 # Layout, checks and listed cases of the one layout, which both sets of limits judge
 design = "design.json"
 
+# make signoff runs both configurations side by side, which slows the simulations, so every time-out is doubled.
+patience = 2
+
 # The final layout by default; the placed one for the layout checks in CI (-D layout=5_place).
 [vars]
 layout = "11_final"
