@@ -18,7 +18,9 @@ round's fixes gave, the seventh (A) in the page allocator of release 1.2,
 and the eighth (G) in the budgets of the 100 MHz speed grade and then in
 the sections that it changed. The ninth (P) reviewed the plan of the power
 recovery of release 2.1, and the tenth (Q) hunted faults in its clock gates,
-first in the RTL and then in the changed Clock gating section.
+first in the RTL and then in the changed Clock gating section. The eleventh
+(B) hunted faults in the plan of release 2.2's base layers for metal-only
+fixes.
 
 Each row names the bench run (``test=NAME``), model or flow check that covers
 it. The Murphi models are described in Butare-JBM models.
@@ -474,13 +476,13 @@ new RTL. Rows marked open stay as known weaknesses.
        load the same value and the chain shifts one stage fewer than it has
        registers.
      - minor
-     - Open, as in release 1.0, whose head was also a rising-edge register.
-       The shift constraints give scan_in half the shift period, which leaves
-       a falling-edge head no time, and a falling-edge register after a
-       rising one always takes the same cycle's bit. The scan shift check
-       expects chain 0 to deliver its bits one cycle early. Only H's own
-       value is lost to a test pattern.
-     - Scan shift check, run 31 (1,318 cycles for chain 0's 1,319
+     - Closed in release 2.2. A negative-level lockup latch on H's clock
+       stands between H and F1, so F1 takes the bit that H held before its
+       last rising edge, and H stays a rising-edge register, so scan_in
+       keeps half the shift period. Releases 1.0 to 2.1 kept the fault open
+       (release 2.1's chain 0 shifts in 1,323 cycles for 1,324 registers).
+     - Scan shift check, which fails on release 2.1's netlist and passes on
+       release 2.2's (run 59: 1,355 cycles for chain 0's 1,355
        registers)
    * - Y2
      - A restart move at request A's E6 clears restart_pending on the same
@@ -1029,3 +1031,79 @@ wrote, read data holding, the silence count's rewrite, the burst FIFO's
 slices and rollback, resets and power-up, scan shift, the 0.65 ns figure for
 each port's own select, or the clock slew of the pieces of six and eight.
 
+Base layers review
+------------------
+
+The reviewer had the requirements, the plan of release 2.2's base layers for
+metal-only fixes, the locked limits of both configurations, the sign-off
+command's notes, and the project's documents, flow scripts and Liberty for
+facts. It recomputed the group figures and worked scan, sign-off and a later
+metal-only fix through the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Spare registers with clock and scan enable tied and in no chain are
+       taken by the stitching stage, which gathers every scan register by
+       cell, so each chain gets registers that never clock. Kept out of the
+       stitch instead, the floorplan check's scan items, the scan shift
+       check's coverage and the command's constrained check fail on their
+       tied clocks and unconstrained inputs.
+     - serious
+     - Spare registers are ordinary scan registers: clocked from a leaf of
+       the ungated core_clk tree, scan enable on the scan_en tree, stitched
+       into the chains, reset held inactive, D tied, no dont_touch.
+     - the floorplan check and early run in CI, the scan shift check
+       (run 59), constrained (run 59)
+   * - B2
+     - A second functional constraint set at 13.333 ns for the block's
+       limits disagrees with the design file's 10 ns and the workload's
+       period, and its scan port budgets of 5.0 ns lie below half of
+       13.333 ns.
+     - serious
+     - No second constraint set. The one layout, built and timed at 10 ns,
+       is signed off under both configurations with the same constraints.
+     - make signoff under butare_jbm_100mhz and butare_jbm (run 59)
+   * - B3
+     - A lockup latch that is transparent while the head's clock is low
+       adds no shift position, so chain 0 shifts in as many cycles as it has
+       registers, not one more. A zero-delay simulation races the latch's
+       opening edge against the falling-edge register's capture.
+     - major
+     - Every chain's length is its register count, and the scan shift check
+       gives the latch a delay.
+     - the scan shift check, which fails on release 2.1's chain 0 and
+       passes on release 2.2's (runs 54 and run 59)
+   * - B4
+     - A metal-only fix's net of about 100 um that climbs to met4 near its
+       driver can exceed met3's antenna ratio at an inv_1 input, and with
+       every empty site filled only a new diode cell, a base layer change,
+       could repair it.
+     - major
+     - Two diode_2 cells with open pins in every group.
+     - the antenna check of the later metal-only fix
+   * - B5
+     - The group figures did not add up: the first mix is 126 um2, C2 is
+       480 um tall, so one line of groups leaves its edge rows 240 um away,
+       and a reach of 200 um needs about 110 groups, not 70.
+     - minor
+     - Restated for the final mix of 17 cells, two lines in C2, about 110
+       groups. The Liberty gives 141.4 um2 for the mix, not 159, and the
+       placed design has 123 groups.
+     - the outline script and make spare-map (run 59)
+
+The reviewer also noted, without a failing case, that the tree builder
+stops on a spare register with dont_touch while the revision tie cells need
+it against tie fanout repair, that decaps go in before detailed routing,
+that a tie cell needs the kit's padding, that the mix had no hold delay cell
+(one was added), that decaps do not change the static drop, and that the
+port and lane fences are inclusive. The spare groups and decaps are layout
+provisions for metal fixes and supply decoupling, not logic added to reach a
+size, and the specification gives their purpose, count and area.

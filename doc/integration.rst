@@ -9,22 +9,37 @@ chip's scan controller, and join its supply at the ends of its met5 straps.
 The behaviour at the ports is given in Butare-JBM interface, and the rest
 of what you need to build the chip around the block is given here.
 
+Release 2.2 is release 2.1 with base layers for metal-only fixes. Nothing
+changes at the pins: the ports, their pin shapes and order, the outline, the
+supply straps and the process monitor corner are those of release 2.1,
+which the hand-off check confirms, and ID still reads 0x4A424D01. For the
+chip this means:
+
+- 123 spare groups of 17 cells (2,091 cells, 17,432 um2) stand in the
+  channels, each with a tie cell, two spare scan registers, a mux, gates, a
+  buffer, a hold delay cell and two diodes, so that a later fix of the
+  block needs only new metal (Butare-JBM specification, Base layers for
+  metal fixes). The low byte of ID, the revision, comes from tie cells and
+  a metal-only fix may change it.
+- Every empty site holds a decap (236,963 cells, 2,826,158 um2). The
+  static drop of the block stays at 0.40% of each rail (Power).
+- Every chain shifts in exactly as many cycles as it has registers, chain 0
+  included, through a lockup latch, and the spare registers are in the
+  chains: chains 0 to 6 have 1,355 registers and chain 7 has 1,348 (Scan).
+  The hand-off gives each chain's order for pattern generation.
+- Power on the workload rises from 132.6 to 138.5 mW, most of it the spare
+  registers' clock (Power).
+- The clock tree was built anew, and the mean core_clk arrival at the
+  registers is 0.044 ns later at ss from an ideal edge than in release 2.1
+  (2.643 against 2.599 ns). Balance the chip's clock tree to the figures
+  under Pins and port timing.
+
 Release 2.1 is release 2.0 with its power recovered. Every SRAM clock pin
 and four kinds of register group are clocked through clock gates, 1,204 in
 all (Clocks). Each gate has scan_en as its test enable, so in scan shift
-every macro clock runs as in release 2.0. Nothing changes at the pins. The
-ports, their pin shapes and order, the outline, the supply straps and the
-process monitor corner are those of release 2.0, which the hand-off check
-confirms, and the abstract differs only in the pins' antenna figures, which
-follow the new routing. For the chip this means:
+every macro clock runs as in release 2.0.
 
-- Power on the workload falls from 190.4 to 132.6 mW, and the block's
-  static drop from 0.55% to 0.39% of each rail (Power).
-- The clock tree was built anew, and the mean core_clk arrival at the
-  registers is about 0.43 ns earlier at ss than in release 2.0. Balance the
-  chip's clock tree to the figures under Pins and port timing.
-
-Release 2.0 is the speed grade of release 1.2, and release 2.1 keeps its
+Release 2.0 is the speed grade of release 1.2, and releases 2.1 and 2.2 keep its
 clocks, budgets and resets:
 
 - Drive core_clk at 10.0 ns (100 MHz) in the functional mode. Scan shift
@@ -69,8 +84,8 @@ after its sign-off run.
      - The GDS of the flow, merged from the final DEF and the cells' and
        SRAMs' own layouts. Pin shapes stand on the pin and the drawing
        datatypes, with a label for each port and for VDD and VSS.
-     - Metal density fill. The rows hold filler cells, and the chip adds
-       the fill of the metal layers.
+     - Metal density fill. The rows hold decaps and filler cells, and the
+       chip adds the fill of the metal layers.
    * - Abstract
      - ``butare_jbm.lef``
      - Written from the final database with every used layer blocked over
@@ -88,7 +103,8 @@ after its sign-off run.
        the functional mode holds at 0.
    * - Netlist
      - ``butare_jbm.v``
-     - Written from the final database.
+     - Written from the final database, with the spare cells and the decaps
+       (which have no signal pins).
      - Fill and tap cells and the supply connections.
    * - Parasitics, one file for each corner
      - ``butare_jbm_CORNER.spef``
@@ -109,6 +125,15 @@ after its sign-off run.
      - Read from the final DEF by ``flow/pin_order.py``. Each edge lists its
        ports in the form of the ``[pins]`` tables of ``flow/floorplan.toml``,
        followed by each pin's layer and its point on the die edge.
+     - Nothing is left out.
+   * - Scan chains
+     - ``butare_jbm_scan_chains.txt``
+     - Written by ``make scan-shift`` on the final netlist, once every chain
+       has shifted a pattern intact. Each chain gives its scan ports and its
+       length, which is also its shift latency in cycles, then its
+       registers in order from scan_in with the edge that each shifts on,
+       and the lockup latch. ``make handoff`` stops if the file is missing
+       or older than the netlist.
      - Nothing is left out.
    * - Lane table
      - ``lane_table.rst``
@@ -212,14 +237,15 @@ fail. Both run each session with four threads.
 What was run
 ~~~~~~~~~~~~
 
-``make handoff`` and ``make handoff-check`` ran on release 2.1's layout of
-run 51, in a clean checkout of commit e8b892a, with the parasitics of run
-51's sign-off. That commit holds the lane table that run 51's ``make
-lane-table`` wrote. Every view was written and every check passed. ``make
+``make handoff`` and ``make handoff-check`` ran on release 2.2's layout of
+run 59, in its clean checkout at commit 09bde23, with the parasitics of run
+59's sign-off. That commit holds the lane table that run 59's ``make
+lane-table`` wrote, and ``make scan-shift`` had written the chain file on
+the same netlist. Every view was written and every check passed. ``make
 handoff-selftest`` ran on the same views, and each of its bad inputs failed
 on its expected item.
 
-.. list-table:: Results on release 2.1's layout (run 51, ``make handoff-check``)
+.. list-table:: Results on release 2.2's layout (run 59, ``make handoff-check``)
    :header-rows: 1
 
    * - Check
@@ -228,19 +254,19 @@ on its expected item.
      - 144 ports in every view, inside 2783.92 x 2233.12 um, corner clear,
        pin order kept
    * - Abstract and netlist
-     - 229 masters for 56,657 instances, each with a layout and a timing
-       view, and 144 ports matched
+     - 232 masters for 296,083 instances (the decaps among them), each with
+       a layout and a timing view, and 144 ports matched
    * - Timing views in the wrapper
-     - PASS. 135 of 135 ports at each corner lie within 0.004 ns of flat
-       timing. The least setup slack in the views is 0.734 ns at ss, 1.699 ns
-       at tt and 2.015 ns at ff.
+     - PASS. 135 of 135 ports at each corner lie within 0.005 ns of flat
+       timing. The least setup slack in the views is 0.767 ns at ss, 1.724 ns
+       at tt and 2.029 ns at ff.
    * - Netlist, parasitics and constraints, functional
-     - setup 0.273 ns at ss, equal to the layout's, and hold 0.101 ns at ff
+     - setup 0.315 ns at ss, equal to the layout's, and hold 0.111 ns at ff
    * - Netlist, parasitics and constraints, scan shift
-     - setup 0.304 ns at ss, equal to the layout's, and hold 0.137 ns at ff
+     - setup 1.305 ns at ss, equal to the layout's, and hold 0.145 ns at ff
 
 Chain 0 starts at a core_clk register
-(``u_burst_fifo.g_entry[26].g_slice[3].bits[4]`` on this layout), so
+(``u_burst_fifo.g_entry[36].g_slice[3].bits[1]`` on this layout), so
 scan_in[0] is an ordinary core_clk input in the views as in the block's
 constraints, and the views give usable figures at every scan input. In
 release 1.0 chain 0 started at a lane 2 register, and the views overstated
@@ -337,27 +363,28 @@ lane clock at the block's pins, so the chip's routing of a lane must keep
 its data and clock within that window of each other. The lanes may arrive
 up to one lane cycle apart.
 
-.. list-table:: Mean core_clk arrival at the registers (ns, run 51, ``make handoff`` on run 51's layout)
+.. list-table:: Mean core_clk arrival at the registers (ns, run 59, with run 59's sign-off parasitics)
    :header-rows: 1
 
    * - Corner
      - From an ideal edge at the pin
      - Insertion range in the timing view, ideal edge
    * - ss_100C_1v60
-     - 2.599 (2.869 with the constraints' buf_2 driver)
-     - 2.414 to 2.848
+     - 2.643 (2.913 with the constraints' buf_2 driver)
+     - 2.262 to 2.822
    * - tt_025C_1v80
-     - 1.480
-     - 1.381 to 1.609
+     - 1.508
+     - 1.297 to 1.594
    * - ff_n40C_1v95
-     - 1.012
-     - 0.947 to 1.084
+     - 1.032
+     - 0.886 to 1.096
 
-Release 2.0 had 3.033 ns at ss from an ideal edge. At ss with an ideal
-edge, for example, an east input must now arrive within 8.60 ns of the
-core_clk edge at the block's pin.
+Release 2.1 had 2.599 ns at ss from an ideal edge, and release 2.0 3.033 ns.
+At ss with an ideal edge, for example, an east input must now arrive within
+8.64 ns of the core_clk edge at the block's pin. The spare registers' clock
+cells take the timing view's range down to 2.262 ns at ss.
 
-.. list-table:: Least slack at the ports with the block's constraints and derates, ideal clock edges (ns, run 51, ``make handoff-check`` on run 51's layout)
+.. list-table:: Least slack at the ports with the block's constraints and derates, ideal clock edges (ns, run 59, ``make handoff-check`` on run 59's layout)
    :header-rows: 1
 
    * - Ports
@@ -366,47 +393,47 @@ core_clk edge at the block's pin.
      - Setup, ff
      - Hold, ff
    * - Lane inputs
-     - 2.501
-     - 1.198
-     - 2.188
-     - 1.903
+     - 2.484
+     - 1.135
+     - 2.186
+     - 1.910
    * - East inputs
-     - 0.673
-     - 0.785
-     - 2.589
-     - 0.195
+     - 0.762
+     - 0.744
+     - 2.622
+     - 0.203
    * - East outputs
-     - 2.227
-     - 0.569
-     - 3.125
-     - 0.158
+     - 2.309
+     - 0.676
+     - 3.127
+     - 0.218
    * - North inputs
-     - 0.413
-     - 0.666
-     - 1.894
-     - 0.205
+     - 0.445
+     - 0.614
+     - 1.906
+     - 0.143
    * - North outputs
-     - 1.016
-     - 0.686
-     - 2.079
-     - 0.189
+     - 0.846
+     - 0.566
+     - 2.006
+     - 0.147
    * - Scan inputs, functional
-     - 0.663
-     - 1.420
-     - 3.250
-     - 0.428
+     - 0.990
+     - 0.584
+     - 3.428
+     - 0.147
    * - Scan outputs, functional
-     - 0.742
-     - 1.751
-     - 3.248
-     - 0.581
+     - 2.110
+     - 0.626
+     - 3.760
+     - 0.152
    * - Resets
-     - 5.849
+     - 5.407
      - not checked
-     - 8.536
+     - 8.386
      - not checked
 
-.. list-table:: Least slack at the ports without derates, as the timing views give it (ns, run 51, ``make handoff-check`` on run 51's layout)
+.. list-table:: Least slack at the ports without derates, as the timing views give it (ns, run 59, ``make handoff-check`` on run 59's layout)
    :header-rows: 1
 
    * - Ports
@@ -415,40 +442,40 @@ core_clk edge at the block's pin.
      - Setup, ff
      - Hold, ff
    * - Lane inputs
-     - 2.605
-     - 1.294
-     - 2.221
-     - 1.940
+     - 2.592
+     - 1.218
+     - 2.217
+     - 1.948
    * - East inputs
-     - 1.031
-     - 1.086
-     - 2.726
-     - 0.310
+     - 1.124
+     - 1.057
+     - 2.762
+     - 0.325
    * - East outputs
-     - 2.467
-     - 0.791
-     - 3.214
-     - 0.243
+     - 2.526
+     - 0.885
+     - 3.209
+     - 0.299
    * - North inputs
-     - 0.734
-     - 0.954
-     - 2.015
-     - 0.320
+     - 0.767
+     - 0.910
+     - 2.029
+     - 0.259
    * - North outputs
-     - 1.240
-     - 0.887
-     - 2.160
-     - 0.265
+     - 1.114
+     - 0.800
+     - 2.104
+     - 0.235
    * - Scan inputs, functional
-     - 1.077
-     - 1.739
-     - 3.404
-     - 0.550
+     - 1.344
+     - 0.844
+     - 3.558
+     - 0.249
    * - Scan outputs, functional
-     - 1.098
-     - 2.038
-     - 3.378
-     - 0.688
+     - 2.322
+     - 0.864
+     - 3.822
+     - 0.241
 
 The scan input row includes scan_in[0], which the views of release 1.0
 overstated (Trying the views).
@@ -489,7 +516,7 @@ one for each circuit's 12 bits. Each gate is a sink of the core_clk tree.
 The SRAM gates stand beside their clock pins, and the registers of a group
 are placed around their gate.
 
-.. list-table:: Clock gates (run 51's netlist)
+.. list-table:: Clock gates (run 59's netlist)
    :header-rows: 1
 
    * - Gates
@@ -518,16 +545,15 @@ are placed around their gate.
      - 8 registers, four gates for each entry
      - the parser's write to the entry
 
-The gates are sdlclkp_4 cells, except the 20 SRAM gates and 92 of the
-silence count gates, which are sdlclkp_1 in run 51's netlist. The gated
-registers and SRAM pins are counted in the figures below. In run 51 the
-latest clock pin at ss in the functional mode is an SRAM clock pin behind
-its gate (``u_window0.u_macro/clk1``, 3.030 ns). In scan shift it is a lane
-register, which core_clk reaches through its lane clock mux
-(``g_lane[1].u_fifo.entries[2][3]``, 3.067 ns). The gates need nothing from
-the chip beyond scan_en (Scan).
+The gates are sdlclkp_4 cells, except 18 of the 20 SRAM gates and 33 of
+the silence count gates, which are sdlclkp_1 in run 59's netlist. The gated
+registers, the spare registers and the SRAM pins are counted in the figures
+below. In run 59 the latest clock pin at ss is a desired-delay register
+(``u_circuit_table.g_circuit[206].g_desired[0].bits[2]``, 3.064 ns) in both
+modes, and the earliest a spare register (2.532 ns). The gates need nothing
+from the chip beyond scan_en (Scan).
 
-.. list-table:: Clock trees at ss (run 51, the project's clock script)
+.. list-table:: Clock trees at ss (run 59, the project's clock script)
    :header-rows: 1
 
    * - Clock
@@ -535,16 +561,16 @@ the chip beyond scan_en (Scan).
      - Skew (ns)
      - Limits (ns)
    * - core_clk
-     - 3.030 at an SRAM clock pin, mean 2.87 at the registers
-     - 0.345
+     - 3.064, mean 2.91 at the registers
+     - 0.531
      - 3.5 and 0.7
    * - rx_lclk0 to rx_lclk3
-     - at most 1.695
-     - at most 0.203
+     - at most 1.722
+     - at most 0.195
      - 3.0 and 0.5
    * - core_clk in scan shift, lane registers included
-     - 3.067
-     - 0.383
+     - 3.064
+     - 0.531
      - 3.5 and 0.7
 
 Every clock meets its limits in both modes, at ff as well.
@@ -585,43 +611,47 @@ Scan
 ----
 
 The block has eight scan chains, each from scan_in[N] to scan_out[N], which
-hold all 10,587 registers. In scan shift test_mode and scan_en are 1, core_clk
-runs at 25 MHz and every reset synchronizer takes core_rst_n, so you must
-hold core_rst_n high while shifting. In functional operation both must be 0, and
-test_mode is static.
+hold all 10,587 registers and the 246 spare registers. In scan shift
+test_mode and scan_en are 1, core_clk runs at 25 MHz and every reset
+synchronizer takes core_rst_n, so you must hold core_rst_n high while
+shifting. In functional operation both must be 0, and test_mode is static.
 
-scan_en reaches 11,791 pins inside the block in run 51's netlist: the scan
-enables of the 10,587 registers and the test enables of the 1,204 clock
+scan_en reaches 12,037 pins inside the block in run 59's netlist: the scan
+enables of the 10,833 scan registers and the test enables of the 1,204 clock
 gates. While scan_en is 1 every gate is open, so the chains shift through
 the gated registers as through the others, and every SRAM clock pin runs.
 With scan_en at 0, in capture as in functional operation, each gate follows
 its own enable.
 
-.. list-table:: Chains (run 51, scan shift script)
+.. list-table:: Chains (run 59, scan shift script)
    :header-rows: 1
 
    * - Chain
      - Registers
      - Shift cycles from scan_in to scan_out
    * - 0
-     - 1,324, of which 20 falling-edge lane registers
-     - 1,323
+     - 1,355, of which 20 falling-edge lane registers
+     - 1,355
    * - 1 to 6
-     - 1,324 each
-     - 1,324
+     - 1,355 each
+     - 1,355
    * - 7
-     - 1,319
-     - 1,319
+     - 1,348
+     - 1,348
 
 Chain 0 starts with a rising-edge core_clk register, followed by the
-falling-edge lane registers, which hand each bit on half a cycle later, so
-it shifts in one cycle fewer than its length. The clock gates add no
-register, so the chains have the lengths of release 2.0, and their order
-follows the new placement. In scan shift the scan ports have half the 40 ns
-period as input and output delay against the mean core_clk arrival, and the
-lane pins are not timed.
+falling-edge lane registers. A lockup latch on the head's clock sits
+between the head and the first of them, so every register shifts its own
+bit and each chain shifts in exactly as many cycles as it has registers.
+Release 2.1's chain 0 shifted in one cycle fewer. ``butare_jbm_scan_chains.txt``
+in the hand-off gives every chain's registers in order, with the edge that
+each shifts on, for the chip's pattern generation. The spare registers hold
+no state of the function, and their D inputs are tied low, so they capture
+0 until a metal fix uses them. In scan shift the scan ports have half the
+40 ns period as input and output delay against the mean core_clk arrival,
+and the lane pins are not timed.
 
-.. list-table:: Scan shift timing (run 51, the sign-off command)
+.. list-table:: Scan shift timing (run 59, the sign-off command)
    :header-rows: 1
 
    * - Figure
@@ -629,13 +659,13 @@ lane pins are not timed.
    * - Input and output delay of scan_in and scan_out
      - 20.0 ns max, 0 ns min
    * - Setup slack at ss, recovery from core_rst_n within 10.0 ns included
-     - 0.307 ns
+     - 1.296 ns
    * - Hold slack at ff
-     - 0.137 ns
+     - 0.145 ns
 
-The least setup slack in scan shift, against 0.700 ns in release 2.0, is
-the recovery of core_rst_n at the register port's read data
-(``u_register_port.cfg_rdata[22]``).
+The least setup slack in scan shift, against 0.307 ns in release 2.1, is
+core_rst_n reaching a lane 1 FIFO entry's data input within the 10.0 ns
+bound, and the least recovery of the core reset is 2.458 ns.
 
 Process monitor corner
 ----------------------
@@ -661,7 +691,7 @@ the full width, and ``signoff/butare_jbm.sources.toml``, written by
 ``flow/power_sources.py``, lists the feed points that the sign-off drop
 analysis used.
 
-.. list-table:: Supply (run 51, the sign-off run)
+.. list-table:: Supply (run 59, the sign-off run)
    :header-rows: 1
 
    * - Figure
@@ -669,21 +699,23 @@ analysis used.
    * - met5 straps
      - 40 VDD and 41 VSS
    * - Static drop of the block, each rail
-     - at most 0.39% (7.1 mV, on VSS) of the 3% limit, 0.37% (6.6 mV) on
+     - at most 0.40% (7.2 mV, on VSS) of the 3% limit, 0.38% (6.8 mV) on
        VDD
    * - Left for the chip grid
-     - 2.61% (47 mV) of each rail
+     - 2.60% (47 mV) of each rail
    * - Power on the workload run at 10 ns, functional mode at tt
-     - 132.6 mW (190.4 mW in release 2.0)
+     - 138.5 mW (132.6 mW in release 2.1)
    * - of which SRAMs
      - 90.5 mW, of which 85.0 mW are the fixed figures of the ten SRAMs and
        5.5 mW their clock pins
    * - of which registers
-     - 17.6 mW
-   * - of which clock tree and gates
-     - 20.0 mW, of which 3.3 mW in the 1,204 gates
+     - 18.8 mW
+   * - of which clock tree, gates and the spare registers' clock cells
+     - 25.0 mW
    * - of which other logic
-     - 4.4 mW
+     - 4.2 mW
+   * - Decaps
+     - 236,963 cells in every empty site, 2,826,158 um2
 
 The power comes from the testbench's sustained workload run, with its
 activity taken without cell delays, so glitch power is left out. It was
@@ -692,7 +724,7 @@ the gates save nothing there. The SRAM power rests on their typical-only
 views and is an estimate, as is the drop analysis, which takes 10 mW for
 each 512x32 and 7 mW for each 256x32 SRAM whatever it does. The drop limit
 of 3% is shared between the block and the chip, since their drops add, so
-the chip grid must keep its own drop to the feed points within the 2.61%
+the chip grid must keep its own drop to the feed points within the 2.60%
 that the block leaves.
 
 Page budget

@@ -404,13 +404,25 @@ the shift period late, which would leave a falling-edge head no time (the
 first sign-off run read -2.8 ns on that path). It is also a core_clk
 register, so that scan_in[0] is timed against core_clk in the functional
 mode and in the hand-off views. Release 1.0 had a lane 2 register there,
-whose path from scan_in[0] the views could not time. The floorplan check
-counts the chains once they are stitched.
+whose path from scan_in[0] the views could not time. Since release 2.2 a
+negative-level lockup latch (``scan_lockup_0``, dlxtn) on the head's own
+clock stands between the head and the first falling-edge register, so that
+register takes the bit that the head held before its last rising edge and
+every register shifts its own bit. The stitching stage puts such a latch
+wherever a rising-edge register feeds a falling-edge one, and never makes a
+spare register the head of chain 0, since the clock tree stage moves the
+spares' clocks. The floorplan check counts the chains once they are
+stitched.
 
-scan_en reaches its 11,791 pins (the 10,587 scan registers and the 1,204 clock
-gates) through a tree of its own, built at stitching by splitting the pins
-into quarters by place down to groups of 16, with buf_8 above the leaves and
-buf_4 at them. Its long wires get repeaters every 250 um, none weaker than
+scan_en reaches its pins (the scan registers, the spare registers and the
+1,204 clock gates) through a tree of its own, built at stitching by
+splitting the pins into quarters by place, each cut at the median along the
+longer side of the pins' bounding box, down to groups of at most 16 pins
+within 200 um of each other, with buf_8 above the leaves and buf_4 at them.
+Release 2.1 cut at the medians of x and then y, down to groups of 16 however
+far apart, and one leaf of the core reset tree served ten length registers
+and six cfg_rdata registers 500 um north of them, from a buffer beside the
+first ten. Its long wires get repeaters every 250 um, none weaker than
 buf_4, since routed wires came out up to a third longer than the placement
 estimate and a buf_2 on such a wire missed the 0.5 ns slew limit at ss. The
 functional constraints hold scan_en at 0, which hides the tree's slew from
@@ -437,8 +449,12 @@ half of the reset pins. The stitching stage then holds the reset tree as it
 holds the scan enable tree, and the later stages free both only for slew
 repair. The timing repairs time the tree only in func, where its bound
 counts from the synchronizer's clock, and without the hold they shrank its
-buffers until in shift it took 8.2 ns from its root. In run 44 the latest
-reset pin is reached with 0.700 ns to spare in shift.
+buffers until in shift it took 8.2 ns from its root. The repair on the
+global routes may use no repeater weaker than buf_4 either, since it had
+swapped the reset tree's buffers for clkbuf_1 and buf_2, which took 1.5 ns
+of the latest reset path. In run 59 the latest reset pin is
+reached 7.99 ns from the pin in shift, and the least recovery is +2.458 ns,
+where release 2.1 had +0.304 ns (runs/16_base_layers.rst).
 
 Shift paths run from a flop's output straight into the next scan input, so
 only hold can fail there. ``flow/shift_hold.tcl`` repairs shift hold with a
@@ -450,6 +466,80 @@ final layout.
 
 Every input port has a buffer of its own from placement on, and every load
 of a tie cell has its own tie cell, placed beside it.
+
+Base layers for metal fixes
+---------------------------
+
+Release 2.2 leaves in the base layers what a later metal-only fix needs
+(Butare-JBM specification, Base layers for metal fixes). Three stages put it
+there.
+
+- ``flow/spares.tcl``, run inside placement right after global placement,
+  cuts the core into its channels and macro gaps from the macro boxes in the
+  database and the keep-out of ``flow/floorplan.toml``, and lays spare groups
+  along them: one line where a channel or gap is up to 300 um across and two
+  where it is wider (C2, and the west and east ends of the top macro row), a
+  second group in each slot of a line that holds 100 or more cells of the
+  register port, parser, arrival pipeline, playout engine or lane aligner,
+  and groups outside the lane capture and port register fences. The pitch
+  along a line keeps every row within about 200 um of a group along
+  rectilinear wires round the SRAMs. The script stops if a group would fall
+  in a macro halo, the keep-out or outside the core, or if a tie net would
+  take more than 16 loads. Groups are named ``spare_NNN_CELL_K``, for
+  example ``spare_017_nand2_0``.
+- ``flow/cts.tcl`` builds the trees without the spare registers and then
+  gives each group a clock cell of its own (``spare_NNN_clock``), fed by a
+  tap buffer (``spare_NNN_clock_tap``) on the nearest net two levels above
+  the tree's leaf cells, so that the spare registers are as deep in the
+  tree as the registers around them.
+- ``flow/route.tcl`` fills every empty site with decaps before detailed
+  routing and the last gaps with fill after it. The timing ECO stage takes
+  the decaps out while it repairs and puts them back before it routes.
+
+``make spare-map`` reads the placed DEF and gives the spare counts by cell,
+their area, and the distance along rectilinear wires round the SRAMs from
+every row to the nearest group, and draws ``doc/spare_map.png``.
+
+.. figure:: spare_map.png
+
+   Spare groups (blue) of release 2.2's placed layout (run 59), with the
+   SRAMs grey, the keep-out corner yellow and the rectilinear distance from
+   each row to its nearest group shaded from white (near) to red (200 um).
+
+In run 59 the 123 groups leave no row farther than 184 um from a group, with
+a 95th percentile of 142 um and a median of 78 um.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A metal-only fix on this base keeps every cell and its place, the fill and
+decaps included, and changes only mcon, met1 to met4 and their vias. met5
+carries only the grid and stays as it is. A fix can use the spare cells of
+any group, each revision tie cell, and the spare diodes for antenna repair
+of its new nets. It can't add, remove, move or resize a cell, so a fix that
+needs a stronger driver uses a spare buf_4, and a fix that needs hold delay
+uses a spare dlygate4sd3_1. Spare registers are already clocked, in a scan
+chain and on the scan_en tree, so taking one into use means moving its D
+input off the tie net and its Q output onto the new loads.
+
+You make the fix as a script on the routed database of release 2.2, in
+the same way as a functional ECO, with its own sign-off configuration that
+holds the base layers (``[frozen]`` with keep base_layers). Disconnect each
+used spare input from its tie net and connect the new nets, then reroute
+only the touched nets and hold every other wire. The router moves
+neighbouring wires and the clock trunks even when they are marked fixed, so
+the wires that must stay are held by routing in a scratch session read from
+the DEF, in which every held net is made special with its shapes as special
+wires, and the routed nets are then spliced into the patched DEF. Run the
+antenna check on the new nets, and put a spare diode on a net that breaks
+it, since a net of about 100 um that climbs to met4 near its driver can
+exceed the met3 ratio at an inv_1 input.
+
+To change the revision, move each changed bit's net from the LO pin to the
+HI pin of its tie cell (``u_register_port.u_revision.g_bit[N].u_tie``) or
+back, one met1 connection per bit. The new ID_REVISION in
+rtl/register_port.sv goes with the fix as an RTL patch, as for any ECO, so
+that the RTL and the layout agree.
 
 Functional ECO 1
 ----------------
@@ -486,5 +576,13 @@ repair leave no violation, and DRC, LVS, antennas, the IR analysis (at
 most 0.55% of drop on each rail), setup and hold in both modes at ss, tt
 and ff, slew, equivalence with the RTL, gate-level simulation and
 crossings pass. The project's own scripts pass on that layout, with the
-starting utilization at 45.81% against 46%. The SRAM views are typical
-only, so every figure that involves a macro arc is an estimate.
+starting utilization at 45.81% against 46%. Release 2.1's layout comes
+from the same stages with the clock gates, built in run 51 from a clean
+checkout of commit 7973091, and release 2.2's, with the spare groups, the
+revision cells, the decaps and the lockup latch, in run 59 from a clean
+checkout of commit 69306a4. The sign-off command gave SIGNOFF PASS on run
+59's layout under the speed grade's limits and under the block's own, with
+detailed routing and antenna repair leaving no violation, DRC and LVS
+passing with the spares and decaps, at most 0.40% of drop on each rail and
+the starting utilization at 45.91% with the spares. The SRAM views are
+typical only, so every figure that involves a macro arc is an estimate.

@@ -8,7 +8,8 @@ circuit out one byte per TDM frame to the mapper. It is one flat block in
 sky130hd, timed at 100 MHz on core_clk (release 2.0, the speed grade below;
 releases 1.0 to 1.2 ran at 75 MHz), with ten SRAM macros. Release 2.1 has
 the same function at the ports and clocks its SRAMs and most register groups
-through clock gates (Clock gating), to draw less power. This specification
+through clock gates (Clock gating), to draw less power. Release 2.2 adds
+base layers for metal-only fixes (Base layers for metal fixes). This specification
 describes how the block works inside. The behaviour at the
 ports is given in Butare-JBM interface, and the floorplan, clock trees and
 power grid in Butare-JBM physical design.
@@ -1083,6 +1084,121 @@ Synthesis aims at 93% of the period, since the clock tree may add up to
 0.7 ns of skew that its estimate leaves out. The starting utilization stays
 at most 46% inside the fixed core, about 18,800 um2 of synthesized cell area
 above release 1.2's 414,344 um2.
+
+Base layers for metal fixes
+---------------------------
+
+Release 2.2 is release 2.1 with base layers that a later fix can reuse
+without a new set of base masks: spare cell groups, a revision byte that metal
+alone changes, decap fill, and a lockup latch in chain 0 so that every
+register shifts its own bit. The function, pins, pin order, outline, clocks,
+modes and cycle latencies are release 2.1's, and so is the testbench. One
+layout, built and timed at 10 ns, is signed off under the speed grade's
+limits and also under the block's own, whose 13.333 ns is the longest period
+allowed. A metal-only fix keeps the base layers (diff, tap, wells, implants,
+poly, licon, li1) and the place of every cell, and may change mcon, met1 to
+met4 and their vias. met5 carries only the grid. Butare-JBM physical design
+says how such a fix is made.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group holds one tie cell and the cells that the usual metal fixes
+need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - conb_1
+     - 1
+     - ties the other cells' inputs, HI or LO
+   * - sdfrtp_1
+     - 2
+     - a register, with reset
+   * - mux2_1
+     - 1
+     - a select
+   * - nand2_1, nor2_1, inv_1
+     - 2 each
+     - gates
+   * - a21oi_1, o21ai_1, xor2_1
+     - 1 each
+     - complex gates
+   * - buf_4
+     - 1
+     - a repeater
+   * - dlygate4sd3_1
+     - 1
+     - a hold delay
+   * - diode_2
+     - 2
+     - antenna repair of a fix's new net, pins open
+
+The group's logic inputs are tied through its own tie cell, split between HI
+and LO so that neither net has more than 16 loads, and its outputs are open.
+The spare registers are ordinary scan registers. Their scan enable is on the
+scan_en tree and they are stitched into the chains like any other register,
+their reset is held inactive and their D input is tied. Each group's two
+registers are clocked by a clock cell of their own beside the group, a leaf
+of the ungated core_clk tree fed from the nearest net that feeds the tree's
+leaf cells, so that a fix needs no clock wire. The tree is built without
+them, because as sinks of the tree builder they made it three levels deeper.
+The spare registers carry no dont_touch, and the other spare cells, the tie
+cell and its nets do, so that repair and tie fanout repair leave them.
+
+The groups are laid along every channel and macro gap after global
+placement, two lines where a channel is wider than 300 um (C2 and the ends
+of the top macro row), with a second group beside the control units and
+groups beside the lane capture and port register fences, never in a macro
+halo or the keep-out corner (Butare-JBM physical design). Release 2.2 has
+123 groups: 2,091 cells and 17,390 um2 at placement, 141.4 um2 a group by
+the Liberty. With them the starting utilization is 45.91% of the fixed core,
+against at most 46%, and no row lies farther than 184 um from a group along
+rectilinear wires round the SRAMs (95th percentile 142 um). Their clock
+cells and tap buffers add 246 cells and 3,308 um2, and their clock about
+6.0 mW on the workload, since the tap wires run up to 1.2 mm into channels
+with no registers.
+
+Revision byte
+~~~~~~~~~~~~~
+
+The low byte of ID is the revision, 0x01 in release 2.2, so ID reads
+0x4A424D01 as before. Each revision bit comes from a tie cell of its own
+(revision_tie, eight conb_1 cells in the register port), wired to the cell's
+HI pin for a 1 and to its LO pin for a 0, and the cells stand beside the
+register port's read select. Synthesis and repair keep them. A metal-only fix
+changes the revision by moving each changed bit's connection from one pin of
+its cell to the other, one met1 connection per bit. The timer takes a tie
+cell's output as a constant, so the base sign-off times the revision bits as
+constants and a changed revision needs no new timing.
+
+Decap fill
+~~~~~~~~~~
+
+Every empty site takes a decap cell (decap_12 down to decap_3) before the
+wires are routed, except the sites beside a tie cell. Plain fill (fill_2,
+fill_1) takes only the one- and two-site gaps left after them, once the wires
+are in. The taps are unchanged, and the keep-out corner has no rows.
+Release 2.2 has 236,963 decaps (2,826,158 um2) and 25,162 fill cells. By
+the Liberty their leakage is under 1 uW in all, and the static drop is
+unchanged.
+
+Chain 0's lockup latch
+~~~~~~~~~~~~~~~~~~~~~~
+
+Chain 0's head is a rising-edge core_clk register and the falling-edge lane
+registers follow it. A negative-level lockup latch (dlxtn) on the head's own
+clock stands between the head and the first falling-edge register. The latch
+is closed while the clock is high, so the falling-edge register takes the bit
+that the head held before its last rising edge, and every register shifts
+its own bit. The latch is no shift position, so every chain shifts in exactly
+as many cycles as it has registers. scan_in keeps its budget of half the
+shift period, since the head is still a rising-edge register. The stitching
+stage puts a latch wherever a rising-edge register feeds a falling-edge one,
+which happens in chain 0 only.
 
 Verification
 ------------
