@@ -1038,7 +1038,12 @@ The reviewer had the requirements, the plan of release 2.2's base layers for
 metal-only fixes, the locked limits of both configurations, the sign-off
 command's notes, and the project's documents, flow scripts and Liberty for
 facts. It recomputed the group figures and worked scan, sign-off and a later
-metal-only fix through the plan.
+metal-only fix through the plan, and found B1 to B5. A second reviewer, with
+the requirements and the changed plan of the spare registers' clock (a clock
+cell for each group behind a tap buffer, in place of the nearest leaf) and
+of the decaps, found B6 to B9 on run 59's layout, and found the spares'
+clock polarity, skew, slew and shift timing, the lockup latch, the power and
+the decaps' leakage sound.
 
 .. list-table::
    :header-rows: 1
@@ -1098,8 +1103,42 @@ metal-only fix through the plan.
        groups. The Liberty gives 141.4 um2 for the mix, not 159, and the
        placed design has 123 groups.
      - the outline script and make spare-map (run 59)
+   * - B6
+     - The plan said that a changed revision needs no new timing. The timer
+       takes a tie output as a constant and drops the paths that it masks,
+       so a bit that is 0 today hides the other input of the read select
+       gate that it feeds (bit 1 into an a221o_1 in run 59). Tied high, a
+       small case of the same gate gives a timed path where tied low gives
+       none.
+     - major
+     - The specification and the physical design guide now say that those
+       paths are untimed in the base and that a revision fix's own
+       sign-off must time them.
+     - the sign-off of the metal-only fix that changes the revision
+   * - B7
+     - The plan fed each spare clock cell from the net above the leaf
+       cells, which would put the spares one level deeper than the
+       registers; the flow feeds it through a tap buffer two levels above.
+     - minor
+     - The specification gives the tap buffer, its level and its trims.
+     - run 59 (core_clk skew 0.531 ns at ss)
+   * - B8
+     - The mix names sdfrtp_1, but repair sized 25 of the 246 spare
+       registers up on their scan wires, so a fix sized from the table is
+       off for those.
+     - minor
+     - The specification says that repair may size the spare registers up,
+       and the run record gives the final counts.
+     - run 59
+   * - B9
+     - The physical design guide says that the timing ECO takes the decaps
+       out and puts them back, but in run 59 the ECO found nothing to mend,
+       so that branch never ran.
+     - minor
+     - What was run says so. No forced ECO run was made.
+     - open: no run covers it
 
-The reviewer also noted, without a failing case, that the tree builder
+The first reviewer also noted, without a failing case, that the tree builder
 stops on a spare register with dont_touch while the revision tie cells need
 it against tie fanout repair, that decaps go in before detailed routing,
 that a tie cell needs the kit's padding, that the mix had no hold delay cell

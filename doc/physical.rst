@@ -539,7 +539,9 @@ To change the revision, move each changed bit's net from the LO pin to the
 HI pin of its tie cell (``u_register_port.u_revision.g_bit[N].u_tie``) or
 back, one met1 connection per bit. The new ID_REVISION in
 rtl/register_port.sv goes with the fix as an RTL patch, as for any ECO, so
-that the RTL and the layout agree.
+that the RTL and the layout agree. The base sign-off took each bit as a
+constant, so the read select paths that a changed bit opens were never
+timed: the fix's sign-off must time them.
 
 Functional ECO 1
 ----------------
@@ -584,5 +586,7 @@ checkout of commit 69306a4. The sign-off command gave SIGNOFF PASS on run
 59's layout under the speed grade's limits and under the block's own, with
 detailed routing and antenna repair leaving no violation, DRC and LVS
 passing with the spares and decaps, at most 0.40% of drop on each rail and
-the starting utilization at 45.91% with the spares. The SRAM views are
+the starting utilization at 45.91% with the spares. In run 59 the timing
+ECO stage found nothing to mend, so its branch that takes the decaps out
+and puts them back did not run on release 2.2's layout. The SRAM views are
 typical only, so every figure that involves a macro arc is an estimate.

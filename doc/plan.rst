@@ -1117,7 +1117,7 @@ need.
      - ties the other cells' inputs, HI or LO
    * - sdfrtp_1
      - 2
-     - a register, with reset
+     - a register, with reset, which timing repair may size up
    * - mux2_1
      - 1
      - a select
@@ -1143,8 +1143,13 @@ The spare registers are ordinary scan registers. Their scan enable is on the
 scan_en tree and they are stitched into the chains like any other register,
 their reset is held inactive and their D input is tied. Each group's two
 registers are clocked by a clock cell of their own beside the group, a leaf
-of the ungated core_clk tree fed from the nearest net that feeds the tree's
-leaf cells, so that a fix needs no clock wire. The tree is built without
+of the ungated core_clk tree, so that a fix needs no clock wire. The cell
+is a buffer or an inverter by the polarity of its feed, and is fed by a tap
+buffer on the nearest net two levels above the tree's leaf cells, so that
+the spares are as deep in the tree as the registers. Each tap buffer is
+trimmed among seven clock buffers (clkbuf_16 down to clkdlybuf4s50_2) to
+bring its group nearest the registers' mean arrival, and one that drives a
+wire longer than 200 um stays clkbuf_16. The tree is built without
 them, because as sinks of the tree builder they made it three levels deeper.
 The spare registers carry no dont_touch, and the other spare cells, the tie
 cell and its nets do, so that repair and tie fanout repair leave them.
@@ -1173,7 +1178,10 @@ register port's read select. Synthesis and repair keep them. A metal-only fix
 changes the revision by moving each changed bit's connection from one pin of
 its cell to the other, one met1 connection per bit. The timer takes a tie
 cell's output as a constant, so the base sign-off times the revision bits as
-constants and a changed revision needs no new timing.
+constants and drops every path that a bit's constant masks in the read
+select. Bits 1 to 7 are 0 today, so the other input of the gate that each
+feeds is not timed through that gate. A changed revision opens those paths,
+and the fix's own sign-off must time them.
 
 Decap fill
 ~~~~~~~~~~
