@@ -1164,7 +1164,7 @@ the Liberty. With them the starting utilization is 45.91% of the fixed core,
 against at most 46%, and no row lies farther than 184 um from a group along
 rectilinear wires round the SRAMs (95th percentile 142 um). Their clock
 cells and tap buffers add 246 cells and 3,308 um2, and their clock about
-6.0 mW on the workload, since the tap wires run up to 1.2 mm into channels
+5.7 mW on the workload, since the tap wires run up to 1.2 mm into channels
 with no registers.
 
 Revision byte
