@@ -3,23 +3,28 @@ Butare-JBM sign-off
 
 Butare-JBM is signed off as one flat block. The installed ``signoff``
 command judges the design, the testbench, the netlists and the routed layout
-against ``signoff/butare_jbm_100mhz.toml`` for releases 2.0 and 2.1, the
-100 MHz speed grade, in the functional and the scan shift mode, at the slow
-(ss_100C_1v60) and fast (ff_n40C_1v95) corners and at the typical one. Its
-limits are the block's with core_clk at 10.0 ns in func and 10.0 ns as the
-longest set_max_delay, and from release 2.1 a goal of at most 150 mW on the
-workload's power. ``signoff/butare_jbm.toml`` holds the 75 MHz limits
-of releases 1.0 to 1.2 and is kept for reference. The command does not
-measure a few targets of the specification, and the project's scripts in
-``scripts/`` check those. The block is signed off when one run of the
-command ends in SIGNOFF PASS and each of those scripts passes on the same
-layout.
+in the functional and the scan shift mode, at the slow (ss_100C_1v60) and
+fast (ff_n40C_1v95) corners and at the typical one. Release 2.2's layout is
+judged under two configurations. ``signoff/butare_jbm_100mhz.toml`` holds
+the 100 MHz speed grade's limits, the block's with core_clk at 10.0 ns in
+func, 10.0 ns as the longest set_max_delay and a goal of at most 150 mW on
+the workload's power. ``signoff/butare_jbm.toml`` holds the block's own
+limits, whose 13.333 ns is the longest core_clk period allowed, so the same
+layout and constraints at 10 ns serve both. Both include
+``signoff/butare_jbm.layout.toml``, which names the layout, its modes and
+its listed cases. Releases 2.0 and 2.1 were signed off under the speed grade
+alone, and releases 1.0 to 1.2 under the block's limits at 75 MHz. The
+command does not measure a few targets of the specification, and the
+project's scripts in ``scripts/`` check those. The block is signed off when
+one run of the command under each configuration ends in SIGNOFF PASS and
+each of those scripts passes on the same layout.
 
 Running the sign-off
 --------------------
 
 ``make signoff`` builds the layout from a clean checkout to GDS, runs the
-command on it and then the project's scripts. The configuration's bench
+command on it under both configurations side by side, each logged in
+``build/signoff-NAME.log``, and then the project's scripts. The configuration's bench
 runs the twelve runs of the testbench at 10 ns, its extra bench the
 silences run for coverage and mutants, and its faults check plants
 the register port's test fault (``tests/faults/``), which the
@@ -29,6 +34,7 @@ the project root:
 .. code-block:: sh
 
    signoff run signoff/butare_jbm_100mhz.toml  # every check of the command on the final layout
+   signoff run signoff/butare_jbm.toml         # the same under the block's own limits
    make signoff-scripts                        # the project's scripts below, on the same layout
    make scripts-selftest                       # each script on its bad cases
    make xcheck-selftest                        # the four-state check on its bad cases
@@ -79,7 +85,7 @@ Own scripts
      - ``scan_shift.py``
      - a pattern through each of the eight chains on the stitched netlist,
        with rx_rst_n high and then held low
-     - every bit intact after the chain's latency
+     - every bit intact after as many cycles as the chain has flops
    * - ``make clock-tree``
      - ``clock_tree.py``, ``timing_figures.tcl``
      - skew and insertion of every clock in the functional and the shift
@@ -94,8 +100,13 @@ Own scripts
    * - ``make outline``
      - ``outline.py``
      - die kept at the outline fixed at RTL freeze, core aspect, utilization
-       at the floorplan
-     - 1.25:1 within 0.02, 46% within 0.5 points
+       at the floorplan with the spare groups
+     - 1.25:1 within 0.02, 46% at most and within 0.5 points
+   * - ``make spare-map``
+     - ``spare_map.py``
+     - spare groups of the placed layout: mix, place, and the distance from
+       every row to the nearest group
+     - 200 um
    * - ``make xcheck``, ``make xcheck-netlist``
      - ``tb/xcheck_tb.sv``
      - four-state simulation of the RTL and of the final netlist after
@@ -119,25 +130,35 @@ Scan shift
 ~~~~~~~~~~
 
 The script traces each chain in the netlist from scan_in[N] through the
-scan inputs (SCD) of its flops to scan_out[N], through any buffers and
-inverters, and fails on a fork, a loop, a wrong end, a flop left out of
-every chain, or a flop whose clock does not come from core_clk in test mode.
+scan inputs (SCD) of its flops to scan_out[N], through any buffers,
+inverters and lockup latches, and fails on a fork, a loop, a wrong end, a
+flop left out of every chain, a flop or latch whose clock does not come from
+core_clk in test mode, a latch that is open while the clock is high, and a
+rising-edge flop that feeds a falling-edge one with no lockup latch between.
 It then simulates the netlist with the PDK's cell models in four states and
 zero delay, from an unknown start, with test_mode and scan_en at 1,
-core_rst_n held high and core_clk at 25 MHz. The lane clocks run at their
-own rate, so a clock mux that passes them breaks the chain. A random pattern
-of 256 bits and more is shifted through all chains at once, first with
-rx_rst_n high and then with rx_rst_n held low. Every bit must arrive
-intact, and exactly after the chain's latency, so an unknown bit, a lost
-flop or an extra flop fails.
+core_rst_n held high and core_clk at 25 MHz. Each lockup latch is simulated
+with a model of its own that delays Q by 0.1 ns, since in zero delay the
+latch's opening edge races the falling-edge flop's capture. The lane clocks
+run at their own rate, so a clock mux that passes them breaks the chain. A
+random pattern of 256 bits and more is shifted through all chains at once,
+first with rx_rst_n high and then with rx_rst_n held low. Every bit must
+arrive intact after exactly as many cycles as the chain has flops, so an
+unknown bit, a lost or shared position or an extra flop fails.
 
-The latency is the chain's length in flops, less one where the chain holds
-falling-edge lane registers. Chain 0 starts with one rising-edge register,
-and the falling-edge registers behind it take each bit at the falling edge
-and hand it to the next rising-edge register half a cycle later, so together
-they shift in one cycle fewer than their count.
-``build/scripts/scan/chains.txt`` lists each chain's flops in order with
-their edges.
+On release 2.1's final netlist (run 51), whose chain 0 has no lockup latch,
+the check fails as it must: the head and the first falling-edge lane
+register always hold the same bit, and the pattern arrives after 1,323
+cycles for 1,324 registers.
+
+.. code-block:: text
+
+   FAIL chain 0 rx_rst_n high: 133 of 258 bits wrong after 1324 cycles, first at cycle 1325 (expected 0, saw 1), the pattern arrives after 1323 cycles
+   scan shift: chain 0: 1324 registers, 0 latches, expected 1324 cycles, measured 1323 (rx_rst_n high) and 1323 (rx_rst_n low)
+
+``build/scripts/scan/chains.txt`` lists each chain's scan ports, its length
+and its flops in order with their edges and lockup latches, for the chip's
+pattern generation. It is written only when the check passes.
 
 Clock skew and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,8 +230,20 @@ The script reads the die and the rows of the final DEF and of the floorplan
 DEF. The die must equal the floorplan's and ``FROZEN_OUTLINE``, and the
 check fails while no frozen outline is given. The core is the extent of the
 rows. Utilization is the area of the cells and macros over the core at the
-floorplan, before taps. The aspect and utilization targets are read from
-``flow/floorplan.toml``.
+floorplan, before taps, with the spare groups that placement adds, and must
+lie between half a point under the target and the target. The aspect and
+utilization targets are read from ``flow/floorplan.toml``.
+
+Spare map
+~~~~~~~~~
+
+``make spare-map`` reads the placed DEF and finds the spare groups by name
+(``spare_NNN_CELL_K``). It fails when there is none, when a group's mix of
+cell kinds differs from another's, when a group overlaps a macro or the
+keep-out corner, and when a row lies farther than 200 um from every group.
+The distance runs along rectilinear wires round the SRAMs, on a 2 um grid,
+from samples every 4 um along every row outside the macros and the keep-out.
+It prints the counts and area by cell and draws the map.
 
 Flat timing across a hierarchy
 ------------------------------
@@ -287,6 +320,13 @@ xcheck-selftest`` does the same for the four-state check.
    * - ``outline.py``
      - ``outline_square.def``, a square core
      - aspect
+   * - ``spare_map.py``
+     - ``outline_square.def``, a layout with no spare groups
+     - no spare groups
+   * - ``spare_map.py``
+     - ``spares_far_row.def``, groups of uneven mix that leave a row
+       1,022 um from the nearest group
+     - group mix, reach
    * - ``xcheck_tb.sv``
      - ``xcheck_unreset.sv``, a stand-in whose outputs come from registers
        without reset
@@ -316,30 +356,31 @@ about 3 s on an empty build folder.
 What was run
 ------------
 
-The last whole run is run 51 of ``runs/runs.csv``. ``make signoff
+The last whole run is run 59 of ``runs/runs.csv``. ``make signoff
 SIGNOFF_ARGS=--record`` built the layout from a clean checkout of commit
-7973091 with an empty build folder, in a checkout that could see the
-project's lock. The command ended in SIGNOFF PASS under
-``signoff/butare_jbm_100mhz.toml`` with 30 checks passed, the lock compared,
-and frozen, rebuilt, levels and record not applicable, since that run wrote
-the record. The goals check passed with power_mw at 132.58 mW against at
-most 150. Run 52, the release run on the same layout at commit e8b892a,
-which holds the record, ended in SIGNOFF PASS with the release bars, 31
-checks passed, the lock compared and the recorded figures within their
-bounds.
+69306a4 with an empty build folder, in a checkout that could see the
+project's lock. The command ran under ``signoff/butare_jbm_100mhz.toml`` and
+``signoff/butare_jbm.toml`` side by side on that layout, and each ended in
+SIGNOFF PASS with 30 checks passed, the lock compared, and frozen, rebuilt,
+levels and record not applicable, since that run wrote the record. The goals
+check passed with power_mw at 138.54 mW against at most 150 under the speed
+grade. Runs 60 and 61, the release runs under both
+configurations on the same layout at commit 09bde23, which holds the record,
+each ended in SIGNOFF PASS with the release bars, 31 checks passed, the
+lock compared and the recorded figures within their bounds.
 
-Setup slack at ss is 0.273 ns in func and 0.307 ns in shift, and hold slack
-at ff 0.101 ns in func and 0.137 ns in shift. DRC and LVS passed with the
-SRAMs as black boxes, and metal density was not checked. The rtl check
-passed with one of its 32,404 compare points
-(``u_arrival_pipeline.expected_product[9]``) resting on 20,000 random
-cycles rather than a proof. The equiv and rtl checks compare with scan_en at
-0 and leave the scan outputs out, which the scan shift script covers. The
-mutants check caught 30 of 30 and 20 of 20 in control with the silences run,
-and 96.7% and 95.0% with the twelve runs alone, which is what binds at a
-release. It set mutant 23, which holds u_link's port 1 select on and so its
-gate open, aside by its rule for a RAM's idle pins, without proof. The SRAM
-clock check fails on a gate held open (Self-test).
+Setup slack at ss is 0.316 ns in func and 1.296 ns in shift, and hold slack
+at ff 0.111 ns in func and 0.145 ns in shift. DRC and LVS passed with the
+spares and decaps, with the SRAMs as black boxes, and metal density was not
+checked. The rtl check passed with one compare point
+(``u_arrival_pipeline.expected_product[9]``) resting on random cycles rather
+than a proof. The equiv and rtl checks compare with scan_en at 0 and leave
+the scan outputs out, which the scan shift script covers. The mutants check
+caught 30 of 30 and 20 of 20 in control with the silences run, and 96.7%
+and 95.0% with the twelve runs alone, which is what binds at a release. It
+set mutant 23, which holds u_link's port 1 select on and so its gate open,
+aside by its rule for a RAM's idle pins, without proof. The SRAM clock check
+fails on a gate held open (Self-test).
 
 The scripts then ran on the same layout with that run's parasitics, the
 scan shift and the four-state check on its final netlist. Every script
@@ -353,24 +394,29 @@ self-tests.
    * - Script
      - Result
    * - scan shift
-     - PASS. Eight chains hold all 10,587 scan flops. Chains 0 to 6 have
-       1,324 flops and chain 7 has 1,319. Chain 0 starts with a rising-edge
-       core_clk register, then the 20 falling-edge lane registers, and
-       shifts in 1,323 cycles. Every bit arrived intact with rx_rst_n high
-       and with it low, in 3,160 shift cycles at 40 ns.
+     - PASS. Eight chains hold all 10,833 scan flops, the 246 spare ones
+       among them. Chains 0 to 6 have 1,355 flops and chain 7 has 1,348.
+       Chain 0 starts with a rising-edge core_clk register, then a lockup
+       latch and the 20 falling-edge lane registers, and shifts in 1,355
+       cycles. Every chain shifted in as many cycles as it has flops, and
+       every bit arrived intact with rx_rst_n high and with it low, in
+       3,226 shift cycles at 40 ns.
    * - clock skew and insertion
-     - PASS. In the functional mode core_clk has 0.345 ns of skew and
-       3.030 ns of insertion at ss, and 0.118 ns and 1.163 ns at ff. In
-       shift mode it has 0.383 ns and 3.067 ns at ss, and 0.193 ns and
-       1.163 ns at ff. The lane clocks have at most 0.203 ns of skew and
-       1.695 ns of insertion.
+     - PASS. In both modes core_clk has 0.531 ns of skew and 3.064 ns of
+       insertion at ss. At ff it has 0.206 ns and 1.191 ns in the
+       functional mode and 0.242 ns and 1.191 ns in shift. The lane clocks
+       have at most 0.195 ns of skew and 1.722 ns of insertion.
    * - lane table
-     - PASS. The least setup slack is 2.178 ns (lane 1) and the least hold
-       slack 1.223 ns (lane 2) over all lanes, registers and both corners.
+     - PASS. The least setup slack is 2.175 ns (lane 1) and the least hold
+       slack 1.161 ns (lane 2) over all lanes, registers and both corners.
    * - outline
      - PASS. The die is 2783.92 x 2233.12 um as fixed at RTL freeze, the
-       core is 1.249:1 and the floorplan uses 45.62% of the core against
-       46%.
+       core is 1.249:1 and the floorplan with the spare groups uses 45.91%
+       of the core against at most 46%.
+   * - spare map
+     - PASS. 123 groups of the same 17 cells, none in a macro or the
+       keep-out, and no row farther than 184 um from a group (95th
+       percentile 142 um).
    * - four-state check
      - PASS on the RTL and on the final netlist. No control output was
        unknown in 500 cycles, and 3 of 3 accesses and 8 of 8 requests were
@@ -383,24 +429,25 @@ The clock script printed:
    ========  =====  ============  =====  =========  =====  ==============  =====  ======
    Clock     Mode   Corner        Pins   Skew (ns)  Limit  Insertion (ns)  Limit  Result
    ========  =====  ============  =====  =========  =====  ==============  =====  ======
-   core_clk  func   ss_100C_1v60  10159  0.345      0.7    3.030           3.5    pass
-   rx_lclk0  func   ss_100C_1v60  112    0.203      0.5    1.583           3.0    pass
-   rx_lclk1  func   ss_100C_1v60  112    0.037      0.5    1.695           3.0    pass
-   rx_lclk2  func   ss_100C_1v60  112    0.196      0.5    1.636           3.0    pass
-   rx_lclk3  func   ss_100C_1v60  112    0.176      0.5    1.565           3.0    pass
-   core_clk  func   ff_n40C_1v95  10159  0.118      0.7    1.163           3.5    pass
-   rx_lclk0  func   ff_n40C_1v95  112    0.036      0.5    0.540           3.0    pass
-   rx_lclk1  func   ff_n40C_1v95  112    0.107      0.5    0.633           3.0    pass
-   rx_lclk2  func   ff_n40C_1v95  112    0.039      0.5    0.565           3.0    pass
-   rx_lclk3  func   ff_n40C_1v95  112    0.025      0.5    0.526           3.0    pass
-   core_clk  shift  ss_100C_1v60  10607  0.383      0.7    3.067           3.5    pass
-   core_clk  shift  ff_n40C_1v95  10607  0.193      0.7    1.163           3.5    pass
+   core_clk  func   ss_100C_1v60  10406  0.531      0.7    3.064           3.5    pass
+   rx_lclk0  func   ss_100C_1v60  112    0.195      0.5    1.562           3.0    pass
+   rx_lclk1  func   ss_100C_1v60  112    0.042      0.5    1.722           3.0    pass
+   rx_lclk2  func   ss_100C_1v60  112    0.166      0.5    1.553           3.0    pass
+   rx_lclk3  func   ss_100C_1v60  112    0.065      0.5    1.535           3.0    pass
+   core_clk  func   ff_n40C_1v95  10406  0.206      0.7    1.191           3.5    pass
+   rx_lclk0  func   ff_n40C_1v95  112    0.026      0.5    0.525           3.0    pass
+   rx_lclk1  func   ff_n40C_1v95  112    0.081      0.5    0.636           3.0    pass
+   rx_lclk2  func   ff_n40C_1v95  112    0.043      0.5    0.537           3.0    pass
+   rx_lclk3  func   ff_n40C_1v95  112    0.124      0.5    0.588           3.0    pass
+   core_clk  shift  ss_100C_1v60  10854  0.531      0.7    3.064           3.5    pass
+   core_clk  shift  ff_n40C_1v95  10854  0.242      0.7    1.191           3.5    pass
    ========  =====  ============  =====  =========  =====  ==============  =====  ======
 
-In the functional mode the latest core_clk pin at ss is an SRAM clock pin
-behind its gate (``u_window0.u_macro/clk1``), and in shift a lane 1
-register that core_clk reaches through the lane clock mux
-(``g_lane[1].u_fifo.entries[2][3]``). The run record Power recovery at
-100 MHz (release 2.1), Sign-off, sets these figures against release 2.0's
-run 44, and the records Functional ECO 1 (release 1.2) and Release 1.1 give
-them for releases 1.2 and 1.1 at 75 MHz.
+The latest core_clk pin at ss is a desired-delay register
+(``u_circuit_table.g_circuit[206].g_desired[0].bits[2]``) in both modes, and
+the earliest a spare register behind its own clock cell. The run record
+Base layers for metal-only fixes (release 2.2), Sign-off, sets these figures
+against release 2.1's run 51, the record Power recovery at 100 MHz (release
+2.1) sets run 51's against release 2.0's run 44, and the records Functional
+ECO 1 (release 1.2) and Release 1.1 give them for releases 1.2 and 1.1 at
+75 MHz.

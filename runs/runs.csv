@@ -51,3 +51,12 @@ run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,r
 50,45e0f84,detailed route with gates of at most eight registers and port 1 opened at port 0 writes (flow e1b1ec4),0.273,0.000,0.101,377,0,,runs/15_power_recovery.rst
 51,45e0f84,full sign-off from a clean checkout (commit 7973091): SIGNOFF PASS under butare_jbm_100mhz with the 150 mW goal (132.58 mW) and every own script passing,0.273,0.000,0.101,377,0,633560,runs/15_power_recovery.rst
 52,45e0f84,release run (signoff run --release) on the layout of run 51 at commit e8b892a: SIGNOFF PASS,0.273,0.000,0.101,,0,633560,runs/15_power_recovery.rst
+53,45e0f84,release 2.1's routed stages rebuilt with decaps in every empty site before detailed routing: signoff --only placement to lvs and structure all 10 passed (132.59 mW; DRC 3586 s),0.265,0.000,0.102,,0,633530,runs/16_base_layers.rst
+54,45e0f84,lockup latch in chain 0 on release 2.1 rebuilt from stitching: the scan shift check fails on run 51's netlist (1323 cycles for 1324 registers) and passes; a new tree left shift recovery at -0.655 ns and core_clk skew in shift at 0.994 ns,0.213,0.000,0.144,,0,,runs/16_base_layers.rst
+55,45e0f84,spare groups on release 2.1 through the clock tree stage: 125 groups and 45.91%; with the spare flops as sinks the core_clk tree reached 4.14 ns at ss in the stage report,0.058,0.000,0.230,,,,runs/16_base_layers.rst
+56,633fecc,integrated trial with the spare flops on the nearest leaf (up to 1251 um away) and then on the nets above the leaf cells (1.17 ns of slew; 28 electrical misses after routing); stopped,0.219,0.000,0.111,,0,,runs/16_base_layers.rst
+57,633fecc,spare clock cells behind tap buffers two levels above the leaf cells untrimmed: core_clk skew 0.774 ns (own script on the flow's extraction) and a tap wire at 0.639 ns of slew (signoff electrical fails; 21 other checks pass; 138.04 mW),0.340,0.000,0.135,,0,646110,runs/16_base_layers.rst
+58,633fecc,tap buffers trimmed to the registers' mean arrival: core_clk skew 0.463 ns and insertion 3.046 ns (own script on the flow's extraction); one tap wire at 0.50 ns of slew,0.323,0.000,0.157,,0,,runs/16_base_layers.rst
+59,633fecc,full sign-off from a clean checkout (commit 69306a4): SIGNOFF PASS under butare_jbm_100mhz (138.54 mW) and under butare_jbm on the one layout and every own script passing,0.316,0.000,0.111,144,0,652236,runs/16_base_layers.rst
+60,633fecc,release run (signoff run --release) under butare_jbm_100mhz on the layout of run 59 at commit 09bde23: SIGNOFF PASS,0.316,0.000,0.111,,0,652236,runs/16_base_layers.rst
+61,633fecc,release run (signoff run --release) under butare_jbm on the layout of run 59 at commit 09bde23: SIGNOFF PASS,0.316,0.000,0.111,,0,652236,runs/16_base_layers.rst

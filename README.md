@@ -10,10 +10,36 @@ and a scan shift mode. Releases 1.0 to 1.2 ran it at 75 MHz.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of release 2.1 from run 51 (`make layout-picture`):
+The routed layout of release 2.2 from run 59 (`make layout-picture`):
 three rows of SRAMs with the logic in the channels between them, lanes on
 the west edge, playout on the east, the register port on the north, and the
 process monitor corner clear at the top right.
+
+**Release 2.2: signed off at 100 MHz with 138.5 mW, under the speed grade's
+limits and the block's own.** Release 2.2 is release 2.1 with base layers
+for metal-only fixes: 123 spare groups of 17 cells in every channel, the ID
+register's revision byte from eight tie cells that one met1 connection per
+bit changes, decaps in every empty site, and a lockup latch in chain 0 so
+that every register shifts its own bit (`doc/plan.rst`, Base layers for
+metal fixes). The function, pins, pin order, outline, clocks and cycle
+latencies are release 2.1's, and ID still reads 0x4A424D01. Run 59 was
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+69306a4 with an empty build folder. On the one layout it gave SIGNOFF PASS
+under `signoff/butare_jbm_100mhz.toml` (with the 150 mW goal) and under
+`signoff/butare_jbm.toml`, the block's limits, whose 13.333 ns is the
+longest period allowed, 30 checks passed each with the lock compared, and
+every project script passed with the pending list empty. The record of run
+59 is in commit 09bde23. The release runs of the sign-off command (runs 60
+and 61, `signoff run ... --release` under each configuration at commit
+09bde23 on the same layout) each gave SIGNOFF PASS with the release bars,
+31 checks passed and the lock and the record compared. To rebuild release
+2.2, check out 69306a4 or any later commit and run `make signoff`. On the way the shift
+recovery that release 2.1 lost was traced to the scan stitching's tree
+builder, which had made a leaf of registers 500 um apart, and fixed there:
+the least shift recovery rose from +0.307 to +2.458 ns
+(`runs/16_base_layers.rst`). The spare registers' clock costs 5.7 mW of the
+power. Nothing changes at the pins (`doc/integration.rst`). Figures below
+come from run 59 unless a row names another source.
 
 **Release 2.1: signed off at 100 MHz with 132.6 mW on the workload.**
 Release 2.1 is release 2.0 with its power recovered: the same function,
@@ -36,8 +62,7 @@ made to agree with the sign-off's, the core_clk tree of release 2.0 was
 analysed, and a fault hunt found that the SRAMs hold their last row's word
 line on while their clock is stopped, so each read port's gate also opens at
 the other port's writes. Nothing changes at the pins
-(`doc/integration.rst`). Figures below come from run 51 unless a row names
-another source.
+(`doc/integration.rst`). The README of commit ec11f72 gives its figures.
 
 **Release 2.0: signed off at 100 MHz with 190.4 mW.** Release 2.0 is a speed
 grade of release 1.2 with core_clk at 10.0 ns in func, in the same outline,
@@ -61,8 +86,8 @@ first whole runs then missed on one SRAM read and on the reset tree in shift
 RTL changes and a byte register beside each payload bank, with the latency
 unchanged, port registers fenced beside their pins, bank 0 beside the link
 SRAM, and a core reset tree rooted at its loads and held as built. Nothing
-changes at the pins (`doc/integration.rst`). Figures below come from run 44
-unless a row names another source.
+changes at the pins (`doc/integration.rst`). The README of commit 3c566b1
+gives its figures.
 
 **Release 1.2: signed off at 75 MHz.** Release 1.2 is functional ECO 1 on
 the routed database of release 1.1 (`runs/12_eco1.rst`). Run 33 was `make
@@ -93,99 +118,109 @@ and run `make gds` to rebuild it.
 ## Targets and results
 
 Sign-off runs are recorded in `runs/runs.csv` and `runs/*.rst`, the runs of
-release 2.1 in `runs/15_power_recovery.rst`, and the command's recorded
+release 2.2 in `runs/16_base_layers.rst`, and the command's recorded
 figures in `runs/signoff.csv`. "Own" marks the project's own scripts
 (`doc/signoff.rst`), run on the same layout by `make signoff`. Both releases
 are judged with core_clk at 10.0 ns in func and every crossing and reset
-bound at 10.0 ns.
+bound at 10.0 ns, and release 2.2 also under the block's own limits.
 
-| Target | Limit | Release 2.1 (run 51) | Release 2.0 (run 44) |
+| Target | Limit | Release 2.2 (run 59) | Release 2.1 (run 51) |
 | --- | --- | --- | --- |
-| Power on the workload | at most 150 mW (from release 2.1) | 132.6 mW at 10 ns, 90.5 mW of it in the SRAMs (estimates) | 190.4 mW |
-| Setup at ss, func | slack >= 0 (0.4 ns uncertainty, 5% OCV) | +0.273 ns | +0.107 ns |
-| Setup and recovery at ss, shift | slack >= 0 | +0.307 ns | +0.700 ns |
-| Hold at ss and ff, func | slack >= 0 (50 ps uncertainty) | +0.365 / +0.101 ns | +0.361 / +0.096 ns |
-| Hold at ss and ff, shift | slack >= 0 | +0.665 / +0.137 ns | +0.476 / +0.105 ns |
-| Clock gate enables at ss | slack >= 0 | +0.782 ns over 1,204 gates, +1.084 ns at the SRAM gates | 256 gates, not timed apart |
-| Lane capture window (own, `runs/lane_table.rst`) | >= 0.3 ns each side | setup >= 2.178 ns, hold >= 1.223 ns | setup >= 2.159 ns, hold >= 1.170 ns |
-| Skew, core_clk, func (own) | <= 0.7 ns | 0.345 ns at ss, 0.118 ns at ff | 0.335 / 0.129 ns |
-| Skew, core_clk, shift (own) | <= 0.7 ns | 0.383 ns at ss, 0.193 ns at ff | 0.535 / 0.304 ns |
-| Skew, lane clocks (own) | <= 0.5 ns | <= 0.203 ns at ss, <= 0.107 ns at ff | <= 0.230 / 0.118 ns |
-| Insertion, core_clk (own) | <= 3.5 ns | 3.030 ns at ss in func, 3.067 ns in shift | 3.432 ns |
-| Insertion, lane clocks (own) | <= 3.0 ns | <= 1.695 ns at ss | <= 1.701 ns |
-| Port budgets | 6.0 ns east, 7.0 ns north | in the constraints; sdc and constrained checks pass; least port slack +0.295 ns (cfg_addr[6]) | +0.107 ns (cfg_wdata[2]) |
-| Slew, capacitance, fanout | Liberty and constraints | no miss; every input has a port buffer; clock slew at most 123.5 ps at typical | the same; 124.7 ps |
-| Starting utilization, outline (own) | at most 46%, 1.25:1 | 45.62% (409,951 um2 of cells at synthesis), core 2761.84 x 2211.36 um (1.249:1) | 45.81% |
+| Power on the workload | at most 150 mW (from release 2.1) | 138.5 mW at 10 ns, 90.5 mW of it in the SRAMs (estimates) | 132.6 mW |
+| Setup at ss, func | slack >= 0 (0.4 ns uncertainty, 5% OCV) | +0.316 ns | +0.273 ns |
+| Setup and recovery at ss, shift | slack >= 0 | +1.296 ns, the core reset's least recovery +2.458 ns | +0.307 ns |
+| Hold at ss and ff, func | slack >= 0 (50 ps uncertainty) | +0.393 / +0.111 ns | +0.365 / +0.101 ns |
+| Hold at ss and ff, shift | slack >= 0 | +0.646 / +0.145 ns | +0.665 / +0.137 ns |
+| Clock gate enables at ss | slack >= 0 | +1.082 ns over 1,204 gates (flow's extraction, `make path-classes`) | +0.782 ns |
+| Lane capture window (own, `runs/lane_table.rst`) | >= 0.3 ns each side | setup >= 2.175 ns, hold >= 1.161 ns | setup >= 2.178 ns, hold >= 1.223 ns |
+| Skew, core_clk, func (own) | <= 0.7 ns | 0.531 ns at ss, 0.206 ns at ff | 0.345 / 0.118 ns |
+| Skew, core_clk, shift (own) | <= 0.7 ns | 0.531 ns at ss, 0.242 ns at ff | 0.383 / 0.193 ns |
+| Skew, lane clocks (own) | <= 0.5 ns | <= 0.195 ns at ss, <= 0.124 ns at ff | <= 0.203 / 0.107 ns |
+| Insertion, core_clk (own) | <= 3.5 ns | 3.064 ns at ss in both modes | 3.030 / 3.067 ns |
+| Insertion, lane clocks (own) | <= 3.0 ns | <= 1.722 ns at ss | <= 1.695 ns |
+| Port budgets | 6.0 ns east, 7.0 ns north | in the constraints; sdc and constrained checks pass; least port slack +0.316 ns (cfg_wdata[13]) | +0.295 ns (cfg_addr[6]) |
+| Slew, capacitance, fanout | Liberty and constraints | no miss; every input has a port buffer; clock slew at most 107.3 ps at typical | the same; 123.5 ps |
+| Starting utilization, outline (own) | at most 46%, 1.25:1 | 45.91% (410,072 um2 of cells at synthesis and 17,390 um2 of spares), core 2761.84 x 2211.36 um (1.249:1) | 45.62% |
 | Die | 2783.92 x 2233.12 um, fixed at RTL freeze | 2783.92 x 2233.12 um | the same |
 | Routing layers | signals met1 to met4 | no wire on met5 | the same |
-| Static IR drop | <= 3% per rail | 0.39% (7.1 mV) | 0.55% (9.8 mV) |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | the same |
+| Static IR drop | <= 3% per rail | 0.40% (7.2 mV) | 0.39% (7.1 mV) |
+| DRC, LVS, antennas, router | clean | 0, pass, 0, 0, with the spares and decaps | the same |
 | Lane words per core cycle | >= 1.0 | 1.0 (bench, `test=linerate`) | 1.0 |
 | Arrival interval | <= 4 cycles | 4 | 4 |
 | Playout interval | <= 4 cycles | 4 | 4 |
 | Playout latency | 6 cycles | 6 (asserted on every request) | 6 |
-| Size | about 35,000 cells | 34,616 cells at synthesis by the command's count, 10,587 registers | 38,232 cells, 10,587 registers |
-| Cell area after routing | reported | 633,560 um2 | 651,372 um2 |
+| Size | about 35,000 cells | 34,625 cells at synthesis by the command's count, 10,587 registers | 34,616 cells |
+| Cell area after routing | reported | 652,236 um2: 631,496 of logic, 17,432 of spares, 3,308 of spare clock cells | 633,560 um2 |
+| Spare groups (own, `make spare-map`) | every row within about 200 um | 123 groups, 2,091 cells; largest distance 184 um, 95th percentile 142 um | none |
+| Decaps | every empty site | 236,963 cells, 2,826,158 um2, and 25,162 fill cells | fill only |
 | Burst FIFO depth | 32 to 56 words | 40 (`doc/plan.rst`, Size) | 40 |
-| Coverage | 90% lines and branches | 99.44% / 98.96% (twelve runs and the silences run at 10 ns) | 99.44% / 98.97% |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (29 and 19 by the twelve runs alone) | 30 of 30, 20 of 20 |
-| Scan shift (own) | every chain intact | 8 chains of 10,587 flops (1,324 in chains 0 to 6, 1,319 in chain 7), also with rx_rst_n low | the same |
+| Coverage | 90% lines and branches | 99.44% / 98.97% (twelve runs and the silences run at 10 ns) | 99.44% / 98.96% |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Scan shift (own) | every chain intact, in as many cycles as registers | 8 chains of 10,833 flops (1,355 in chains 0 to 6, 1,348 in chain 7), each in as many cycles, also with rx_rst_n low | chain 0 one cycle short (design review Y1) |
 | Unknown control outputs after reset (own) | none | none, on the RTL and on the final netlist | none |
-| SRAM clocks against their gates' rule (own, `make sram-clock-check`) | no miss, no row collision | none in five runs on the RTL, and the check fails on its two bad wrappers | no gates |
-| Hand-off views (`make handoff-check`) | every check | pass, on run 51's layout, and the check fails on each of its bad inputs | pass, on run 44's layout |
+| SRAM clocks against their gates' rule (own, `make sram-clock-check`) | no miss, no row collision | none in five runs on the RTL (CI), and the check fails on its two bad wrappers | the same |
+| Hand-off views (`make handoff-check`) | every check | pass, on run 59's layout, and the check fails on each of its bad inputs | pass, on run 51's layout |
 
-Clock trees in both modes at both corners (own clock script, run 51):
+Clock trees in both modes at both corners (own clock script, run 59):
 
 | Clock | Mode | Skew / insertion at ss (ns) | Skew / insertion at ff (ns) | Limits (ns) |
 | --- | --- | --- | --- | --- |
-| core_clk | func | 0.345 / 3.030 | 0.118 / 1.163 | 0.7 / 3.5 |
-| core_clk | shift | 0.383 / 3.067 | 0.193 / 1.163 | 0.7 / 3.5 |
-| rx_lclk0 | func | 0.203 / 1.583 | 0.036 / 0.540 | 0.5 / 3.0 |
-| rx_lclk1 | func | 0.037 / 1.695 | 0.107 / 0.633 | 0.5 / 3.0 |
-| rx_lclk2 | func | 0.196 / 1.636 | 0.039 / 0.565 | 0.5 / 3.0 |
-| rx_lclk3 | func | 0.176 / 1.565 | 0.025 / 0.526 | 0.5 / 3.0 |
+| core_clk | func | 0.531 / 3.064 | 0.206 / 1.191 | 0.7 / 3.5 |
+| core_clk | shift | 0.531 / 3.064 | 0.242 / 1.191 | 0.7 / 3.5 |
+| rx_lclk0 | func | 0.195 / 1.562 | 0.026 / 0.525 | 0.5 / 3.0 |
+| rx_lclk1 | func | 0.042 / 1.722 | 0.081 / 0.636 | 0.5 / 3.0 |
+| rx_lclk2 | func | 0.166 / 1.553 | 0.043 / 0.537 | 0.5 / 3.0 |
+| rx_lclk3 | func | 0.065 / 1.535 | 0.124 / 0.588 | 0.5 / 3.0 |
 
 In shift every register is on core_clk, so the lane clocks have no row there.
+The core_clk rows count the 246 spare registers, whose clock cells set the
+early end of the skew at ss (spare_118_sdfrtp_0 at 2.532 ns).
 
 The SRAMs have typical-only timing views, so every path and power figure
-through a macro is an estimate. Release 2.1 is below the planned 35,000
+through a macro is an estimate. Release 2.2 is below the planned 35,000
 cells, since its clock gates take the place of hold multiplexers;
 `doc/plan.rst` (Size) gives the corrected planned size, the choice of
-BURST_DEPTH and what the gates change.
+BURST_DEPTH and what the gates change. The spare groups and decaps are
+layout provisions for metal fixes and supply decoupling, and the
+specification gives their purpose, count and area.
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification with its Speed grade and Clock gating sections, the
-  interface, the design review (ten reviews and the testbench's findings,
-  each with its fix and covering run, the power recovery review P1 to P5
-  and the fault hunts Q1 to Q7 among them) and the two Murphi models
-  (`doc/models.rst`), which no change of release 2.1 needed to run again.
+- The specification with its Speed grade, Clock gating and Base layers for
+  metal fixes sections, the interface, the design review (eleven reviews and
+  the testbench's findings, each with its fix and covering run, the base
+  layers review B1 to B5 among them) and the two Murphi models
+  (`doc/models.rst`), which no change of release 2.2 needed to run again.
 - Release 1.2's function in `rtl/` and `model/`, with release 1.2's
-  testbench and its twelve inputs. The twelve runs pass at 10 ns and at
-  13.333 ns, and read_after_request fails with the Y8 test fault, a
-  `[[fault]]` of the configuration. The silences run, an extra run of the
-  same testbench, catches the two silence count mutants that the twelve
-  runs let through.
-- The speed grade of release 2.0 (`runs/13_speed_grade_trial.rst`,
-  `runs/14_speed_grade_closure.rst`).
-- The power recovery of release 2.1 (`runs/15_power_recovery.rst`): where
-  release 2.0's power went, the analysis of its core_clk tree, the flow's
-  extraction set to agree with the sign-off's (399 of 400 endpoints within
-  0.05 ns on release 2.0's layout), the chip select screen, the SRAM and
-  register group gates, the trials and SIGNOFF PASS of run 51 with the
-  150 mW goal and every own script passing, and the release run.
+  testbench and its twelve inputs, and since release 2.2 the revision byte
+  from tie cells. The twelve runs pass at 10 ns, and read_after_request
+  fails with the Y8 test fault, a `[[fault]]` under both configurations.
+  The silences run, an extra run of the same testbench under both, catches
+  the two silence count mutants that the twelve runs let through.
+- The speed grade of release 2.0 and the power recovery of release 2.1
+  (`runs/13_speed_grade_trial.rst`, `runs/14_speed_grade_closure.rst`,
+  `runs/15_power_recovery.rst`).
+- The base layers of release 2.2 (`runs/16_base_layers.rst`): the trials of
+  decaps, the lockup latch and the spare groups, four ways of clocking the
+  spare registers and the one kept, the cause of release 2.1's shift
+  recovery loss and its fix, SIGNOFF PASS of run 59 under both sets of
+  limits with every own script passing, and the release runs. Design review
+  Y1 is closed: every chain shifts in as many cycles as it has registers.
 - CI (`.ci/run`): the sign-off lock, design, bench, coverage and mutant
-  checks, the flow through placement at 10 ns with its own stops,
-  equivalence of the placed netlist, the early sign-off run, the floorplan
-  check with its bad cases, the own scripts' self-tests, the four-state
-  check and the SRAM clock check with its bad wrappers (835 s on a clean
-  clone of 0463770 with an empty HOME, 19 steps passed).
-- The hand-off views of run 51's layout (`make handoff`), tried in new
-  sessions by `make handoff-check`, which also fails on each of its bad
-  inputs (`make handoff-selftest`), and the integration notes for release
-  2.1 (`doc/integration.rst`).
+  checks, the flow through placement at 10 ns with its own stops and the
+  spare groups, equivalence of the placed netlist, the early sign-off run,
+  the floorplan check with its bad cases, the own scripts' self-tests (the
+  spare map's among them), the four-state check and the SRAM clock check
+  with its bad wrappers (19 steps passed on a clean clone of
+  dde75a5 with an empty HOME in 1,887 s, while the two release runs shared
+  the machine, and on one of 69306a4 in 1,170 s beside the sign-off build;
+  release 2.1's took 835 s on an idle machine).
+- The hand-off views of run 59's layout (`make handoff`), with each scan
+  chain's order and length, tried in new sessions by `make handoff-check`,
+  which also fails on each of its bad inputs (`make handoff-selftest`), and
+  the integration notes for release 2.2 (`doc/integration.rst`).
 
 Open:
 
@@ -196,10 +231,20 @@ Open:
   together at line rate can fill a lane FIFO (Z6); with 1-word packets,
   lanes whose leading side lost the control word stay a packet apart (Z8);
   a valid bit set in an idle lane cycle inside a packet shifts that lane's
-  bytes unseen (Z10). Chain 0's head register and the first falling-edge
-  lane register always load the same value (Y1). A reset asserted inside a
-  lane FIFO's setup window can leave its pointers apart until both resets
-  are asserted (G6); no run covers it.
+  bytes unseen (Z10). A reset asserted inside a lane FIFO's setup window
+  can leave its pointers apart until both resets are asserted (G6); no run
+  covers it.
+- No metal-only fix has yet been made on this base, so the spare cells,
+  the revision change and the held-wire routing that `doc/physical.rst`
+  describes are untried, as is the antenna repair of a fix's new nets with
+  the spare diodes (design review B4). The base sign-off times the
+  revision bits as constants, so the read select paths that a changed bit
+  opens are untimed until that fix's own sign-off (B6). The timing ECO's
+  decap take-out and put-back did not run, since run 59 had nothing to
+  mend (B9).
+- The spare registers' clock costs 5.7 mW (3.9 mW in the tap buffers and
+  their wires), nine times the plan's estimate, which counted only their clock pins; the
+  longest tap wire runs 1,223 um to a group in channel C0.
 - The sign-off command's rtl check rests one compare point of the arrival
   pipeline (expected_product[9]) on 20,000 random cycles rather than a
   proof, and counts it as passed.
@@ -207,8 +252,6 @@ Open:
   rests on the macros' netlists and a simulation of one column of their
   cells with estimated bitline loads; the macros' own models show nothing
   of it, and no extracted simulation of a whole macro was run.
-- The shift recovery of the core reset into the register port's read data
-  has +0.307 ns at ss, where release 2.0 had +0.700 ns.
 - Flat timing across a hierarchy does not apply to this flat block.
 
 ## Running it
@@ -228,8 +271,9 @@ names with their versions and steps. `make model` also needs Debian's rumur.
 | `make cases` | The testbench inputs in `tests/cases`, from the reference model |
 | `make place` | Synthesis, floorplan, grid, scan swap and placement, in `build/flow` |
 | `make gds` | Scan stitching, clock trees, routing, the timing ECO and the GDS |
-| `make signoff` | The layout from a clean checkout to GDS, then `signoff run signoff/butare_jbm_100mhz.toml` and the project's own sign-off scripts on it; `SIGNOFF_ARGS=--record` records the figures |
-| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist, constraints, pin order and lane table of the final layout, in `build/handoff` |
+| `make signoff` | The layout from a clean checkout to GDS, then `signoff run` under `signoff/butare_jbm_100mhz.toml` and `signoff/butare_jbm.toml` side by side and the project's own sign-off scripts on it; `SIGNOFF_ARGS=--record` records the figures |
+| `make spare-map` | The spare groups' counts, area and reach from every row, and their map (`SPARE_PNG=doc/spare_map.png` for the documents) |
+| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist, constraints, pin order, scan chains and lane table of the final layout, in `build/handoff` |
 | `make handoff-check` | The hand-off views tried in new sessions |
 | `make layout-picture`, `make picture` | `doc/layout.png` from the final DEF, `doc/floorplan.png` from the floorplan |
 | `make path-classes CLASSES_STAGE=5_place` | Worst setup path and failing endpoints of each path class at ss in both modes, on a built stage |
@@ -251,7 +295,7 @@ names with their versions and steps. `make model` also needs Debian's rumur.
 | `constraints/` | One SDC for each mode |
 | `flow/` | The layout stages in Tcl, and the floorplan, pin and hand-off scripts |
 | `scripts/` | The floorplan check and the own sign-off scripts |
-| `signoff/` | The sign-off configuration of releases 2.0 and 2.1 (`butare_jbm_100mhz.toml`), the 75 MHz configuration kept for reference, the locked limits of both and the supply feed points |
+| `signoff/` | The two sign-off configurations of release 2.2 (`butare_jbm_100mhz.toml`, the speed grade's, and `butare_jbm.toml`, the block's own), the layout and cases that both include, the locked limits of both and the supply feed points |
 | `tools/` | Everything that names a particular tool, with versions and log excerpts |
 | `doc/` | The specification (`plan.rst`), the interface, physical design, design review, models, sign-off and integration notes |
 | `runs/` | The table of runs, the record of each run that decided something, the recorded figures and the lane table |
