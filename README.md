@@ -213,10 +213,8 @@ Closed:
   spare groups, equivalence of the placed netlist, the early sign-off run,
   the floorplan check with its bad cases, the own scripts' self-tests (the
   spare map's among them), the four-state check and the SRAM clock check
-  with its bad wrappers (19 steps passed on a clean clone of
-  dde75a5 with an empty HOME in 1,887 s, while the two release runs shared
-  the machine, and on one of 69306a4 in 1,170 s beside the sign-off build;
-  release 2.1's took 835 s on an idle machine).
+  with its bad wrappers (19 steps passed in 1,030 s on a clean clone
+  of bf20425 with an empty HOME on an otherwise idle machine).
 - The hand-off views of run 59's layout (`make handoff`), with each scan
   chain's order and length, tried in new sessions by `make handoff-check`,
   which also fails on each of its bad inputs (`make handoff-selftest`), and
