@@ -260,6 +260,9 @@ SIGNOFF_NETLIST := $(FLOW_DIR)/11_final.v
 SCAN_NETLIST := $(FLOW_DIR)/11_final.v
 -include scripts/scripts.mk
 
+# metal-only ECO 2: the patched copy, its synthesis and bench, and the ECO's layout stage
+-include eco/eco.mk
+
 # Build the layout to GDS, then run the sign-off command under each set of limits and every own script on it, each
 # even after another fails. The speed grade's limits and the block's own judge the one layout, side by side, each
 # run logged in build/; SIGNOFF_ARGS passes options to the sign-off command, for example --record.

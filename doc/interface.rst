@@ -196,6 +196,78 @@ after that. Where the lanes lost different lane cycles, the words up to the
 next control word can join bytes of different lane cycles, and the lanes are
 realigned there as when they disagree on the start bit.
 
+Lane FIFO full flag
+~~~~~~~~~~~~~~~~~~~
+
+STATUS[2] tells software that a lane FIFO filled, which is how the lanes come
+apart by two or more words (see Packet checks). It is set in every cycle in
+which the core sees any lane FIFO full, that is, with the synchronized write
+pointer eight entries ahead of the read pointer. Once set it holds until
+core_rst_n, or until a cycle in which STATUS[0] is 1 and no lane FIFO is seen
+full, which clears it. It is 0 after reset.
+
+The margin N is 12 lane cycles. It is derived from the lane FIFO's eight
+entries, one lane cycle of skew between lanes, and the time the core takes to
+see a write: three core cycles through the pointer synchronizer, the compare
+and the flag register, which is 30 ns (two lane cycles) at 10 ns and 40 ns at
+the longest core period of 13.333 ns. A lane that stops at word s leaves the
+core unable to pop from word s on, so another lane that carries word s + 7 at
+most eight lane cycles after that lane would have carried word s is seen full
+at most 2.5 lane cycles later, about 10.5 lane cycles into the stall. A
+stopped lane that starts again earlier lets the core pop, and the other
+lanes' FIFOs do not fill. The margin is then rounded up to 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes since the last core_rst_n or lane reset
+     - STATUS[2]
+   * - One lane gives no valid lane cycle for at least N (12) consecutive lane
+       cycles while another lane carries a valid lane cycle in each of them,
+       whether the lane's clock stopped or its valid bit is missing
+     - 1, at the latest by the end of the N-th such lane cycle, and in every
+       read requested after that until the flag is cleared
+   * - core_clk stopped for at least N lane cycles while the lanes carry
+       valid lane cycles
+     - 1 once core_clk runs again
+   * - The four lanes carry the same valid lane cycles, at line rate or
+       below, up to one lane cycle apart, with no clock stopped, and with at
+       most two start bit errors (lone or missing start bits) in any eight
+       lane cycles
+     - 0
+   * - Anything between these, such as a valid bit lost or added on one lane
+       for fewer than N lane cycles, or start bit errors closer together
+     - Not promised
+
+Lanes that carry the same valid lane cycles never get there. The core pops
+all four lanes whenever each has a word, at 1.6 core cycles for each lane cycle
+(1.2 at 13.333 ns), so with the lanes one lane cycle apart the core sees at
+most three entries in a lane FIFO. A hold leaves each lane FIFO one entry
+fuller until the core has caught up, after about two lane cycles at 10 ns and
+five at 13.333 ns, so two holds close together leave the core's view at six at
+most. The words that two start bit errors close together can still lose on
+the write side (design review Z6) are therefore not flagged.
+
+While a lane is stopped the core takes no lane words at all. The other lanes
+keep their first eight lane cycles of the stall and lose the ones after them
+until the core pops again. Packets whose last word all four lanes carried
+before the stall are received as usual. The packet in flight waits, and once
+the stopped lane runs again the lanes are two or more lane words apart, so
+from the stall until the lane reset every packet can be discarded, truncated
+or accepted with bytes of another lane cycle, and the counters count each one
+as Packet checks describes. No page is lost, and playout of packets accepted
+before the stall goes on.
+
+When you read STATUS[2] as 1, assert rx_rst_n for at least eight lane cycles
+and twelve core cycles, so that the core empties every lane FIFO while
+STATUS[0] is 1, and release it only with all four lane clocks running. STATUS[2]
+then reads 0. The packet in flight is dropped as truncated, as for any lane
+reset, and the first control word after the release on all four lanes starts
+a packet that is received as usual.
+
+Release 2.2 and earlier had no flag. STATUS[2] read 0 and the ID read
+0x4A424D01.
+
 .. list-table:: Control word
    :header-rows: 1
 
@@ -535,7 +607,7 @@ writes.
    * - 0x000
      - ID
      - RO
-     - 0x4A424D01: [31:8] 0x4A424D, the design, and [7:0] 0x01, the
+     - 0x4A424D02: [31:8] 0x4A424D, the design, and [7:0] 0x02, the
        revision, which a metal-only fix may change
    * - 0x001
      - CONTROL
@@ -552,7 +624,8 @@ writes.
      - STATUS
      - RO
      - [0] lane reset seen in the core (rx_rst_n asserted, synchronized),
-       [1] a circuit's pages are being freed
+       [1] a circuit's pages are being freed, [2] a lane FIFO seen full
+       since the last core reset or lane reset (see Lane FIFO full flag)
    * - 0x010
      - ACCEPTED
      - RO
@@ -711,8 +784,8 @@ more than four cycles after any accepted request.
      - Effect
    * - core_rst_n alone
      - The core forgets every circuit. All circuits are disabled and not
-       active, all pages are free, and the counters and CONTROL are at their
-       reset values. cfg_ack
+       active, all pages are free, STATUS[2] is 0, and the counters and
+       CONTROL are at their reset values. cfg_ack
        stays low. A playout request is still answered six cycles later, with
        0xFF and pl_underrun high, whatever CONTROL holds by then. The lane FIFOs keep draining
        all four lanes together and discard what they hold. After the
@@ -725,7 +798,8 @@ more than four cycles after any accepted request.
    * - rx_rst_n alone
      - The lanes stop taking words. The core sees the lane reset through a
        synchronizer, discards what the lane FIFOs hold, and drops the packet
-       in flight as truncated. Circuits, pages and playout are unaffected.
+       in flight as truncated. STATUS[2] is cleared once the core no longer
+       sees a lane FIFO full. Circuits, pages and playout are unaffected.
        After the release the first lane cycle that carries a control word
        starts a packet.
    * - both
