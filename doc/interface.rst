@@ -235,6 +235,9 @@ lanes' FIFOs do not fill. The margin is then rounded up to 12.
        most two start bit errors (lone or missing start bits) in any eight
        lane cycles
      - 0
+   * - The same with the lane clocks at the core period, as in a test of the
+       core's own rate, and no start bit error
+     - 0
    * - Anything between these, such as a valid bit lost or added on one lane
        for fewer than N lane cycles, or start bit errors closer together
      - Not promised
@@ -242,7 +245,8 @@ lanes' FIFOs do not fill. The margin is then rounded up to 12.
 Lanes that carry the same valid lane cycles never get there. The core pops
 all four lanes whenever each has a word, at 1.6 core cycles for each lane cycle
 (1.2 at 13.333 ns), so with the lanes one lane cycle apart the core sees at
-most three entries in a lane FIFO. A hold leaves each lane FIFO one entry
+most three entries in a lane FIFO, and at most five with the lane clocks at
+the core period. A hold leaves each lane FIFO one entry
 fuller until the core has caught up, after about two lane cycles at 10 ns and
 five at 13.333 ns, so two holds close together leave the core's view at six at
 most. The words that two start bit errors close together can still lose on
