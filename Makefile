@@ -263,12 +263,13 @@ SCAN_NETLIST := $(FLOW_DIR)/11_final.v
 # metal-only ECO 2: the patched copy, its synthesis and bench, and the ECO's layout stage
 -include eco/eco.mk
 
-# Build the layout to GDS, then run the sign-off command under each set of limits and every own script on it, each
-# even after another fails. The speed grade's limits and the block's own judge the one layout, side by side, each
-# run logged in build/; SIGNOFF_ARGS passes options to the sign-off command, for example --record.
+# Build release 2.2's layout to GDS and check it equal to the signed-off one, build the metal-only ECO on it, then run
+# the sign-off command under each configuration and every own script on the ECO layout, each even after another
+# fails. The speed grade's limits and the block's own judge the base layout, the ECO's configuration the ECO layout,
+# side by side, each run logged in build/; SIGNOFF_ARGS passes options to the sign-off command, for example --record.
 SIGNOFF_ARGS ?=
-SIGNOFF_NAMES := butare_jbm_100mhz butare_jbm
-signoff: $(GDS) $(FLOW_DIR)/6_stitch.def
+SIGNOFF_NAMES := butare_jbm_100mhz butare_jbm $(ECO_NAME)
+signoff: $(GDS) $(FLOW_DIR)/6_stitch.def $(ECO_DIR)/start.ok $(ECO_FLOW_DIR)/final.gds $(ECO_SRC)/done $(ECO_NETLIST)
 	status=0; \
 	runs=""; \
 	for name in $(SIGNOFF_NAMES); do \
@@ -278,7 +279,7 @@ signoff: $(GDS) $(FLOW_DIR)/6_stitch.def
 		wait $${run%%:*} || status=1; \
 		echo "$${run#*:}: $$(tail -1 $(BUILD)/signoff-$${run#*:}.log)"; \
 	done; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory eco-scripts || status=1; \
 	exit $$status
 
 clean-flow:

@@ -53,3 +53,47 @@ comma := ,
 # Release 2.2's routed database as make rebuilds it must equal the signed-off one (run 59), DEF for DEF.
 eco-start-check: $(FLOW_DIR)/11_final.def
 	sha256sum --check eco/release_2_2.sha256
+
+# The ECO's layout stage on release 2.2's routed database, checked equal to the signed-off one first: spare
+# connections, the changed nets routed with every other net held as special wiring, their wires spliced back, and the
+# fixed layout written and timed.
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+$(ECO_DIR)/sums/layout.sum: flow/eco2_edit.tcl flow/held_nets.py flow/eco2_route.tcl flow/eco2_finish.tcl \
+		flow/settings.tcl flow/common.tcl flow/extract.tcl $(FUNC_SDC) FORCE
+	$(call content_sum,)
+$(ECO_DIR)/start.ok: $(FLOW_DIR)/11_final.def eco/release_2_2.sha256
+	sha256sum --check eco/release_2_2.sha256
+	@mkdir -p $(@D)
+	touch $@
+$(ECO_FLOW_DIR)/final.def: $(ECO_DIR)/start.ok $(ECO_DIR)/sums/layout.sum
+	@mkdir -p $(ECO_FLOW_DIR)/reports
+	ECO_FLOW_DIR=$(ECO_FLOW_DIR) $(PNR_RUN) -log $(ECO_FLOW_DIR)/1_edit.log flow/eco2_edit.tcl
+	python3 flow/held_nets.py --def $(ECO_FLOW_DIR)/1_edit.def --nets $(ECO_FLOW_DIR)/changed_nets.txt \
+		--tech-lef $(TECH_LEF) --out $(ECO_FLOW_DIR)/2_scratch.def
+	ECO_FLOW_DIR=$(ECO_FLOW_DIR) $(PNR_RUN) -log $(ECO_FLOW_DIR)/2_route.log flow/eco2_route.tcl
+	python3 flow/held_nets.py --def $(ECO_FLOW_DIR)/1_edit.def --routed $(ECO_FLOW_DIR)/2_routed.def \
+		--out $(ECO_FLOW_DIR)/3_route.def
+	ECO_FLOW_DIR=$(ECO_FLOW_DIR) $(PNR_RUN) -log $(ECO_FLOW_DIR)/final.log flow/eco2_finish.tcl
+$(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/spares.tsv: $(ECO_FLOW_DIR)/final.def
+.PHONY: eco-layout
+eco-layout: $(ECO_FLOW_DIR)/final.def
+
+# GDS of the ECO layout, merged as the base's
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd technology=$(PLATFORM_DIR)/sky130hd.lyt \
+		-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))" -rd cell_gds="$(CELL_GDS)"
+
+# the own scripts on the ECO layout, with the patched RTL for the four-state check and the used spares marked
+ECO_SCRIPTS = SIGNOFF_DB=$(ECO_FLOW_DIR)/final.odb SIGNOFF_DEF=$(ECO_FLOW_DIR)/final.def \
+	SIGNOFF_NETLIST=$(ECO_FLOW_DIR)/final.v SCAN_NETLIST=$(ECO_FLOW_DIR)/final.v \
+	SIGNOFF_SPEF_DIR=$(BUILD)/signoff/$(ECO_NAME)/parasitics SIGNOFF_NAME=$(ECO_NAME) SCRIPTS_DIR=$(ECO_DIR)/scripts \
+	BENCH_RTL_LIST=$(ECO_SRC)/files.f BENCH_DIR=$(ECO_DIR)/bench SPARE_DEF=$(ECO_FLOW_DIR)/final.def \
+	SPARE_USED=$(ECO_FLOW_DIR)/spares.tsv
+.PHONY: eco-scripts
+eco-scripts: $(ECO_SRC)/done $(ECO_FLOW_DIR)/final.def
+	$(MAKE) --no-print-directory signoff-scripts $(ECO_SCRIPTS)
+
+# the layout picture of release 2.3, from the ECO's final DEF
+.PHONY: eco-layout-picture
+eco-layout-picture: $(ECO_FLOW_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=500 openroad -no_init -exit flow/picture.tcl

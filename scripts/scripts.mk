@@ -93,7 +93,8 @@ SPARE_REACH ?= 200
 SPARE_PNG ?= $(SCRIPTS_DIR)/spare_map.png
 spare-map: $(FLOW_DIR)/views/done
 	@mkdir -p $(SCRIPTS_DIR)
-	python3 scripts/spare_map.py --def $(SPARE_DEF) --lef $(SCRIPT_LEFS) --reach $(SPARE_REACH) --png $(SPARE_PNG)
+	python3 scripts/spare_map.py --def $(SPARE_DEF) --lef $(SCRIPT_LEFS) --reach $(SPARE_REACH) --png $(SPARE_PNG) \
+		$(if $(SPARE_USED),--used $(SPARE_USED))
 
 # four-state check of the control outputs on the final netlist
 xcheck-netlist: $(SCRIPT_SRAM_MODELS) $(SIGNOFF_NETLIST)

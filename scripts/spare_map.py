@@ -20,6 +20,8 @@ parser.add_argument("--reach", type=float, required=True, help="largest rectilin
 parser.add_argument("--step", type=float, default=4.0, help="sample spacing along each row, um")
 parser.add_argument("--grid", type=float, default=2.0, help="grid of the distance search, um")
 parser.add_argument("--png", help="map of the core with macros, keep-out, groups and distances")
+parser.add_argument("--used", help="table of a metal-only fix (first column the instance), whose spares are counted "
+                                   "and marked")
 args = parser.parse_args()
 
 failures = []
@@ -119,6 +121,20 @@ print("|---|---|---|", flush=True)
 for master, count in sorted(by_type.items()):
     print(f"| {master.replace('sky130_fd_sc_hd__', '')} | {count} | {sizes[master][0] * sizes[master][1] * count:.1f} |",
           flush=True)
+# spares that a metal-only fix has taken, by type, against those left
+used = set()
+if args.used:
+    table_rows = pathlib.Path(args.used).read_text().splitlines()[1:]
+    used = {row.split("\t")[0] for row in table_rows if re.match(r"spare_\d+_", row)}
+    unknown = sorted(name for name in used if name not in components)
+    if unknown:
+        give_up(f"{args.used} names spare {unknown[0]}, which the layout lacks")
+    taken = collections.Counter(components[name][0] for name in used)
+    print(f"spare map: {len(used)} spares used in {len({name.split('_')[1] for name in used})} groups", flush=True)
+    print("| cell | used | left |", flush=True)
+    print("|---|---|---|", flush=True)
+    for master, count in sorted(by_type.items()):
+        print(f"| {master.replace('sky130_fd_sc_hd__', '')} | {taken[master]} | {count - taken[master]} |", flush=True)
 report("group mix", len(mixes) == 1, f"every group holds the same {sum(dict(next(iter(mixes))).values())} cells"
        if len(mixes) == 1 else f"{len(mixes)} different mixes among the groups")
 in_keepout = [number for number, members in groups.items() for name in members
@@ -214,7 +230,8 @@ if args.png:
         ys = [(box(name)[1] + box(name)[3]) / 2 for name in members]
         column = int((sum(xs) / len(xs) - core[0]) / step)
         line = int((sum(ys) / len(ys) - core[1]) / step)
-        pixels[max(0, line - 4):line + 5, max(0, column - 4):column + 5] = (20, 60, 200)
+        colour = (20, 150, 40) if used & set(members) else (20, 60, 200)
+        pixels[max(0, line - 4):line + 5, max(0, column - 4):column + 5] = colour
     pixels = pixels[::scale, ::scale][::-1]
     write_png(args.png, pixels)
     print(f"spare map: picture {args.png}, {pixels.shape[1]} x {pixels.shape[0]} pixels, "

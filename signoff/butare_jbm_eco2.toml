@@ -39,6 +39,10 @@ max = 0
 figure = "nets_rerouted"
 
 [[mode]]
+name = "func"
+sdc = ["constraints/butare_jbm_func.sdc"]
+
+[[mode]]
 name = "shift"
 sdc = ["constraints/butare_jbm_shift.sdc"]
 
