@@ -280,6 +280,8 @@ signoff: $(GDS) $(FLOW_DIR)/6_stitch.def $(ECO_DIR)/start.ok $(ECO_FLOW_DIR)/fin
 		echo "$${run#*:}: $$(tail -1 $(BUILD)/signoff-$${run#*:}.log)"; \
 	done; \
 	$(MAKE) --no-print-directory eco-scripts || status=1; \
+	$(MAKE) --no-print-directory eco-masks > $(BUILD)/eco-masks.log 2>&1 || status=1; \
+	tail -1 $(BUILD)/eco-masks.log; \
 	exit $$status
 
 clean-flow:

@@ -97,3 +97,18 @@ eco-scripts: $(ECO_SRC)/done $(ECO_FLOW_DIR)/final.def
 .PHONY: eco-layout-picture
 eco-layout-picture: $(ECO_FLOW_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=500 openroad -no_init -exit flow/picture.tcl
+
+# Masks of the ECO layout against release 2.2's: only mcon, met1 to met4 and via to via3 may differ. The check must fail
+# when met3, which the fix changed, is left out of the allowed layers.
+ECO_CHANGED_LAYERS := mcon met1 via met2 via2 met3 via3 met4
+.PHONY: eco-masks eco-masks-selftest
+eco-masks: $(GDS) $(ECO_FLOW_DIR)/final.gds
+	@mkdir -p $(ECO_DIR)/scripts
+	python3 scripts/mask_diff.py --before $(GDS) --after $(ECO_FLOW_DIR)/final.gds --allow $(ECO_CHANGED_LAYERS) \
+		--threads $(SCRIPTS_THREADS) | tee $(ECO_DIR)/scripts/masks.txt
+eco-masks-selftest: $(GDS) $(ECO_FLOW_DIR)/final.gds
+	@mkdir -p $(ECO_DIR)/scripts
+	! python3 scripts/mask_diff.py --before $(GDS) --after $(ECO_FLOW_DIR)/final.gds --layers met3 met5 \
+		--allow $(filter-out met3,$(ECO_CHANGED_LAYERS)) > $(ECO_DIR)/scripts/masks_selftest.txt 2>&1
+	grep -q "^| met3 .* FAIL changed |$$" $(ECO_DIR)/scripts/masks_selftest.txt
+	@echo "mask diff fails on met3 left out of the allowed layers as it should"
