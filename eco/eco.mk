@@ -8,7 +8,8 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-sources eco-synth eco-bench eco-start-check
 
-# Patch a copy of the frozen sources: the RTL, the testbench, the reference model and the bench inputs.
+# Patch a copy of the frozen sources: the RTL, the testbench, the reference model and the bench inputs, and write
+# the inputs again from the patched model.
 $(ECO_DIR)/sums/src.sum: $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*) model/jbm_model.py $(shell find tests/cases -type f) $(ECO_PATCHES) FORCE
 	$(call content_sum,)
 $(ECO_SRC)/done: $(ECO_DIR)/sums/src.sum
@@ -21,6 +22,9 @@ $(ECO_SRC)/done: $(ECO_DIR)/sums/src.sum
 		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	sed -e 's:^rtl/:$(ECO_SRC)/rtl/:' $(ECO_SRC)/rtl/files.f > $(ECO_SRC)/files.f
+	python3 $(ECO_SRC)/tb/make_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_SRC)/cases.log
+	python3 $(ECO_SRC)/tb/make_extra_cases.py --out $(ECO_SRC)/tests/cases >> $(ECO_SRC)/cases.log
+	grep "STATUS\[2\] read" $(ECO_SRC)/cases.log
 	touch $@
 eco-sources: $(ECO_SRC)/done
 
@@ -39,15 +43,16 @@ $(ECO_NETLIST): $(ECO_DIR)/sums/synth.sum $(FLOW_DIR)/views/done
 	@tail -3 $(ECO_SYNTH_DIR)/synth.log
 eco-synth: $(ECO_NETLIST)
 
-# The testbench of the patched copy, with the runs that eco/design.json lists
+# The testbench of the patched copy, with the runs that eco/design.json lists. It runs from the project's root, as
+# the sign-off command runs it, and reads the cases beside its own folder.
 ECO_DESIGN := eco/design.json
 ECO_BENCH_DIR := $(ECO_DIR)/bench
 ECO_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))")
 eco-bench: $(ECO_SRC)/done
 	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RTL_LIST=$(ECO_SRC)/files.f \
 		BENCH_SOURCES=$(ECO_SRC)/tb/butare_jbm_tb.sv
-	cd $(ECO_SRC) && python3 tb/run_bench.py --program $(abspath $(ECO_BENCH_DIR))/obj/bench \
-		--logs $(abspath $(ECO_BENCH_DIR))/runs $(foreach run,$(ECO_RUNS),--run "$(subst $(comma), ,$(run))")
+	python3 $(ECO_SRC)/tb/run_bench.py --program $(ECO_BENCH_DIR)/obj/bench \
+		--logs $(ECO_BENCH_DIR)/runs $(foreach run,$(ECO_RUNS),--run "$(subst $(comma), ,$(run))")
 comma := ,
 
 # Release 2.2's routed database as make rebuilds it must equal the signed-off one (run 59), DEF for DEF.
