@@ -227,7 +227,7 @@ and the testbench reads the cases that lie beside its own folder.
      script.note("core reset alone in mid-traffic, with a register request held across it")
      script.packet(32, 200, words=10)
      script.wait(6)
-@@ -815,6 +817,81 @@
+@@ -815,6 +817,103 @@
      return script.finish(folder, HEADER)
  
  
@@ -238,7 +238,8 @@ and the testbench reads the cases that lie beside its own folder.
 +    traffic during the stall belongs to circuit 45 alone, so every control word that the lanes can join names
 +    it and carries its length. Its packets may then be discarded, truncated or accepted with bytes of other
 +    lane cycles, so the model is not given them, the counts that they can change are left open, and the
-+    circuit is disabled after the lane reset, which must give back every page that it took.
++    circuit is disabled after the lane reset, which must give back every page that it took. Then each lane
++    in turn receives alone, twice, so that only its own FIFO fills.
 +    """
 +    played, garbled, length = 44, 45, 4
 +    stall_start, stall_cycles = 7, 16
@@ -248,6 +249,32 @@ and the testbench reads the cases that lie beside its own folder.
 +    script.play([played], 12)
 +    script.read(ADDRESS["STATUS"])
 +
++    def send(cycles, valid):
++        """Send garbled lane cycles with the valid lanes of each, and read STATUS as the lane cycle after the
++        12th of the stall begins."""
++        silent = 0
++        for index, (word, mask) in enumerate(cycles):
++            script.lane_word(word, mask, lanes=valid(index), model=False)
++            silent = silent + 1 if valid(index) != 0xF else 0
++            if silent == FULL_MARGIN:
++                script.lane_mark(6)
++                value, mask_bits = script.model.read(ADDRESS["STATUS"])
++        script.lane_wait(6)
++        script.note("STATUS read as the lane cycle after the %dth of the stall begins" % FULL_MARGIN)
++        script.read(ADDRESS["STATUS"], value, mask_bits)
++
++    def clear(packets, words):
++        """Assert rx_rst_n as software does on STATUS[2], then disable the garbled circuit."""
++        script.open_counts(packets, words)
++        script.note("rx_rst_n for 40 core cycles clears STATUS[2]")
++        script.lane_reset_on()
++        script.wait(40)
++        script.lane_reset_off(release_lanes=False)
++        script.wait(8)
++        script.read(ADDRESS["STATUS"])
++        script.disable_garbled(garbled, packets)
++        script.read(ADDRESS["PAGES"])
++
 +    for lane in range(4):
 +        script.note("lane %d gives no valid lane cycle for %d lane cycles while the others receive"
 +                    % (lane, stall_cycles))
@@ -255,18 +282,8 @@ and the testbench reads the cases that lie beside its own folder.
 +        script.packet(played, sequence_number)
 +        script.packet(played, sequence_number + 1)
 +        sequence_number += 2
-+
-+        # Request a read of STATUS as the lane cycle after the 12th of the stall begins.
 +        cycles = packet_cycles(garbled, length, range(8))
-+        for index, (word, mask) in enumerate(cycles):
-+            stalled = stall_start <= index < stall_start + stall_cycles
-+            script.lane_word(word, mask, lanes=0xF & ~(1 << lane) if stalled else 0xF, model=False)
-+            if index == stall_start + FULL_MARGIN - 1:
-+                script.lane_mark(6)
-+                value, mask_bits = script.model.read(ADDRESS["STATUS"])
-+        script.lane_wait(6)
-+        script.note("STATUS read as the lane cycle after the %dth of the stall begins" % FULL_MARGIN)
-+        script.read(ADDRESS["STATUS"], value, mask_bits)
++        send(cycles, lambda index: 0xF & ~(1 << lane) if stall_start <= index < stall_start + stall_cycles else 0xF)
 +        script.drain()
 +        script.read(ADDRESS["STATUS"])
 +
@@ -281,23 +298,28 @@ and the testbench reads the cases that lie beside its own folder.
 +        script.drain()
 +        script.read(ADDRESS["CONTROL"])
 +        script.read(ADDRESS["STATUS"])
-+        sent = (len(cycles) + len(more)) // (length + 1)
-+        script.open_counts(sent, len(cycles) + len(more))
++        clear((len(cycles) + len(more)) // (length + 1), len(cycles) + len(more))
 +
-+        script.note("rx_rst_n for 40 core cycles clears STATUS[2], and the next packets are received")
-+        script.lane_reset_on()
-+        script.wait(40)
-+        script.lane_reset_off(release_lanes=False)
-+        script.wait(8)
-+        script.read(ADDRESS["STATUS"])
-+        script.disable_garbled(garbled, sent)
-+        script.read(ADDRESS["PAGES"])
++        script.note("packets after the lane reset are received")
 +        script.batch([(played, sequence_number), (played, sequence_number + 1)])
 +        sequence_number += 2
 +        script.read(ADDRESS["STATUS"])
 +        script.read_counters(show=True)
 +        script.read_circuit(played)
 +        script.play([played], 24)
++
++    # One word outside a packet on all four lanes moves every lane FIFO on by one entry, so that the eight cases
++    # fill a FIFO from eight different read pointers.
++    for case in range(8):
++        lane = case % 4
++        script.note("lane %d alone receives for %d lane cycles" % (lane, stall_cycles))
++        script.enable(garbled, length)
++        script.lane_word(payload_word(garbled, 999, case))
++        cycles = packet_cycles(garbled, length, range(4))[:stall_cycles]
++        send(cycles, lambda index: 1 << lane)
++        script.drain()
++        script.read(ADDRESS["STATUS"])
++        clear(-(-len(cycles) // (length + 1)), len(cycles))
 +
 +    script.note("play every byte of circuit %d" % played)
 +    play_out(script, [played])
@@ -309,7 +331,7 @@ and the testbench reads the cases that lie beside its own folder.
  def circuits(folder):
      script = Script("circuits", phases=(0, 4, 2, 1), watchdog=200000)
      script.start(control=dict(idle=0x99, guard=8, hysteresis=2, gap=4, shift=10))
-@@ -1364,6 +1441,9 @@
+@@ -1364,6 +1463,9 @@
                                 flips={(0, length): 1 << lane, (1, 0): 1 << lane}, idle={(1, 0): 4})
              number += 1
  
