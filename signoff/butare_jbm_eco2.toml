@@ -111,3 +111,9 @@ plusargs = ["+test=silences +period_ns=10"]
 patch = "tests/faults/y8_read_without_valid.patch"
 build = "make eco-sources"
 fails = "bench"
+
+# The lane FIFO full flag's test fault: STATUS[2] set as before but never cleared by a lane reset.
+[[fault]]
+patch = "tests/faults/e1_full_flag_never_clears.patch"
+build = "make eco-sources"
+fails = "bench"
