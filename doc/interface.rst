@@ -227,8 +227,7 @@ lanes' FIFOs do not fill. The margin is then rounded up to 12.
        whether the lane's clock stopped or its valid bit is missing
      - 1, at the latest by the end of the N-th such lane cycle, and in every
        read requested after that until the flag is cleared
-   * - core_clk stopped for at least N lane cycles while the lanes carry
-       valid lane cycles
+   * - core_clk stopped while the lanes carry at least N valid lane cycles
      - 1 once core_clk runs again
    * - The four lanes carry the same valid lane cycles, at line rate or
        below, up to one lane cycle apart, with no clock stopped, and with at
@@ -788,8 +787,9 @@ more than four cycles after any accepted request.
      - Effect
    * - core_rst_n alone
      - The core forgets every circuit. All circuits are disabled and not
-       active, all pages are free, STATUS[2] is 0, and the counters and
-       CONTROL are at their reset values. cfg_ack
+       active, all pages are free, STATUS[2] is 0 (and is set again after
+       the release while a lane FIFO is still seen full), and the counters
+       and CONTROL are at their reset values. cfg_ack
        stays low. A playout request is still answered six cycles later, with
        0xFF and pl_underrun high, whatever CONTROL holds by then. The lane FIFOs keep draining
        all four lanes together and discard what they hold. After the
