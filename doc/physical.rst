@@ -543,6 +543,71 @@ that the RTL and the layout agree. The base sign-off took each bit as a
 constant, so the read select paths that a changed bit opens were never
 timed: the fix's sign-off must time them.
 
+Metal-only ECO 2
+----------------
+
+Release 2.3 is the first metal-only fix on the base of release 2.2. It sets
+ID to 0x4A424D02 and adds STATUS[2], the lane FIFO full flag (Butare-JBM
+interface, Lane FIFO full flag). ``make eco-layout`` builds it on release
+2.2's routed database, which make rebuilds from the frozen sources and checks
+equal to the signed-off one by its digest (``eco/release_2_2.sha256``) before
+the fix starts. The stages write into build/eco2/flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Result
+   * - Connections
+     - flow/eco2_edit.tcl
+     - 1_edit.odb and .def, with the changed nets unrouted,
+       changed_nets.txt and the table of spares used (spares.tsv)
+   * - Held routing
+     - flow/held_nets.py, flow/eco2_route.tcl
+     - 2_scratch.def, in which every other net is special wiring, and
+       2_routed.def
+   * - Splice
+     - flow/held_nets.py
+     - 3_route.def, the edited layout with the routed nets' wires
+   * - Check and timing
+     - flow/eco2_finish.tcl
+     - final.odb, final.def and final.v, antennas and the flow's timing
+   * - GDS
+     - flow/gds.py
+     - final.gds
+
+The edit script finds every object by query. Each lane's compares of its
+Gray pointers go to one group and its bit 0 compare to a second one, and the
+four lane groups and four bit 0 groups are chosen among the ten groups
+nearest the pointers so that the longest wire from a pointer register is as
+short as it can be. The flag register is the spare register of the group
+nearest the lane reset synchronizer that still holds the cells the flag
+needs, and its reset moves from the tie net to the leaf of the core reset
+tree nearest it. The flag reaches the register port through two spare buf_4
+cells, and the read select of STATUS[2] takes an inv and an a21oi of the
+group beside the local word's register. An a21oi with one input tied and an
+o21ai with one input tied serve as nand and nor gates. In all, 58 spares of
+11 groups are used, and three base cells have one pin moved: the o21ai in
+front of ``local_word[2]`` and the two revision loads. The routed nets are
+the 119 nets whose pins changed, among them the 32 pointer nets and the tie
+nets of the used groups. Every other wire, met5 and via4 included, is the
+base's.
+
+In the scratch layout the held nets' wires become special rectangles and
+vias. A rectangle whose sides are both odd in database units is read only
+with one side even, so such a rectangle is grown by one 5 nm step there. That
+widens only the obstacle that the router sees, since the splice keeps each
+held net's own wiring. The router's report then shows six faults between
+held nets where their patches became rectangles, and the stage stops if any
+fault touches a routed net.
+
+The pointer registers have X1 outputs and stand 70 um or more from every
+spare group, so their nets break the constraints' 0.5 ns slew limit at ss
+(0.79 ns at most, listed as open). A spare group within about 70 um of each
+register that a fix may tap would avoid it; the 200 um reach of release 2.2's
+groups does not.
+
 Functional ECO 1
 ----------------
 
