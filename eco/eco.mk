@@ -117,3 +117,22 @@ eco-masks-selftest: $(GDS) $(ECO_FLOW_DIR)/final.gds
 		--allow $(filter-out met3,$(ECO_CHANGED_LAYERS)) > $(ECO_DIR)/scripts/masks_selftest.txt 2>&1
 	grep -q "^| met3 .* FAIL changed |$$" $(ECO_DIR)/scripts/masks_selftest.txt
 	@echo "mask diff fails on met3 left out of the allowed layers as it should"
+
+# setup and hold of the paths that the ECO made or opened, in each mode at ss and ff, with the sign-off parasitics
+.PHONY: eco-paths
+eco-paths: $(ECO_FLOW_DIR)/final.def
+	@mkdir -p $(ECO_DIR)/scripts/paths
+	@for mode in func shift; do \
+		for corner in ss_100C_1v60 ff_n40C_1v95; do \
+			case $$corner in \
+				ss_100C_1v60) lib="$(SLOW_LIB)" ;; \
+				ff_n40C_1v95) lib="$(FAST_LIB)" ;; \
+			esac; \
+			SCRIPTS_DB=$(ECO_FLOW_DIR)/final.odb SCRIPTS_LIBS="$$lib $(SRAM_LIBS)" \
+			SCRIPTS_SDC=constraints/butare_jbm_$$mode.sdc SCRIPTS_SPEF=$(BUILD)/signoff/$(ECO_NAME)/parasitics/$$corner.spef \
+			SCRIPTS_TABLE=$(ECO_FLOW_DIR)/spares.tsv SCRIPTS_OUT=$(ECO_DIR)/scripts/paths/$$mode-$$corner.txt \
+			$(PNR_RUN) -log $(ECO_DIR)/scripts/paths/$$mode-$$corner.log scripts/eco_paths.tcl > /dev/null \
+				|| { tail -5 $(ECO_DIR)/scripts/paths/$$mode-$$corner.log; exit 1; }; \
+			echo "== $$mode $$corner"; cat $(ECO_DIR)/scripts/paths/$$mode-$$corner.txt; \
+		done; \
+	done
