@@ -578,7 +578,10 @@ hand traces checked against those models and the reference model.
      - The interface now states the outcome, which release 1.1 shared.
        Realigning such lanes needs a count of lane cycles carried in every
        lane FIFO entry, a change of the lane FIFOs outside this ECO. Open.
-     - Not covered: the bench has no way to stop one lane clock alone
+       Since release 2.3, STATUS[2] flags the lane FIFO that fills on the
+       way there, so that software can assert rx_rst_n (E1).
+     - The outcome is not covered. The flag is covered by test=resets,
+       which stops one lane's valid bit while the others receive
    * - Z2
      - A lone start bit before a 1-word packet (lengths 4, 4, 4, 4, 1, 2,
        2) widened the lanes' distance hold by hold until they locked a
@@ -617,8 +620,11 @@ hand traces checked against those models and the reference model.
        together can fill it and lose a control word.
      - major
      - Stated in the interface. A deeper lane FIFO is a change of all four
-       lane FIFOs outside this ECO. Open.
-     - Not covered
+       lane FIFOs outside this ECO. Open. STATUS[2] of release 2.3 does not
+       flag this loss, since the core's view of the FIFO stays below eight
+       (E1).
+     - Not covered. test=lone_start reads STATUS[2] as 0 after two start
+       bit errors close together
    * - Z7
      - A bit error on the valid half of rx_ctlN was not described.
      - minor
@@ -638,8 +644,9 @@ hand traces checked against those models and the reference model.
        until they are whole packets apart, and then packets are accepted
        with bytes of another packet.
      - major
-     - Stated in the interface, as for Z1. Open.
-     - Not covered
+     - Stated in the interface, as for Z1. Open. Since release 2.3,
+       STATUS[2] flags the lane FIFO that fills when a lane stops (E1).
+     - The outcome is not covered. The flag is covered by test=resets
    * - Z10
      - A valid bit set in an idle lane cycle inside a packet on one lane:
        the packet is accepted with that lane's bytes one lane cycle late,
@@ -1146,3 +1153,60 @@ that a tie cell needs the kit's padding, that the mix had no hold delay cell
 port and lane fences are inclusive. The spare groups and decaps are layout
 provisions for metal fixes and supply decoupling, not logic added to reach a
 size, and the specification gives their purpose, count and area.
+
+Metal-only ECO review
+---------------------
+
+A fresh reviewer had the requirements, the whole plan with its section on
+metal-only ECO 2 (release 2.3), the lane FIFO, aligner and register port
+sources and the sign-off command's notes on frozen and equivalence checks,
+and found E1 and E2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan sold STATUS[2] as the flag of Z6's loss. The write side
+       drops a word when it sees its FIFO full two lane edges late, but the
+       core sees it full only if it leaves the lane unpopped for about four
+       cycles in a row. The aligner pops the four lanes whenever each has a
+       word and a hold skips at most one pop, so with two holds close
+       together at line rate the core's view never passes six and the flag
+       stays 0.
+     - serious
+     - The rule stays, the core seeing a lane FIFO full, and the interface
+       states what it shows: a lane that gives no valid lane cycle for
+       N = 12 lane cycles while another receives sets it, lanes with the
+       same valid cycles never do, and between them nothing is promised.
+       Z6 is said not to be flagged and stays open.
+     - test=resets (each lane stopped in turn for 16 lane cycles, and each
+       lane receiving alone), and every STATUS read of the other runs
+   * - E2
+     - The tests as planned broke the command's bench rules: two new runs
+       make fourteen, and a monitor on the lane FIFOs' pointers reaches
+       inside the design, can't run on the flat netlists and passes a wrong
+       synchronizer unseen.
+     - major
+     - Every check is folded into the twelve runs and judged at the ports
+       from the interface's rule, by the reference model: ID in every run,
+       the stalls in resets, STATUS[2] = 0 on every other read where the
+       interface fixes it, and a printed line for a read in the unpromised
+       band (one, in lone_start).
+     - the twelve runs of the patch on the RTL, the synthesized netlist and
+       the ECO netlist (gate simulation of the sign-off run)
+
+The reviewer also checked, with no failing case: the revision move and the
+read select paths that it opens, the spare register's clock and hold, its
+reset moved to the core reset tree, each reset and scan shift against the
+rule, the antenna diodes, and met5 and via4 held by the routing. The flag
+is the detection of Z1 and Z9, whose outcome is unchanged, and Z6 stays open.
+Base layers review B4 and B6 are closed by the ECO's sign-off: its antenna
+check passed with no spare diode used, and the paths that the two changed
+revision bits open are timed (Butare-JBM metal-only ECO 2 run record).
+
