@@ -136,3 +136,12 @@ eco-paths: $(ECO_FLOW_DIR)/final.def
 			echo "== $$mode $$corner"; cat $(ECO_DIR)/scripts/paths/$$mode-$$corner.txt; \
 		done; \
 	done
+
+# hand-off views of the ECO layout, with the ECO's sign-off parasitics and its scan chain order
+ECO_HANDOFF = HANDOFF_DB=$(ECO_FLOW_DIR)/final.odb HANDOFF_DEF=$(ECO_FLOW_DIR)/final.def \
+	HANDOFF_GDS=$(ECO_FLOW_DIR)/final.gds HANDOFF_SPEF_DIR=$(BUILD)/signoff/$(ECO_NAME)/parasitics \
+	SCRIPTS_DIR=$(ECO_DIR)/scripts HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work \
+	HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff_check
+.PHONY: eco-handoff eco-handoff-check eco-handoff-selftest
+eco-handoff eco-handoff-check eco-handoff-selftest: eco-%:
+	$(MAKE) --no-print-directory $* $(ECO_HANDOFF)
