@@ -9,6 +9,24 @@ chip's scan controller, and join its supply at the ends of its met5 straps.
 The behaviour at the ports is given in Butare-JBM interface, and the rest
 of what you need to build the chip around the block is given here.
 
+Release 2.3 is a metal-only fix of release 2.2: every cell, decap and
+fill cell stands where it stood, and only mcon, met1 to met4 and their vias
+changed. It is not signed off: the sign-off command leaves the slew of the
+new nets at ss open (see What was run), and release 2.2 stays the signed-off
+release. For the chip it changes:
+
+- ID reads 0x4A424D02.
+- STATUS[2] flags a lane FIFO that the core saw full, which happens when one
+  lane stops giving words while the others receive (Butare-JBM interface,
+  Lane FIFO full flag). When software reads it set, it must assert rx_rst_n
+  for at least eight lane cycles and twelve core cycles and release it with
+  all four lane clocks running. STATUS[2] then reads 0.
+- Nothing at the pins: the ports, pin shapes and order, the outline, the
+  supply straps and the process monitor corner are release 2.2's, and the
+  chains keep their lengths and order.
+- Power and the clock figures are given in the tables below, from the ECO's
+  own sign-off run.
+
 Release 2.2 is release 2.1 with base layers for metal-only fixes. Nothing
 changes at the pins: the ports, their pin shapes and order, the outline, the
 supply straps and the process monitor corner are those of release 2.1,
