@@ -60,3 +60,6 @@ run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,r
 59,633fecc,full sign-off from a clean checkout (commit 69306a4): SIGNOFF PASS under butare_jbm_100mhz (138.54 mW) and under butare_jbm on the one layout and every own script passing,0.316,0.000,0.111,144,0,652236,runs/16_base_layers.rst
 60,633fecc,release run (signoff run --release) under butare_jbm_100mhz on the layout of run 59 at commit 09bde23: SIGNOFF PASS,0.316,0.000,0.111,,0,652236,runs/16_base_layers.rst
 61,633fecc,release run (signoff run --release) under butare_jbm on the layout of run 59 at commit 09bde23: SIGNOFF PASS,0.316,0.000,0.111,,0,652236,runs/16_base_layers.rst
+62,a1576fc,metal-only ECO 2 on run 59's database (rebuilt equal to its digest): the lane compares shared with the empty flag's xnor cells (22 spares and 57 nets); slew at ss 1.82 ns against 0.5 ns (electrical fails),0.317,0.000,0.111,,,652236,runs/17_eco2.rst
+63,a1576fc,metal-only ECO 2: the compares read the pointer registers and each lane takes one spare group (53 cells and 109 nets); slew at ss 0.915 ns on 121 pins,0.316,0.000,0.111,,,652236,runs/17_eco2.rst
+64,a1576fc,metal-only ECO 2: groups chosen for the shortest pointer wires and every join between groups through a spare buf_4 (58 spares and 119 nets); slew at ss 0.792 ns on 157 pins; equivalence with the patched RTL and the frozen check pass,0.306,0.000,0.111,,,652236,runs/17_eco2.rst

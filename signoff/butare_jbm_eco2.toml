@@ -3,7 +3,7 @@ name = "butare_jbm_eco2"
 # Metal-only ECO 2 on release 2.2's routed database: the patched RTL's copy, its synthesis and the ECO layout
 design = "eco/design.json"
 
-# make signoff runs three configurations side by side, which slows the simulations, so every time-out is doubled.
+# Every time-out is doubled, as in the base configurations: the patched resets run is about twice as long.
 patience = 2
 
 [files]
