@@ -50,3 +50,20 @@ butare_jbm_eco1,setup_slack_ns,1.1977
 butare_jbm_eco1,synth_cells,38472
 butare_jbm_eco1,timed_endpoints,51793
 butare_jbm_eco1,wire_length_um,3.18896e+06
+butare_jbm_eco2,bench_arrival_interval_cycles,4
+butare_jbm_eco2,bench_playout_interval_cycles,4
+butare_jbm_eco2,bench_playout_latency_cycles,6
+butare_jbm_eco2,bench_words_per_cycle,1
+butare_jbm_eco2,cell_area_um2,652236
+butare_jbm_eco2,core_area_um2,6.10742e+06
+butare_jbm_eco2,die_area_um2,6.21683e+06
+butare_jbm_eco2,excepted_endpoints,9448
+butare_jbm_eco2,exceptions,13
+butare_jbm_eco2,hold_slack_ns,0.111214
+butare_jbm_eco2,max_delays_ns,10
+butare_jbm_eco2,period_ns,10
+butare_jbm_eco2,power_mw,138.562
+butare_jbm_eco2,setup_slack_ns,0.306675
+butare_jbm_eco2,synth_cells,34437
+butare_jbm_eco2,timed_endpoints,54313
+butare_jbm_eco2,wire_length_um,3.10204e+06
