@@ -4,7 +4,14 @@ Butare-JBM sign-off
 Butare-JBM is signed off as one flat block. The installed ``signoff``
 command judges the design, the testbench, the netlists and the routed layout
 in the functional and the scan shift mode, at the slow (ss_100C_1v60) and
-fast (ff_n40C_1v95) corners and at the typical one. Release 2.2's layout is
+fast (ff_n40C_1v95) corners and at the typical one. Release 2.3's layout,
+the metal-only ECO 2 on release 2.2's routed database, is judged under
+``signoff/butare_jbm_eco2.toml``, which includes the speed grade's limits
+under the ECO's own name, names the patched copy of the RTL and testbench
+(``eco/design.json``) and the patched RTL's synthesis, and holds a
+``[frozen]`` table against release 2.2's final DEF: base layers, ports,
+pins, pin order, outline and clock tree, and the layers met5 and via4, with
+no cell added, removed, resized or moved. Release 2.2's layout is
 judged under two configurations. ``signoff/butare_jbm_100mhz.toml`` holds
 the 100 MHz speed grade's limits, the block's with core_clk at 10.0 ns in
 func, 10.0 ns as the longest set_max_delay and a goal of at most 150 mW on
@@ -22,9 +29,15 @@ each of those scripts passes on the same layout.
 Running the sign-off
 --------------------
 
-``make signoff`` builds the layout from a clean checkout to GDS, runs the
-command on it under both configurations side by side, each logged in
-``build/signoff-NAME.log``, and then the project's scripts. The configuration's bench
+``make signoff`` builds release 2.2's layout from a clean checkout to GDS,
+checks its final DEF against ``eco/release_2_2.sha256``, builds the ECO on
+it, runs the command under both base configurations side by side on the
+base and then under the ECO's configuration on the ECO layout, each logged
+in ``build/signoff-NAME.log``, and then the project's scripts on the ECO
+layout (``make eco-scripts``, with the patched RTL for the four-state check
+and the used spares marked on the spare map) and the mask comparison
+(``make eco-masks``). The ECO's run comes after the base runs, since three
+runs side by side ran out of memory in the routing check. The configuration's bench
 runs the twelve runs of the testbench at 10 ns, its extra bench the
 silences run for coverage and mutants, and its faults check plants
 the register port's test fault (``tests/faults/``), which the
@@ -243,7 +256,20 @@ cell kinds differs from another's, when a group overlaps a macro or the
 keep-out corner, and when a row lies farther than 200 um from every group.
 The distance runs along rectilinear wires round the SRAMs, on a 2 um grid,
 from samples every 4 um along every row outside the macros and the keep-out.
-It prints the counts and area by cell and draws the map.
+It prints the counts and area by cell and draws the map. Given the table of
+a metal-only fix (``SPARE_USED``), it also counts the spares used and left
+by cell and draws the groups that the fix uses in green.
+
+Mask comparison
+~~~~~~~~~~~~~~~
+
+``make eco-masks`` flattens release 2.2's GDS and the ECO's and compares
+every drawing layer of the kit from nwell to met5, merged, by their
+exclusive or. It prints each layer's area before and after and the area that
+differs, and fails when a layer other than mcon, met1 to met4 and via to
+via3 differs. Pin and label layers are not compared. ``make
+eco-masks-selftest`` compares met3 and met5 with met3 left out of the
+allowed layers, and must fail on met3.
 
 Flat timing across a hierarchy
 ------------------------------

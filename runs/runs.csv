@@ -63,3 +63,7 @@ run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,r
 62,a1576fc,metal-only ECO 2 on run 59's database (rebuilt equal to its digest): the lane compares shared with the empty flag's xnor cells (22 spares and 57 nets); slew at ss 1.82 ns against 0.5 ns (electrical fails),0.317,0.000,0.111,,,652236,runs/17_eco2.rst
 63,a1576fc,metal-only ECO 2: the compares read the pointer registers and each lane takes one spare group (53 cells and 109 nets); slew at ss 0.915 ns on 121 pins,0.316,0.000,0.111,,,652236,runs/17_eco2.rst
 64,a1576fc,metal-only ECO 2: groups chosen for the shortest pointer wires and every join between groups through a spare buf_4 (58 spares and 119 nets); slew at ss 0.792 ns on 157 pins; equivalence with the patched RTL and the frozen check pass,0.306,0.000,0.111,,,652236,runs/17_eco2.rst
+65,a1576fc,make signoff from a clean checkout of 8a9b729: release 2.2 rebuilt equal to its digest and the ECO built on it; the three sign-off runs stopped with SIGNOFF ERROR on two lists of open items,0.306,0.000,0.111,,,652236,runs/17_eco2.rst
+66,a1576fc,the same checkout at 27e38b0: SIGNOFF PASS under butare_jbm_100mhz and butare_jbm on the rebuilt base with run 59's figures; the ECO run beside them lost its routing check for lack of memory and was stopped,0.316,0.000,0.111,,0,652236,runs/17_eco2.rst
+67,a1576fc,the ECO's configuration alone at 7cbe282 with --record: SIGNOFF OPEN under butare_jbm_eco2 (30 passed; slew at ss open at 0.792 ns); every own script passing on the ECO layout and the masks changed only on mcon and met1 to met4 with their vias,0.307,0.000,0.111,,0,652236,runs/17_eco2.rst
+68,a1576fc,release run (signoff run --release) under butare_jbm_eco2 on the layout of run 67 at commit e65f083: SIGNOFF FAIL on the open slew item (31 passed); the hand-off checks of the ECO layout pass,0.307,0.000,0.111,,0,652236,runs/17_eco2.rst

@@ -10,13 +10,48 @@ and a scan shift mode. Releases 1.0 to 1.2 ran it at 75 MHz.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of release 2.2 from run 59 (`make layout-picture`):
+The routed layout of release 2.3 from run 65 (`make eco-layout-picture`):
 three rows of SRAMs with the logic in the channels between them, lanes on
 the west edge, playout on the east, the register port on the north, and the
 process monitor corner clear at the top right.
 
+**Release 2.3: not signed off, one item open. Release 2.2 stays the
+signed-off release.** Release 2.3 is the first metal-only fix on release
+2.2's routed database: ID reads 0x4A424D02, and STATUS[2] flags a lane FIFO
+that the core saw full, which happens when one lane stops giving words
+while the others receive, so that software knows to assert rx_rst_n
+(`doc/interface.rst`, Lane FIFO full flag). It uses 58 spare cells of 11
+groups where they stand and moves one pin on each of three base cells, and
+only mcon, met1 to met4 and via to via3 changed: 119 nets were rerouted
+with every other wire held, and no cell was added, removed, moved or
+resized (`runs/17_eco2.rst`, `doc/physical.rst`). Run 65 was `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 8a9b729 with an
+empty build folder: it rebuilt release 2.2's routed database, found its
+final DEF equal to the digest in `eco/release_2_2.sha256`, and built the
+ECO on it. The sign-off runs of that checkout stopped at first on two lists
+of open items and were run again after a pull of commits that left every
+input of the build as it was: under both base configurations on the
+rebuilt base (run 66, at commit 27e38b0) each gave SIGNOFF PASS with run
+59's figures, and under `signoff/butare_jbm_eco2.toml` on the ECO layout
+(run 67, at commit 7cbe282, alone, after the first ECO run beside the two
+base runs had its routing check killed for lack of memory) it gave SIGNOFF
+OPEN: 30 checks passed, among them equivalence with the patched RTL's
+synthesis, the frozen check of base layers, ports, pins, pin order,
+outline, clock tree, met5 and via4, DRC and LVS, with the electrical
+check's slew at ss open. The new nets' slew at ss is 0.792 ns against the
+constraints' 0.5 ns on 157 pins: the lane FIFOs' pointer registers drive
+the spare groups, 70 to 130 um away at the nearest, through X1 outputs, and
+three attempts could not bring it within the limit without a new cell
+(`tb/pending`). Every own script passed on the ECO layout. The release run
+(run 68, `signoff run signoff/butare_jbm_eco2.toml --release` at commit
+e65f083, which holds the record) @@RELEASE@@. To rebuild release 2.3, check
+out 8a9b729 or any later commit and run `make signoff`. Figures for release
+2.3 below come from runs 67 and 68 on the ECO layout, unless a row names
+another source.
+
 **Release 2.2: signed off at 100 MHz with 138.5 mW, under the speed grade's
-limits and the block's own.** Release 2.2 is release 2.1 with base layers
+limits and the block's own.** Its layout is the one that `make signoff`
+rebuilds and checks against its digest before it builds release 2.3 on it. Release 2.2 is release 2.1 with base layers
 for metal-only fixes: 123 spare groups of 17 cells in every channel, the ID
 register's revision byte from eight tie cells that one met1 connection per
 bit changes, decaps in every empty site, and a lockup latch in chain 0 so
@@ -33,13 +68,13 @@ every project script passed with the pending list empty. The record of run
 and 61, `signoff run ... --release` under each configuration at commit
 09bde23 on the same layout) each gave SIGNOFF PASS with the release bars,
 31 checks passed and the lock and the record compared. To rebuild release
-2.2, check out 69306a4 or any later commit and run `make signoff`. On the way the shift
+2.2, check out 69306a4 or any later commit and run `make signoff`
+(from release 2.3 on, `make gds` stops at it). On the way the shift
 recovery that release 2.1 lost was traced to the scan stitching's tree
 builder, which had made a leaf of registers 500 um apart, and fixed there:
 the least shift recovery rose from +0.307 to +2.458 ns
 (`runs/16_base_layers.rst`). The spare registers' clock costs 5.7 mW of the
-power. Nothing changes at the pins (`doc/integration.rst`). Figures below
-come from run 59 unless a row names another source.
+power. Nothing changes at the pins (`doc/integration.rst`).
 
 **Release 2.1: signed off at 100 MHz with 132.6 mW on the workload.**
 Release 2.1 is release 2.0 with its power recovered: the same function,
@@ -215,6 +250,18 @@ Closed:
   spare map's among them), the four-state check and the SRAM clock check
   with its bad wrappers (19 steps passed in 1,030 s on a clean clone
   of bf20425 with an empty HOME on an otherwise idle machine).
+- Metal-only ECO 2 (release 2.3, `runs/17_eco2.rst`): the interface's
+  Lane FIFO full flag with its margin and unpromised band, the patches of
+  the RTL, the reference model and the testbench in `eco/` (the new checks
+  fail on release 2.2's RTL and pass on the patched one, and a test fault
+  of a flag that a lane reset never clears fails the resets run), the ECO
+  stage with its held routing, the digest check of the rebuilt base, the
+  mask comparison against release 2.2 (only mcon, met1 to met4 and via to
+  via3 differ) and the ECO review E1 and E2. Design review B4 and B6 are
+  closed by the ECO's antenna check and its timing of the revision's read
+  select paths. CI also runs the ECO configuration's lock, design, bench,
+  coverage and mutants on the patched copy (21 steps passed in 995 s on a
+  clean clone of 7cbe282 with an empty HOME, beside two sign-off runs).
 - The hand-off views of run 59's layout (`make handoff`), with each scan
   chain's order and length, tried in new sessions by `make handoff-check`,
   which also fails on each of its bad inputs (`make handoff-selftest`), and
@@ -232,14 +279,17 @@ Open:
   bytes unseen (Z10). A reset asserted inside a lane FIFO's setup window
   can leave its pointers apart until both resets are asserted (G6); no run
   covers it.
-- No metal-only fix has yet been made on this base, so the spare cells,
-  the revision change and the held-wire routing that `doc/physical.rst`
-  describes are untried, as is the antenna repair of a fix's new nets with
-  the spare diodes (design review B4). The base sign-off times the
-  revision bits as constants, so the read select paths that a changed bit
-  opens are untimed until that fix's own sign-off (B6). The timing ECO's
-  decap take-out and put-back did not run, since run 59 had nothing to
-  mend (B9).
+- Release 2.3's slew at ss on the nets that its fix takes from the lane
+  FIFOs' pointer registers: 0.792 ns against 0.5 ns on 157 pins after three
+  attempts, listed in `tb/pending`, so the job's aim of an empty pending
+  list is not met. A spare group within about 70 um of each register that
+  a fix may tap would avoid it on a later base. The spare diodes were not
+  needed and so are still untried (B4). The timing ECO's decap take-out and
+  put-back did not run, since run 59 had nothing to mend (B9).
+- STATUS[2] does not flag the loss of design review Z6, and a mutant that
+  swaps the flag's set and clear priority in a lane reset cycle survives
+  the testbench, since no port shows the difference under the interface's
+  rules (`runs/17_eco2.rst`).
 - The spare registers' clock costs 5.7 mW (3.9 mW in the tap buffers and
   their wires), nine times the plan's estimate, which counted only their clock pins; the
   longest tap wire runs 1,223 um to a group in channel C0.
@@ -269,7 +319,11 @@ names with their versions and steps. `make model` also needs Debian's rumur.
 | `make cases` | The testbench inputs in `tests/cases`, from the reference model |
 | `make place` | Synthesis, floorplan, grid, scan swap and placement, in `build/flow` |
 | `make gds` | Scan stitching, clock trees, routing, the timing ECO and the GDS |
-| `make signoff` | The layout from a clean checkout to GDS, then `signoff run` under `signoff/butare_jbm_100mhz.toml` and `signoff/butare_jbm.toml` side by side and the project's own sign-off scripts on it; `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | Release 2.2's layout from a clean checkout to GDS, checked against its digest, the metal-only ECO on it, then `signoff run` under `signoff/butare_jbm_100mhz.toml` and `signoff/butare_jbm.toml` side by side on the base and under `signoff/butare_jbm_eco2.toml` on the ECO layout, the project's own sign-off scripts on the ECO layout and the mask comparison; `SIGNOFF_ARGS=--record` records the figures |
+| `make eco-sources`, `make eco-bench`, `make eco-synth` | The patched copy of the RTL, model, testbench and inputs in `build/eco2/src`, its twelve runs, its synthesis |
+| `make eco-layout` | The metal-only ECO on release 2.2's routed database, in `build/eco2/flow` |
+| `make eco-scripts`, `make eco-paths`, `make eco-masks` | The own scripts on the ECO layout, the timing of its new paths, its masks against release 2.2's |
+| `make eco-handoff`, `make eco-handoff-check` | The hand-off views of the ECO layout and their checks, in `build/eco2/handoff` |
 | `make spare-map` | The spare groups' counts, area and reach from every row, and their map (`SPARE_PNG=doc/spare_map.png` for the documents) |
 | `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist, constraints, pin order, scan chains and lane table of the final layout, in `build/handoff` |
 | `make handoff-check` | The hand-off views tried in new sessions |
@@ -293,7 +347,8 @@ names with their versions and steps. `make model` also needs Debian's rumur.
 | `constraints/` | One SDC for each mode |
 | `flow/` | The layout stages in Tcl, and the floorplan, pin and hand-off scripts |
 | `scripts/` | The floorplan check and the own sign-off scripts |
-| `signoff/` | The two sign-off configurations of release 2.2 (`butare_jbm_100mhz.toml`, the speed grade's, and `butare_jbm.toml`, the block's own), the layout and cases that both include, the locked limits of both and the supply feed points |
+| `signoff/` | The two sign-off configurations of release 2.2 (`butare_jbm_100mhz.toml`, the speed grade's, and `butare_jbm.toml`, the block's own), the layout and cases that both include, the ECO's configuration (`butare_jbm_eco2.toml`), the locked limits of all three and the supply feed points |
+| `eco/` | The patches of metal-only ECO 2, its design description, its make rules and the digest of release 2.2's final DEF |
 | `tools/` | Everything that names a particular tool, with versions and log excerpts |
 | `doc/` | The specification (`plan.rst`), the interface, physical design, design review, models, sign-off and integration notes |
 | `runs/` | The table of runs, the record of each run that decided something, the recorded figures and the lane table |
