@@ -24,8 +24,12 @@ release. For the chip it changes:
 - Nothing at the pins: the ports, pin shapes and order, the outline, the
   supply straps and the process monitor corner are release 2.2's, and the
   chains keep their lengths and order.
-- Power and the clock figures are given in the tables below, from the ECO's
-  own sign-off run.
+- Power on the workload is 138.6 mW against release 2.2's 138.5 mW, the
+  static drop stays at 0.40%, and the clock figures move by at most 0.02 ns
+  (Butare-JBM metal-only ECO 2 run record, Before and after). The hand-off
+  views of the ECO layout (``make eco-handoff``) passed ``make
+  eco-handoff-check`` with run 68's parasitics, and the tables below are
+  release 2.2's.
 
 Release 2.2 is release 2.1 with base layers for metal-only fixes. Nothing
 changes at the pins: the ports, their pin shapes and order, the outline, the

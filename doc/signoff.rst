@@ -382,7 +382,25 @@ about 3 s on an empty build folder.
 What was run
 ------------
 
-The last whole run is run 59 of ``runs/runs.csv``. ``make signoff
+The last whole run is run 65 of ``runs/runs.csv``, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of commit 8a9b729 with an
+empty build folder. It rebuilt release 2.2's layout equal to its digest and
+built the ECO on it. Its sign-off runs first stopped on two lists of open
+items, and ran again in the same checkout after pulls that changed no input
+of the build: under both base configurations on the rebuilt base (run 66),
+each SIGNOFF PASS with 30 checks passed and run 59's figures, and under
+``signoff/butare_jbm_eco2.toml`` on the ECO layout alone (run 67), since the
+ECO run beside them had lost its routing check for lack of memory. Run 67
+gave SIGNOFF OPEN with 30 checks passed and the electrical check's slew at
+ss open, 0.792 ns against 0.5 ns on 157 pins of the new nets, as listed in
+``tb/pending``. The frozen check passed with no cell added, removed,
+resized or moved and 119 nets rerouted. Every own script passed on the ECO
+layout, the mask comparison found only mcon, met1 to met4 and via to via3
+changed, and the release run (run 68) failed on the open item with 31
+checks passed. The run record Metal-only ECO 2 (release 2.3) gives the
+figures. Release 2.3 is therefore not signed off.
+
+Release 2.2's last whole run is run 59. ``make signoff
 SIGNOFF_ARGS=--record`` built the layout from a clean checkout of commit
 69306a4 with an empty build folder, in a checkout that could see the
 project's lock. The command ran under ``signoff/butare_jbm_100mhz.toml`` and

@@ -44,7 +44,7 @@ the spare groups, 70 to 130 um away at the nearest, through X1 outputs, and
 three attempts could not bring it within the limit without a new cell
 (`tb/pending`). Every own script passed on the ECO layout. The release run
 (run 68, `signoff run signoff/butare_jbm_eco2.toml --release` at commit
-e65f083, which holds the record) @@RELEASE@@. To rebuild release 2.3, check
+e65f083, which holds the record) gave SIGNOFF FAIL on that open item, as a release allows nothing open, with 31 checks passed and the record compared. `make eco-handoff-check` passed on the ECO layout. To rebuild release 2.3, check
 out 8a9b729 or any later commit and run `make signoff`. Figures for release
 2.3 below come from runs 67 and 68 on the ECO layout, unless a row names
 another source.
@@ -153,63 +153,68 @@ and run `make gds` to rebuild it.
 ## Targets and results
 
 Sign-off runs are recorded in `runs/runs.csv` and `runs/*.rst`, the runs of
-release 2.2 in `runs/16_base_layers.rst`, and the command's recorded
-figures in `runs/signoff.csv`. "Own" marks the project's own scripts
+release 2.3 in `runs/17_eco2.rst`, those of release 2.2 in
+`runs/16_base_layers.rst`, and the command's recorded figures in
+`runs/signoff.csv`. Release 2.1's figures are in the README of commit
+ec11f72. "Own" marks the project's own scripts
 (`doc/signoff.rst`), run on the same layout by `make signoff`. Both releases
 are judged with core_clk at 10.0 ns in func and every crossing and reset
-bound at 10.0 ns, and release 2.2 also under the block's own limits.
+bound at 10.0 ns, release 2.3 under `signoff/butare_jbm_eco2.toml` and
+release 2.2 under the speed grade's and the block's own limits.
 
-| Target | Limit | Release 2.2 (run 59) | Release 2.1 (run 51) |
+| Target | Limit | Release 2.3 (runs 67, 68) | Release 2.2 (run 59) |
 | --- | --- | --- | --- |
-| Power on the workload | at most 150 mW (from release 2.1) | 138.5 mW at 10 ns, 90.5 mW of it in the SRAMs (estimates) | 132.6 mW |
-| Setup at ss, func | slack >= 0 (0.4 ns uncertainty, 5% OCV) | +0.316 ns | +0.273 ns |
-| Setup and recovery at ss, shift | slack >= 0 | +1.296 ns, the core reset's least recovery +2.458 ns | +0.307 ns |
-| Hold at ss and ff, func | slack >= 0 (50 ps uncertainty) | +0.393 / +0.111 ns | +0.365 / +0.101 ns |
-| Hold at ss and ff, shift | slack >= 0 | +0.646 / +0.145 ns | +0.665 / +0.137 ns |
-| Clock gate enables at ss | slack >= 0 | +1.082 ns over 1,204 gates (flow's extraction, `make path-classes`) | +0.782 ns |
-| Lane capture window (own, `runs/lane_table.rst`) | >= 0.3 ns each side | setup >= 2.175 ns, hold >= 1.161 ns | setup >= 2.178 ns, hold >= 1.223 ns |
-| Skew, core_clk, func (own) | <= 0.7 ns | 0.531 ns at ss, 0.206 ns at ff | 0.345 / 0.118 ns |
-| Skew, core_clk, shift (own) | <= 0.7 ns | 0.531 ns at ss, 0.242 ns at ff | 0.383 / 0.193 ns |
-| Skew, lane clocks (own) | <= 0.5 ns | <= 0.195 ns at ss, <= 0.124 ns at ff | <= 0.203 / 0.107 ns |
-| Insertion, core_clk (own) | <= 3.5 ns | 3.064 ns at ss in both modes | 3.030 / 3.067 ns |
-| Insertion, lane clocks (own) | <= 3.0 ns | <= 1.722 ns at ss | <= 1.695 ns |
-| Port budgets | 6.0 ns east, 7.0 ns north | in the constraints; sdc and constrained checks pass; least port slack +0.316 ns (cfg_wdata[13]) | +0.295 ns (cfg_addr[6]) |
-| Slew, capacitance, fanout | Liberty and constraints | no miss; every input has a port buffer; clock slew at most 107.3 ps at typical | the same; 123.5 ps |
-| Starting utilization, outline (own) | at most 46%, 1.25:1 | 45.91% (410,072 um2 of cells at synthesis and 17,390 um2 of spares), core 2761.84 x 2211.36 um (1.249:1) | 45.62% |
-| Die | 2783.92 x 2233.12 um, fixed at RTL freeze | 2783.92 x 2233.12 um | the same |
-| Routing layers | signals met1 to met4 | no wire on met5 | the same |
-| Static IR drop | <= 3% per rail | 0.40% (7.2 mV) | 0.39% (7.1 mV) |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0, with the spares and decaps | the same |
-| Lane words per core cycle | >= 1.0 | 1.0 (bench, `test=linerate`) | 1.0 |
+| Power on the workload | at most 150 mW (from release 2.1) | 138.6 mW, 90.5 mW of it in the SRAMs (estimates) | 138.5 mW at 10 ns, 90.5 mW of it in the SRAMs (estimates) |
+| Setup at ss, func | slack >= 0 (0.4 ns uncertainty, 5% OCV) | +0.307 ns (the lane reset synchronizer's output, a rerouted net) | +0.316 ns |
+| Setup and recovery at ss, shift | slack >= 0 | +1.292 ns | +1.296 ns, the core reset's least recovery +2.458 ns |
+| Hold at ss and ff, func | slack >= 0 (50 ps uncertainty) | +0.394 / +0.111 ns | +0.393 / +0.111 ns |
+| Hold at ss and ff, shift | slack >= 0 | +0.643 / +0.145 ns | +0.646 / +0.145 ns |
+| Clock gate enables at ss | slack >= 0 | the command's gating checks pass (`make path-classes` not run) | +1.082 ns over 1,204 gates (flow's extraction, `make path-classes`) |
+| Lane capture window (own, `runs/lane_table.rst`) | >= 0.3 ns each side | setup >= 2.177 ns, hold >= 1.142 ns | setup >= 2.175 ns, hold >= 1.161 ns |
+| Skew, core_clk, func (own) | <= 0.7 ns | 0.527 ns at ss, 0.206 ns at ff | 0.531 ns at ss, 0.206 ns at ff |
+| Skew, core_clk, shift (own) | <= 0.7 ns | 0.527 ns at ss, 0.240 ns at ff | 0.531 ns at ss, 0.242 ns at ff |
+| Skew, lane clocks (own) | <= 0.5 ns | <= 0.194 ns at ss, <= 0.124 ns at ff | <= 0.195 ns at ss, <= 0.124 ns at ff |
+| Insertion, core_clk (own) | <= 3.5 ns | 3.064 ns at ss in both modes | 3.064 ns at ss in both modes |
+| Insertion, lane clocks (own) | <= 3.0 ns | <= 1.728 ns at ss | <= 1.722 ns at ss |
+| Port budgets | 6.0 ns east, 7.0 ns north | sdc and constrained checks pass; least port slack +0.316 ns (cfg_wdata[13]) | in the constraints; sdc and constrained checks pass; least port slack +0.316 ns (cfg_wdata[13]) |
+| Slew, capacitance, fanout | Liberty and constraints | **open**: slew at ss 0.792 ns against 0.5 ns on 157 pins of the new nets (`tb/pending`); capacitance and fanout pass | no miss; every input has a port buffer; clock slew at most 107.3 ps at typical |
+| Starting utilization, outline (own) | at most 46%, 1.25:1 | 45.91%, the same cells | 45.91% (410,072 um2 of cells at synthesis and 17,390 um2 of spares), core 2761.84 x 2211.36 um (1.249:1) |
+| Die | 2783.92 x 2233.12 um, fixed at RTL freeze | 2783.92 x 2233.12 um | 2783.92 x 2233.12 um |
+| Routing layers | signals met1 to met4 | no wire on met5; met5 and via4 unchanged | no wire on met5 |
+| Static IR drop | <= 3% per rail | 0.40% (7.2 mV) | 0.40% (7.2 mV) |
+| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0, with the spares and decaps |
+| Lane words per core cycle | >= 1.0 | 1.0 | 1.0 (bench, `test=linerate`) |
 | Arrival interval | <= 4 cycles | 4 | 4 |
 | Playout interval | <= 4 cycles | 4 | 4 |
-| Playout latency | 6 cycles | 6 (asserted on every request) | 6 |
-| Size | about 35,000 cells | 34,625 cells at synthesis by the command's count, 10,587 registers | 34,616 cells |
-| Cell area after routing | reported | 652,236 um2: 631,496 of logic, 17,432 of spares, 3,308 of spare clock cells | 633,560 um2 |
-| Spare groups (own, `make spare-map`) | every row within about 200 um | 123 groups, 2,091 cells; largest distance 184 um, 95th percentile 142 um | none |
-| Decaps | every empty site | 236,963 cells, 2,826,158 um2, and 25,162 fill cells | fill only |
-| Burst FIFO depth | 32 to 56 words | 40 (`doc/plan.rst`, Size) | 40 |
-| Coverage | 90% lines and branches | 99.44% / 98.97% (twelve runs and the silences run at 10 ns) | 99.44% / 98.96% |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Scan shift (own) | every chain intact, in as many cycles as registers | 8 chains of 10,833 flops (1,355 in chains 0 to 6, 1,348 in chain 7), each in as many cycles, also with rx_rst_n low | chain 0 one cycle short (design review Y1) |
-| Unknown control outputs after reset (own) | none | none, on the RTL and on the final netlist | none |
-| SRAM clocks against their gates' rule (own, `make sram-clock-check`) | no miss, no row collision | none in five runs on the RTL (CI), and the check fails on its two bad wrappers | the same |
-| Hand-off views (`make handoff-check`) | every check | pass, on run 59's layout, and the check fails on each of its bad inputs | pass, on run 51's layout |
+| Playout latency | 6 cycles | 6 | 6 (asserted on every request) |
+| Size | about 35,000 cells | 34,437 cells at the patched RTL's synthesis | 34,625 cells at synthesis by the command's count, 10,587 registers |
+| Cell area after routing | reported | 652,236 um2, no cell added, removed, moved or resized; 58 spares in use | 652,236 um2: 631,496 of logic, 17,432 of spares, 3,308 of spare clock cells |
+| Spare groups (own, `make spare-map`) | every row within about 200 um | 58 spares of 11 groups used, 2,033 left | 123 groups, 2,091 cells; largest distance 184 um, 95th percentile 142 um |
+| Decaps | every empty site | the same | 236,963 cells, 2,826,158 um2, and 25,162 fill cells |
+| Burst FIFO depth | 32 to 56 words | 40 | 40 (`doc/plan.rst`, Size) |
+| Coverage | 90% lines and branches | 99.45% / 98.98% on the patched RTL | 99.44% / 98.97% (twelve runs and the silences run at 10 ns) |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 on the patched RTL (96.7% and 95.0% with the twelve runs alone) | 30 of 30, 20 of 20 |
+| Scan shift (own) | every chain intact, in as many cycles as registers | the same 8 chains in the same order, each in as many cycles as registers, also with rx_rst_n low | 8 chains of 10,833 flops (1,355 in chains 0 to 6, 1,348 in chain 7), each in as many cycles, also with rx_rst_n low |
+| Unknown control outputs after reset (own) | none | none, on the patched RTL and the ECO netlist | none, on the RTL and on the final netlist |
+| SRAM clocks against their gates' rule (own, `make sram-clock-check`) | no miss, no row collision | not run on the patched RTL (no SRAM gate changed) | none in five runs on the RTL (CI), and the check fails on its two bad wrappers |
+| Hand-off views (`make handoff-check`) | every check | pass, on the ECO layout (`make eco-handoff-check`) | pass, on run 59's layout, and the check fails on each of its bad inputs |
 
-Clock trees in both modes at both corners (own clock script, run 59):
+Clock trees of release 2.3 in both modes at both corners (own clock script
+on the ECO layout with run 67's parasitics; release 2.2's are in
+`runs/17_eco2.rst`, Before and after):
 
 | Clock | Mode | Skew / insertion at ss (ns) | Skew / insertion at ff (ns) | Limits (ns) |
 | --- | --- | --- | --- | --- |
-| core_clk | func | 0.531 / 3.064 | 0.206 / 1.191 | 0.7 / 3.5 |
-| core_clk | shift | 0.531 / 3.064 | 0.242 / 1.191 | 0.7 / 3.5 |
-| rx_lclk0 | func | 0.195 / 1.562 | 0.026 / 0.525 | 0.5 / 3.0 |
-| rx_lclk1 | func | 0.042 / 1.722 | 0.081 / 0.636 | 0.5 / 3.0 |
-| rx_lclk2 | func | 0.166 / 1.553 | 0.043 / 0.537 | 0.5 / 3.0 |
-| rx_lclk3 | func | 0.065 / 1.535 | 0.124 / 0.588 | 0.5 / 3.0 |
+| core_clk | func | 0.527 / 3.064 | 0.206 / 1.192 | 0.7 / 3.5 |
+| core_clk | shift | 0.527 / 3.064 | 0.240 / 1.192 | 0.7 / 3.5 |
+| rx_lclk0 | func | 0.194 / 1.565 | 0.027 / 0.526 | 0.5 / 3.0 |
+| rx_lclk1 | func | 0.039 / 1.728 | 0.082 / 0.638 | 0.5 / 3.0 |
+| rx_lclk2 | func | 0.159 / 1.571 | 0.043 / 0.543 | 0.5 / 3.0 |
+| rx_lclk3 | func | 0.066 / 1.537 | 0.124 / 0.589 | 0.5 / 3.0 |
 
 In shift every register is on core_clk, so the lane clocks have no row there.
 The core_clk rows count the 246 spare registers, whose clock cells set the
-early end of the skew at ss (spare_118_sdfrtp_0 at 2.532 ns).
+early end of the skew at ss (spare_118_sdfrtp_0 at 2.536 ns).
 
 The SRAMs have typical-only timing views, so every path and power figure
 through a macro is an estimate. Release 2.2 is below the planned 35,000
