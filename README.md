@@ -265,8 +265,8 @@ Closed:
   via3 differ) and the ECO review E1 and E2. Design review B4 and B6 are
   closed by the ECO's antenna check and its timing of the revision's read
   select paths. CI also runs the ECO configuration's lock, design, bench,
-  coverage and mutants on the patched copy (21 steps passed in 995 s on a
-  clean clone of 7cbe282 with an empty HOME, beside two sign-off runs).
+  coverage and mutants on the patched copy (21 steps passed in 701 s on a
+  clean clone of 927a0ea with an empty HOME on an otherwise idle machine).
 - The hand-off views of run 59's layout (`make handoff`), with each scan
   chain's order and length, tried in new sessions by `make handoff-check`,
   which also fails on each of its bad inputs (`make handoff-selftest`), and
