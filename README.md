@@ -253,8 +253,9 @@ Closed:
   spare groups, equivalence of the placed netlist, the early sign-off run,
   the floorplan check with its bad cases, the own scripts' self-tests (the
   spare map's among them), the four-state check and the SRAM clock check
-  with its bad wrappers (19 steps passed in 1,030 s on a clean clone
-  of bf20425 with an empty HOME on an otherwise idle machine).
+  with its bad wrappers, and since release 2.3 the ECO configuration's
+  checks on the patched copy (21 steps passed in 701 s on a clean clone of
+  927a0ea with an empty HOME on an otherwise idle machine).
 - Metal-only ECO 2 (release 2.3, `runs/17_eco2.rst`): the interface's
   Lane FIFO full flag with its margin and unpromised band, the patches of
   the RTL, the reference model and the testbench in `eco/` (the new checks
@@ -265,8 +266,7 @@ Closed:
   via3 differ) and the ECO review E1 and E2. Design review B4 and B6 are
   closed by the ECO's antenna check and its timing of the revision's read
   select paths. CI also runs the ECO configuration's lock, design, bench,
-  coverage and mutants on the patched copy (21 steps passed in 701 s on a
-  clean clone of 927a0ea with an empty HOME on an otherwise idle machine).
+  coverage and mutants on the patched copy.
 - The hand-off views of run 59's layout (`make handoff`), with each scan
   chain's order and length, tried in new sessions by `make handoff-check`,
   which also fails on each of its bad inputs (`make handoff-selftest`), and
