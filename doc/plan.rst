@@ -1229,7 +1229,7 @@ and no base cell is added, removed, moved or resized:
      - four more groups beside the pointers
    * - Join of the lanes and the flag register
      - two nand2, nor2, o21ai, a21oi, sdfrtp and buf_4
-     - one group west of the lane reset synchronizer
+     - the nearest group to the lane reset synchronizer with the cells free
    * - Flag to the register port
      - buf_4
      - one group half way
