@@ -604,9 +604,12 @@ fault touches a routed net.
 
 The pointer registers have X1 outputs and stand 70 um or more from every
 spare group, so their nets break the constraints' 0.5 ns slew limit at ss
-(0.79 ns at most, listed as open). A spare group within about 70 um of each
-register that a fix may tap would avoid it; the 200 um reach of release 2.2's
-groups does not.
+(0.79 ns at most, listed as open). Lane 1's registers stand 119 um or more
+from every group, and only two of their hold buffers drive more than the
+register, so no choice of spares meets the limit there (the run record of
+Metal-only ECO 2 gives the bound). A spare group within
+about 70 um of each register that a fix may tap would avoid it; the 200 um
+reach of release 2.2's groups does not.
 
 Functional ECO 1
 ----------------

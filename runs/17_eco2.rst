@@ -137,6 +137,51 @@ buffer beside each register would, and that is a new cell, out of scope for
 a metal-only fix. The item stays open in ``tb/pending`` with its figure and
 cause. Setup and hold hold at every corner with these slews.
 
+What bounds the slew with these spares
+--------------------------------------
+
+A fourth layout was estimated from run 68's slew report (func, ss), the
+ECO's final DEF and the kit's slow Liberty, and not built, since the
+estimate stays over the limit:
+
+- In run 68 a pointer net of an sdfrtp_1 stays within 0.5 ns up to about
+  130 to 140 um of routed wire: lane 3's write pointer bit 3 (140 um) and
+  lane 2's bit 2 (130 um) pass, lane 3's write pointer bit 0 (128 um, with
+  a hold buffer's load) reads 0.526 ns, lane 2's write pointer bit 1
+  (146 um) 0.504 ns, and lane 1's read pointer bit 0 (275 um, 47.7 fF of
+  wire) 0.792 ns. The long wires already run on met3 and met4 (lane 1's
+  read pointer bit 3: 136 um of met4, 75 of met3, 9 of met2), at about
+  0.17 fF/um with coupling, so no choice of layer shortens the charge.
+- Lane 1's eight pointer registers stand 119 to 154 um (Manhattan, to the
+  group's tie cell) from their nearest groups, before the wires to the
+  registers' own loads. A bit's two registers must meet in one group, and
+  for each of lane 1's bits the best group leaves the farther register 145
+  to 159 um away.
+- The base's hold buffers on lane 1's pointers give the same value from
+  another place, but only two of them (write pointer bits 1 and 3, clkbuf_4)
+  drive more than the register. The other six are dlygate4sd1_1 (read
+  pointer bits 0 to 3), dlygate4sd2_1 (write bit 0) and clkbuf_1 (write bit
+  2), whose rise at ss reaches 0.5 ns at a smaller load than the register's
+  (about 33 fF for dlygate4sd1_1 and 26 fF for clkbuf_1 against 37 fF for
+  sdfrtp_1, at 0.22 ns of input slew, in the kit's slow Liberty). With them
+  as taps, bit 2 still leaves one of its nets 147 um or more from any group
+  that takes both, and bits 0 and 3 leave a delay cell 127 to 133 um from
+  theirs.
+- A lane's compare and join need nine cells of two or more inputs; a group
+  holds eight (xor2, mux2, two nand2, two nor2, a21oi, o21ai), so one part
+  of each lane must leave the lane's group. Sending the lane's join out
+  instead of bit 0 would take the bit 0 pointers off the far groups (lane
+  1 at 0.792 and 0.760 ns, lane 2 at 0.667 and 0.663 ns in run 68), but
+  lane 1's bits 1 to 3 stay on spare_070, where they read 0.54 to 0.72 ns
+  in run 68. With the taps as well, lane 1's bit 2 and bit 3 nets would
+  still run 145 to 161 um to spare_070, and the estimate of such a layout
+  is about 0.65 to 0.7 ns, still over the limit.
+
+So with release 2.2's spare groups at least one of lane 1's pointer nets,
+and by this estimate three, break the limit whatever spares are chosen; the
+fix needs a buffer or a spare group within about 70 um of the registers,
+which only a new or moved cell gives.
+
 Sign-off
 --------
 

@@ -287,8 +287,12 @@ Open:
 - Release 2.3's slew at ss on the nets that its fix takes from the lane
   FIFOs' pointer registers: 0.792 ns against 0.5 ns on 157 pins after three
   attempts, listed in `tb/pending`, so the job's aim of an empty pending
-  list is not met. A spare group within about 70 um of each register that
-  a fix may tap would avoid it on a later base. The spare diodes were not
+  list is not met. Lane 1's pointer registers stand 119 um or more from
+  every spare group, so at least one of its nets, and by estimate three,
+  break the limit whatever spares are chosen (the run record's bound on
+  the slew). A spare group
+  within about 70 um of each register that a fix may tap would avoid it on
+  a later base. The spare diodes were not
   needed and so are still untried (B4). The timing ECO's decap take-out and
   put-back did not run, since run 59 had nothing to mend (B9).
 - STATUS[2] does not flag the loss of design review Z6, and a mutant that
