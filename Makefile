@@ -260,17 +260,12 @@ SIGNOFF_NETLIST := $(FLOW_DIR)/11_final.v
 SCAN_NETLIST := $(FLOW_DIR)/11_final.v
 -include scripts/scripts.mk
 
-# metal-only ECO 2: the patched copy, its synthesis and bench, and the ECO's layout stage
--include eco/eco.mk
-
-# Build release 2.2's layout to GDS and check it equal to the signed-off one, build the metal-only ECO on it, then run
-# the sign-off command under each configuration and every own script on the ECO layout, each even after another
-# fails. The speed grade's limits and the block's own judge the base layout side by side, and the ECO's configuration
-# then judges the ECO layout alone, since three runs at once ran out of memory in the routing check. Each run is
-# logged in build/; SIGNOFF_ARGS passes options to the sign-off command, for example --record.
+# Build the layout to GDS, then run the sign-off command under each set of limits and every own script on it, each
+# even after another fails. The speed grade's limits and the block's own judge the one layout, side by side, each
+# run logged in build/; SIGNOFF_ARGS passes options to the sign-off command, for example --record.
 SIGNOFF_ARGS ?=
 SIGNOFF_NAMES := butare_jbm_100mhz butare_jbm
-signoff: $(GDS) $(FLOW_DIR)/6_stitch.def $(ECO_DIR)/start.ok $(ECO_FLOW_DIR)/final.gds $(ECO_SRC)/done $(ECO_NETLIST)
+signoff: $(GDS) $(FLOW_DIR)/6_stitch.def
 	status=0; \
 	runs=""; \
 	for name in $(SIGNOFF_NAMES); do \
@@ -280,11 +275,7 @@ signoff: $(GDS) $(FLOW_DIR)/6_stitch.def $(ECO_DIR)/start.ok $(ECO_FLOW_DIR)/fin
 		wait $${run%%:*} || status=1; \
 		echo "$${run#*:}: $$(tail -1 $(BUILD)/signoff-$${run#*:}.log)"; \
 	done; \
-	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff-$(ECO_NAME).log 2>&1 || status=1; \
-	echo "$(ECO_NAME): $$(tail -1 $(BUILD)/signoff-$(ECO_NAME).log)"; \
-	$(MAKE) --no-print-directory eco-scripts || status=1; \
-	$(MAKE) --no-print-directory eco-masks > $(BUILD)/eco-masks.log 2>&1 || status=1; \
-	tail -1 $(BUILD)/eco-masks.log; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
 clean-flow:

@@ -88,3 +88,8 @@ plusargs = ["+test=silences +period_ns=10"]
 [[fault]]
 patch = "tests/faults/y8_read_without_valid.patch"
 fails = "bench"
+
+# The lane FIFO full flag's test fault: STATUS[2] set as before but never cleared by a lane reset.
+[[fault]]
+patch = "tests/faults/full_flag_never_clears.patch"
+fails = "bench"
