@@ -240,10 +240,11 @@ Third review
      - After rx_rst_n the lanes leave reset on their own clocks, so skewed
        lanes can start one word apart and stay combined off by one word.
      - serious
-     - The interface requires four idle lane cycles after the release when
-       the lanes are skewed. With the lanes in phase a control word may come
-       in the first lane cycle.
-     - test=resets (control word in the first lane cycle, lanes in phase)
+     - The interface requires at least four lane cycles with the valid bit
+       at 0 after the release of rx_rst_n, whether the lanes are in phase or
+       skewed, since each lane leaves reset through a synchronizer of its own.
+     - test=lone_start (a packet 5 and 6 lane cycles after the release, lanes
+       skewed)
    * - V6
      - During a core reset alone the lane FIFOs stop draining, overflow one
        by one, and resume on different words.

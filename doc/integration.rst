@@ -625,7 +625,7 @@ core cycles. The core leaves reset two core cycles after core_rst_n rises.
      - As core_rst_n, and the lane FIFOs are emptied.
 
 At power-up, assert both together with both clocks running, configure
-CONTROL, then enable the circuits. After a lane reset with skewed lanes the
+CONTROL, then enable the circuits. After a lane reset the
 classifier must send at least four lane cycles with the valid bit at 0
 before the first word (Butare-JBM interface, Resets).
 

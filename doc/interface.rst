@@ -65,7 +65,8 @@ Ports
      - 1
      - core_clk
      - east
-     - 8 kHz frame strobe from the mapper
+     - 8 kHz frame strobe from the mapper, one strobe at each rising edge,
+       at any spacing of two cycles or more
    * - pl_req
      - in
      - 1
@@ -265,8 +266,8 @@ When you read STATUS[2] as 1, assert rx_rst_n for at least eight lane cycles
 and twelve core cycles, so that the core empties every lane FIFO while
 STATUS[0] is 1, and release it only with all four lane clocks running. STATUS[2]
 then reads 0. The packet in flight is dropped as truncated, as for any lane
-reset, and the first control word after the release on all four lanes starts
-a packet that is received as usual.
+reset, and the first control word after the idle lane cycles that Resets
+asks for starts a packet that is received as usual.
 
 Release 2.2 and earlier had no flag. STATUS[2] read 0 and the ID read
 0x4A424D01.
@@ -472,9 +473,9 @@ Stream positions and delay
 Each circuit has a byte stream. A packet with sequence number S and length L
 words holds the stream positions ``4*L*S`` to ``4*L*S + 4*L - 1``, modulo
 4096. The frame count is the number of pl_frame strobes since core_rst_n was
-released, modulo 4096. A packet's delay is the frame count when its last word
-is written into the burst FIFO, minus the stream position of its first byte,
-modulo 4096. Differences of positions, delays and frame counts are taken as signed
+released, modulo 4096. A strobe in cycle s counts from cycle s + 1 on. A
+packet's delay is the frame count when its last word is written into the
+burst FIFO, minus the stream position of its first byte, modulo 4096. Differences of positions, delays and frame counts are taken as signed
 12-bit numbers, so the wrap does no harm.
 
 The delay tracker keeps, for each circuit, the smallest and largest delay in
@@ -486,7 +487,8 @@ late packet the circuit's desired playout delay is set to
 ``D = Dmin + min(Dmax - Dmin + GUARD, 255)``
 
 where Dmin is the smallest and Dmax the largest delay held over the four
-sub-windows, and GUARD is the guard band in bytes. A re-synchronization or the
+sub-windows, ranked by their signed 12-bit difference from the packet's own
+delay, and GUARD is the guard band in bytes. A re-synchronization or the
 first packet of a circuit clears all four sub-windows first.
 
 The silence of a circuit is the number of changes of the sub-window index
@@ -564,22 +566,24 @@ one request per circuit per frame, the playout delay stays constant.
 Re-centering compares the playout delay P with D on every request that plays a
 buffered byte. If ``P < D - H`` the byte is played and the play position does
 not move (a repeat, counted in REPEATS). If ``P > D + H`` the byte is played
-and the play position moves by two (a drop, counted in DROPS), unless that
-would move it past the end of the page that holds the byte. H is the
-hysteresis. A circuit makes at most one repeat or drop per page of 16 bytes
+and the play position moves by two (a drop, counted in DROPS), unless the
+byte that it would skip is neither in that page's committed words nor in the
+gap of lost packets that follows the page. Then the position moves by one.
+H is the hysteresis. A circuit makes at most one repeat or drop per page of 16 bytes
 that it plays, and the limit is re-armed when the play position moves to the
 next page. Only a request that plays a byte of the page it starts in can
 slip. The request that moves to the next page plays that page's first byte
 and does not slip. A jitter-free stream, and a stream whose jitter stays inside the delay
 window, never slips.
 
-After a re-synchronization the bytes buffered before it are played first,
-without repeats or drops, and a stream that was still starting starts at once.
+After a re-synchronization the stream that is playing plays the bytes
+buffered before it first, without repeats or drops, and a stream that was
+still starting starts at once.
 The request that reaches the end of the old stream answers the idle byte with
 pl_underrun high (not counted in UNDERRUN), and the circuit then starts again
 (the Starting row) on the new stream. A second re-synchronization before the
 first one's old stream has drained judges the middle stream against the
-newest D.
+newest D, so the middle stream can repeat and drop bytes.
 
 Registers
 ---------
@@ -627,7 +631,9 @@ writes.
      - STATUS
      - RO
      - [0] lane reset seen in the core (rx_rst_n asserted, synchronized),
-       [1] a circuit's pages are being freed, [2] a lane FIFO seen full
+       [1] a circuit's pages are being freed (a read never sees it set,
+       since the disabling write is acknowledged only once its pages are
+       free), [2] a lane FIFO seen full
        since the last core reset or lane reset (see Lane FIFO full flag)
    * - 0x010
      - ACCEPTED
@@ -725,7 +731,7 @@ A write to CIRCUIT[c] acts as follows:
      - 0
      - Disable. Later packets are dropped at once, packets already accepted
        are written, then every page of the circuit is freed and the write is
-       acknowledged
+       acknowledged. The length field is ignored
 
 Meeting points
 --------------
@@ -753,6 +759,15 @@ fixed as follows.
    * - A register read of CIRCUIT[c] against an arrival on c
      - The read returns the value before or after the arrival. The order is
        free
+   * - A register read of CIRCUIT[c] against a request on c
+     - The read returns re-synchronization pending as it stands before or
+       after the request. The order is free
+   * - A CONTROL write against a packet being checked
+     - The packet takes GUARD, G and K each as CONTROL holds them before or
+       after the write. The order is free
+   * - A write that enables circuit c against c's first packet
+     - The packet is accepted as c's first packet or dropped as DISABLED.
+       The order is free
    * - A page freed by playout and a page taken by the allocator in one cycle
      - Both happen. A freed page can be taken again once it is counted as
        free, at the earliest
@@ -822,11 +837,11 @@ before then is answered as during reset, and a request in the first cycle
 after that is served normally. A register request that is high when the core leaves
 reset is served. rx_rst_n must stay asserted for at least two lane cycles and
 three core cycles. Packets whose last word the core has taken before the lane
-reset reaches it are kept. With the four lanes in phase, the first lane cycle
-after rx_rst_n is released may carry a control word. With the lanes skewed,
-each lane leaves reset on its own clock, so the classifier must send at least
-four lane cycles with the valid bit at 0 before the first word, or the first
-packet may be lost or combined off by one word.
+reset reaches it are kept. Each lane leaves reset on its own clock, through a
+synchronizer of its own, so after the release the classifier must send at
+least four lane cycles with the valid bit at 0 before the first word, whether
+the lanes are in phase or skewed. Otherwise the first packet may be lost or
+combined off by one word.
 
 Scan
 ----
