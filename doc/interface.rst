@@ -475,8 +475,9 @@ words holds the stream positions ``4*L*S`` to ``4*L*S + 4*L - 1``, modulo
 4096. The frame count is the number of pl_frame strobes since core_rst_n was
 released, modulo 4096. A strobe in cycle s counts from cycle s + 1 on. A
 packet's delay is the frame count when its last word is written into the
-burst FIFO, minus the stream position of its first byte, modulo 4096. Differences of positions, delays and frame counts are taken as signed
-12-bit numbers, so the wrap does no harm.
+burst FIFO, minus the stream position of its first byte, modulo 4096.
+Differences of positions, delays and frame counts are taken as signed 12-bit
+numbers, so the wrap does no harm.
 
 The delay tracker keeps, for each circuit, the smallest and largest delay in
 each of four sub-windows. A sub-window lasts ``2**K`` frames, with K from the
