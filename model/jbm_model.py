@@ -92,6 +92,7 @@ class Circuit:
         self.tag = 0
         self.silence = SILENCE_LIMIT
         self.desired = None
+        self.last_delay = 0
         self.head = None
         self.offset = 0
         self.starting = False
@@ -456,10 +457,16 @@ class Model:
                 circuit.slots = [(delay, delay)] * 4
         circuit.tag = window
         circuit.silence = 0
+        circuit.last_delay = delay
+        circuit.desired = self.desired_delay(circuit, self.guard)
+
+    def desired_delay(self, circuit, guard):
+        """D from the circuit's four sub-windows and a guard band, one GUARD for the whole sum."""
+        delay = circuit.last_delay
         smallest = min((low for low, _ in circuit.slots), key=lambda value: signed12(value - delay))
         largest = max((high for _, high in circuit.slots), key=lambda value: signed12(value - delay))
         spread = signed12(largest - smallest)
-        circuit.desired = (smallest + min(spread + self.guard, 255)) & 0xFFF
+        return (smallest + min(spread + guard, 255)) & 0xFFF
 
     def store(self, circuit, mode, sequence, words, gap):
         data = []
