@@ -333,9 +333,14 @@ are written behind burst_fifo's speculative write pointer. When the last word is
 committed and the descriptor {circuit, sequence, length, timestamp} is
 pushed to the arrival queue. The timestamp is the frame count of that cycle.
 It comes from frame_timer, whose 18-bit frame count gives the 12-bit frame
-count and the sub-window index (bits K+2 to K). The payload writer pops
-committed words only. burst_fifo is built from flip-flops, BURST_DEPTH words
-of 32 bits.
+count and the sub-window index (bits K+2 to K). A pl_frame strobe in cycle s
+counts from cycle s + 1, for the timestamp, for a playout request and for the
+index alike. pl_frame arrives 6.0 ns into the cycle and reaches only its
+capture register beside the pin. In cycle s + 1 the rising edge, found from
+that register and the one behind it, selects the count plus one and its
+index, which are kept in registers beside the count and its index. The
+payload writer pops committed words only. burst_fifo is built from
+flip-flops, BURST_DEPTH words of 32 bits.
 
 If the length field is outside 1 to 16 the packet is dropped (MALFORMED)
 and its words are skipped by count. If the burst FIFO's free space is below
