@@ -372,15 +372,26 @@ else the next descriptor.
        the delay and the sub-window age
    * - A2
      - Classify (Packet checks in Butare-JBM interface). Update the
-       sub-window slots, and compute the smallest and largest delay and the
-       desired delay D. Count the pages needed
+       sub-window slots. Count the pages needed
    * - A3
      - Check the free pages, take the last page, write u_ctx_arrival and
        u_window0..2 on port 0, write the circuit table, push the writer
-       command, count. Stall here while the writer queue is full or the
-       prefetch is empty for a page that has been reserved
+       command, count. Pick the smallest and largest delay. Stall here
+       while the writer queue is full or the prefetch is empty for a page
+       that has been reserved
    * - A0 of the next slot
      - Its port 1 read is latched after the A3 write, so it sees it
+   * - A4
+     - Take GUARD once, and register it with ``Dmax - Dmin``,
+       ``Dmax + GUARD`` and ``Dmin + 255``
+   * - A5
+     - Clamp with the GUARD of A4 and register D
+   * - A6
+     - Write D into the circuit table
+
+A4 to A6 run beside the next slot's A0 to A2, so D is written before the
+next slot's A3 and never meets its table write. A CONTROL write that lands
+between A4 and A5 leaves the packet with one GUARD, the old or the new.
 
 With ``u`` words in the tail page, an in-order packet of L words needs
 ``ceil(max(0, L - (4 - u)) / 4)`` new pages. A packet after a gap, a
