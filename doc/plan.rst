@@ -198,8 +198,7 @@ u_window0 holds bits 31:0, u_window1 bits 63:32 and u_window2 bits 95:64.
      - Read by
    * - enable
      - 1
-     - register port (set), arrival pipeline (clear, in the disable's slot,
-       which also clears restart_pending)
+     - register port (set), arrival pipeline (clear, in the disable's slot)
      - arrival pipeline, register port
    * - length
      - 5
@@ -220,7 +219,7 @@ u_window0 holds bits 31:0, u_window1 bits 63:32 and u_window2 bits 95:64.
    * - restart_pending
      - 1
      - arrival pipeline (set on a re-synchronization), playout engine
-       (clear on the restart move)
+       (clear on the restart move, and by the walker with playout_active)
      - playout engine, register port
 
 core_rst_n clears enable, length, both active bits and restart_pending.
@@ -278,7 +277,9 @@ never started a stream has no chain, and its disable frees nothing.
 A re-synchronization sets restart_pending. Until the playout engine makes the
 restart move, the old stream plays without repeats or drops, because the
 desired delay D already belongs to the new stream, and a stream that was
-still starting starts at once.
+still starting starts at once. A disable leaves restart_pending set until
+the walker clears it with playout_active, because requests until then still
+play the old stream.
 
 Data flow
 ---------
