@@ -240,6 +240,10 @@ the table marks the read valid for the port (``cfg_rd_valid``). Accepted
 requests are at least four cycles apart, so the engine never takes the
 select in two cycles running.
 
+A first packet sets arrival_active in A3 and its D in A6. While that D is on
+its way, the register port reads the circuit as not arrival active, with D
+at 0, which is its value before the packet.
+
 Pages and ownership
 -------------------
 
@@ -376,10 +380,10 @@ else the next descriptor.
        sub-window slots. Count the pages needed
    * - A3
      - Check the free pages, take the last page, write u_ctx_arrival and
-       u_window0..2 on port 0, write the circuit table, push the writer
-       command, count. Pick the smallest and largest delay. Stall here
-       while the writer queue is full or the prefetch is empty for a page
-       that has been reserved
+       u_window0..2 on port 0, set arrival_active (a disable clears it and
+       enable), push the writer command, count. Pick the smallest and
+       largest delay. Stall here while the writer queue is full or the
+       prefetch is empty for a page that has been reserved
    * - A0 of the next slot
      - Its port 1 read is latched after the A3 write, so it sees it
    * - A4
@@ -388,7 +392,8 @@ else the next descriptor.
    * - A5
      - Clamp with the GUARD of A4 and register D
    * - A6
-     - Write D into the circuit table
+     - Write D into the circuit table, and set restart_pending on a
+       re-synchronization
 
 A4 to A6 run beside the next slot's A0 to A2, so D is written before the
 next slot's A3 and never meets its table write. A CONTROL write that lands
