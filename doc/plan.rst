@@ -491,6 +491,18 @@ and hands {circuit, tail} to the playout engine's walker. A disable of a
 circuit without a chain does not enter the writer's queue and goes to the
 walker at once.
 
+The commit stage takes the next last word or disable in the cycle in which it
+ends the one before, when the tail entry is taken, the context is written or
+the walker takes the disable. A first packet's context is written in the
+cycle after its last entry lands, so with nothing in the way its commit
+takes three cycles (queue the last page's entry, land it, write the
+context), and 3-word first packets leave the writer every three cycles. At
+line rate that leaves one cycle in four for a chase, a push or a request's
+write-back that delays the commit. A first packet's D is written at A3 + 3
+and its context at A3 + 5 at the earliest (command loaded at A3 + 1, one
+word handed off at A3 + 2, its entry queued at A3 + 3 and landed at
+A3 + 4), so a request never sees a new stream before its D.
+
 Page allocator
 ~~~~~~~~~~~~~~
 
