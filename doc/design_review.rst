@@ -20,7 +20,8 @@ the sections that it changed. The ninth (P) reviewed the plan of the power
 recovery of release 2.1, and the tenth (Q) hunted faults in its clock gates,
 first in the RTL and then in the changed Clock gating section. The eleventh
 (B) hunted faults in the plan of release 2.2's base layers for metal-only
-fixes.
+fixes. The twelfth (F) hunted faults in the sections that the functional
+mends of release 2.4 changed.
 
 Each row names the bench run (``test=NAME``), model or flow check that covers
 it. The Murphi models are described in Butare-JBM models.
@@ -1211,3 +1212,102 @@ Base layers review B4 and B6 are closed by the ECO's sign-off: its antenna
 check passed with no spare diode used, and the paths that the two changed
 revision bits open are timed (Butare-JBM metal-only ECO 2 run record).
 
+Functional mends review
+-----------------------
+
+A fresh reviewer had the requirements and the plan with the sections that
+release 2.4's functional mends changed: the frame timer, the arrival
+pipeline's stages A3 to A6, restart_pending against a disable, the register
+port's read of a circuit whose first packet waits for its D, and the payload
+writer's commit stage. It found no failing case in the frame timer's count
+or in the order that writes D before a new stream's context. F1 to F4 and F6
+were places where the plan left a choice open under which one reading fails;
+the design takes the safe reading in each, and the plan now says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A disable right behind a 1-word first packet is taken by the commit
+       stage in the cycle in which the packet's context is written. If the
+       walker then cleared playout_active in that same cycle, the writer's
+       set could win, and requests would play pages that the walker frees.
+     - critical, if built so
+     - None needed in the design: the walker takes a disable only in a
+       cycle without a new stream's context write. The plan states it.
+     - No run times a disable against a first packet's context write; the
+       walker's rule is read from the design
+   * - F2
+     - A re-synchronization dropped for lack of pages (NOPAGE) reaches A6,
+       sets restart_pending with no restart link ever written, and the old
+       stream then plays against the dropped packet's D.
+     - serious, if built so
+     - None needed in the design: A4 to A6 run only for an accepted or late
+       packet. The plan states it.
+     - test=pages (free pages run out); no run drops a re-synchronization
+       of a playing circuit for lack of pages
+   * - F3
+     - The plan did not say which slots write D in A6. A duplicate, a
+       dropped packet or a disable that wrote D would move it by a delay that
+       the window never held, and an old stream that still plays could slip
+       against it.
+     - serious, if built so
+     - As F2: only a slot that wrote the window writes D.
+     - test=sequence (duplicates), test=resync (a disable against requests
+       on a superseded stream)
+   * - F4
+     - If A3 set arrival_active in its first cycle and stalled behind a full
+       writer queue, a read of the circuit would show it arrival active with
+       the last stream's D before the mask of A4 to A6 began.
+     - serious, if built so
+     - None needed in the design: every write and push of A3 is made in its
+       last cycle. The plan states it.
+     - test=read_after_request (reads 0 to 15 cycles after a first packet,
+       without an A3 stall)
+   * - F5
+     - restart_pending is one bit, so a second re-synchronization before the
+       first one's restart move leaves the middle stream to be judged
+       against the newest D, and a restart move in the cycle of the second
+       one's A6 meets its set.
+     - minor
+     - None: Butare-JBM interface states both outcomes (Playout, the middle
+       stream can repeat and drop bytes; Meeting points, the
+       re-synchronization wins), and the design sets before it clears.
+     - test=resync (re-synchronized twice before the old stream drains)
+   * - F6
+     - If the frame timer loaded its count plus one only at an edge, from a
+       reset of 0, the first strobe after reset would select 0 and be lost,
+       and an index plus one computed before a write of K would move the
+       index wrongly.
+     - minor, if built so
+     - None needed in the design: both are loaded again in every cycle from
+       the count and K, and the count plus one resets to 1. The plan states
+       it.
+     - test=recenter (requests 1 to 40 cycles after each strobe, writes of
+       K), the silences run
+   * - F7
+     - The port table called the writer's new-stream writes on u_ctx_playout
+       port 0 rare and gave that port's gates 1/4 and 1/2, but with first
+       packets at line rate they reach 1/4, 1/2 and 3/4.
+     - minor
+     - The port table and the clock gate table give the rates with a first
+       packet every four cycles.
+     - test=linerate (3-word first packets at line rate with requests every
+       four cycles, no OVERFLOW)
+
+The reviewer also worked, with no failing case: strobes two cycles apart and
+a strobe held for two cycles, A4 to A6 for packets back to back on one
+circuit and on different circuits, GUARD and K written at each stage, A3
+stalls, the four-cycle retirement of an arrival, D before a new stream's
+context (D is seen from A3 + 4 and the context from A3 + 5 at the
+earliest), a re-synchronization's own restart move against its A6, disables
+right after a re-synchronization and a first packet, register reads from A3
+to A3 + 4, and 3-word first packets at line rate with chases and
+write-backs, where a cycle model of the commit stage keeps one packet every
+four cycles but leaves no margin to catch up once behind.

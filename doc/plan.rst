@@ -343,7 +343,9 @@ counts from cycle s + 1, for the timestamp, for a playout request and for the
 index alike. pl_frame arrives 6.0 ns into the cycle and reaches only its
 capture register beside the pin. In cycle s + 1 the rising edge, found from
 that register and the one behind it, selects the count plus one and its
-index, which are kept in registers beside the count and its index. The
+index, which are kept in registers beside the count and its index. Those two
+are loaded again in every cycle from the count and K (the count plus one
+resets to 1), so the edge always finds them current. The
 payload writer pops committed words only. burst_fifo is built from
 flip-flops, BURST_DEPTH words of 32 bits.
 
@@ -383,7 +385,8 @@ else the next descriptor.
        u_window0..2 on port 0, set arrival_active (a disable clears it and
        enable), push the writer command, count. Pick the smallest and
        largest delay. Stall here while the writer queue is full or the
-       prefetch is empty for a page that has been reserved
+       prefetch is empty for a page that has been reserved. Every write and
+       push of A3 is made in its last cycle
    * - A0 of the next slot
      - Its port 1 read is latched after the A3 write, so it sees it
    * - A4
@@ -395,9 +398,12 @@ else the next descriptor.
      - Write D into the circuit table, and set restart_pending on a
        re-synchronization
 
-A4 to A6 run beside the next slot's A0 to A2, so D is written before the
-next slot's A3 and never meets its table write. A CONTROL write that lands
-between A4 and A5 leaves the packet with one GUARD, the old or the new.
+A4 to A6 run only for a slot that wrote the window in A3, an accepted or a
+late packet, so a dropped packet or a disable writes no D and sets no
+restart_pending. They run beside the next slot's A0 to A2, so D is written
+before the next slot's A3 and never meets its table write. A CONTROL write
+that lands between A4 and A5 leaves the packet with one GUARD, the old or
+the new.
 
 With ``u`` words in the tail page, an in-order packet of L words needs
 ``ceil(max(0, L - (4 - u)) / 4)`` new pages. A packet after a gap, a
@@ -622,7 +628,9 @@ writer's context write, which waits. Requests are at least four cycles
 apart, so at most two are in flight, and the bypass register covers the one
 whose read is latched at the same edge as the other's write-back.
 
-The walker clears playout_active for the circuit, waits seven cycles, reads
+The walker takes a disable only in a cycle in which no new stream's context
+is written, so its clear of playout_active never meets the writer's set.
+It clears playout_active for the circuit, waits seven cycles, reads
 the head page on u_ctx_playout port 0 in a cycle without a write there, and
 then follows the chain on u_link port 1 in cycles that no request uses,
 pushing each page to the free queue until it has pushed the tail. It pushes
@@ -687,7 +695,7 @@ playout request every 4 cycles.
    * - u_ctx_playout, 0
      - playout engine write-back, writer (new stream), walker read
      - write, write, read
-     - 1/4, rare, rare
+     - 1/4, up to 1/4 (a first packet every four cycles), rare
    * - u_ctx_playout, 1
      - playout engine
      - read
@@ -860,14 +868,15 @@ does.
      - Write-back, new stream or walker read
      - scan_en
      - 0.201
-     - 1/4
+     - 1/4, and up to 1/2 with a first packet every four cycles
    * - ``u_ctx_playout.u_port1_gate``
      - u_ctx_playout port 1
      - Context read in C1, or a write-back or new stream on port 0
      - scan_en
      - 0.224
      - 1/4 with one request every four cycles, since each write-back is
-       latched with the next request's context read, and up to 1/2
+       latched with the next request's context read, and up to 3/4 with a
+       first packet every four cycles
    * - ``u_ctx_arrival.u_port0_gate``, ``u_window0..2.u_port0_gate``
      - Port 0 of each
      - Context and window write in A3
