@@ -22,7 +22,7 @@ const
   -- counterexample.
   NEW_STREAM_WAITS_FOR_LINKS: true;
   DISABLE_SKIPS_INACTIVE: true;
-  DISABLE_CLEARS_RESTART_PENDING: true;
+  WALKER_CLEARS_RESTART_PENDING: true;
 
 type
   circuit_t: scalarset(CIRCUITS);
@@ -381,9 +381,6 @@ begin
   command.kind := DISABLE;
   command.circuit := c;
   command.tail := arrival_context[c].tail;
-  if DISABLE_CLEARS_RESTART_PENDING then
-    restart_pending[c] := false;
-  end;
   enable[c] := false;
   undefine length[c];
   arrival_active[c] := false;
@@ -778,6 +775,7 @@ ruleset c: circuit_t; delay: 0..2 do
   begin
     context := playout_context[c];
     entry := link[context.head];
+    cover "request plays a disabled circuit with restart_pending set" !enable[c] & restart_pending[c];
 
     -- starting: delay 1 stands for a playout delay below D
     if context.starting then
@@ -848,6 +846,9 @@ begin
   alias c: walker_circuit do
     assert playout_active[c] "walker finds no stream";
     playout_active[c] := false;
+    if WALKER_CLEARS_RESTART_PENDING then
+      restart_pending[c] := false;
+    end;
     walker_page := playout_context[c].head;
     undefine playout_context[c];
     undefine next_play[c];
