@@ -97,6 +97,13 @@ type
     last_new: page_t;
   end;
 
+  -- a first packet's or a re-synchronization's D on its way through A4 to A6
+  desired_t: record
+    valid: boolean;
+    circuit: circuit_t;
+    restart: boolean;
+  end;
+
   request_t: record
     stage: stage_t;
     circuit: circuit_t;
@@ -137,12 +144,23 @@ var
   disable_circuit: circuit_t;
   register_busy: boolean;
 
-  -- payload writer
+  -- arrival A4 to A6
+  desired: array[0..2] of desired_t;
+
+  -- payload writer word stage, on the queue head
   writer_queue: array[0..WRITER_QUEUE-1] of command_t;
   writer_count: 0..WRITER_QUEUE;
   writer_word: 0..MAX_LENGTH;
-  writer_entry: 0..3;
+  writer_entry: 0..2;
   writer_middle: page_t;
+
+  -- payload writer commit stage
+  commit_valid: boolean;
+  commit_command: command_t;
+  commit_middle: page_t;
+  commit_drain: 0..LINK_QUEUE;
+
+  -- link entries on their way to u_link port 0
   link_queue: array[0..LINK_QUEUE-1] of link_write_t;
   link_count: 0..LINK_QUEUE;
 
@@ -247,6 +265,14 @@ begin
         if writer_queue[i].mode != NEW then
           writer_queue[i].tail_position := wrap(writer_queue[i].tail_position + POSITIONS - delta);
         end;
+      end;
+    end;
+  end;
+  if commit_valid then
+    if commit_command.kind = WRITE & commit_command.circuit = c then
+      commit_command.position := wrap(commit_command.position + POSITIONS - delta);
+      if commit_command.mode != NEW then
+        commit_command.tail_position := wrap(commit_command.tail_position + POSITIONS - delta);
       end;
     end;
   end;
@@ -420,10 +446,13 @@ var
   writer_pop: boolean;
   writer_push: boolean;
   writer_write: link_write_t;
-  writer_handoff: boolean;
   writer_take: boolean;
-  words_done: boolean;
+  final_word: boolean;
   entries_done: boolean;
+  handoff_ready: boolean;
+  commit_push: boolean;
+  commit_ends: boolean;
+  walker_takes: boolean;
   entry_kind: 0..2;
   writer_page: page_t;
   payload_write: boolean;
@@ -431,6 +460,7 @@ var
   payload_slot: slot_t;
   payload_tag: position_t;
   word: 0..MAX_LENGTH;
+  handed: command_t;
 
   -- allocator
   arrival_take: boolean;
@@ -483,21 +513,20 @@ begin
     end;
   end;
   writer_context := false;
-  if writer_count > 0 then
-    alias head: writer_queue[0] do
-      if head.kind = WRITE & head.mode = NEW
-         & writer_word = head.length & writer_entry = link_writes_of(head) then
-        writer_context := !write_back & link_count = 0;
+  if commit_valid then
+    alias held: commit_command do
+      if held.kind = WRITE & held.mode = NEW & commit_drain = 0 then
+        writer_context := !write_back;
         cover "new stream waits behind a write-back (two circuits)" write_back;
       end;
     end;
   end;
   if writer_context then
-    context_circuit := writer_queue[0].circuit;
+    context_circuit := commit_command.circuit;
     undefine context_value;
-    context_value.head := writer_queue[0].last_page;
-    if writer_queue[0].pages = 2 then
-      context_value.head := writer_middle;
+    context_value.head := commit_command.last_page;
+    if commit_command.pages = 2 then
+      context_value.head := commit_middle;
     end;
     context_value.offset := 0;
     context_value.starting := true;
@@ -528,71 +557,84 @@ begin
     arrival_page := prefetch[0];
   end;
 
-  -- writer: one payload word, one link entry, the commit or a hand-over
+  -- commit stage: the commit on the old tail, the new stream's context or
+  -- the hand-over of a disable once the entries queued before it have landed
+  commit_push := false;
+  walker_takes := false;
+  if commit_valid then
+    alias held: commit_command do
+      if held.kind = DISABLE then
+        walker_takes := commit_drain = 0;
+      elsif held.mode != NEW then
+        commit_push := link_count < LINK_QUEUE;
+        if commit_push then
+          writer_write := link_write_of(held, commit_middle, link_writes_of(held) - 1);
+        end;
+      end;
+    end;
+  end;
+  commit_ends := commit_push | writer_context | walker_takes;
+  handoff_ready := !commit_valid | commit_ends;
+
+  -- word stage: one payload word and one entry of a new page. The last word
+  -- or a disable goes to the commit stage, at the latest in the cycle in
+  -- which the stage ends the packet before.
   writer_pop := false;
   writer_push := false;
   writer_take := false;
-  writer_handoff := false;
   payload_write := false;
   if writer_count > 0 then
     alias head: writer_queue[0] do
       if head.kind = DISABLE then
-        writer_handoff := link_count = 0;
-        writer_pop := writer_handoff;
+        writer_pop := handoff_ready;
+        cover "commit stage takes a disable as it ends a packet" handoff_ready & commit_valid;
       else
         -- one payload word
-        if writer_word < head.length then
-          word := writer_word;
-          if word < tail_words(head) then
-            payload_write := true;
-            payload_page := head.tail;
-            payload_slot := head.used + word;
-          elsif head.pages = 2 & word = tail_words(head) then
-            -- the middle page comes from the prefetch with its first word
-            if ARRIVAL_TAKES_FIRST then
-              writer_take := prefetch_count = 2 | (prefetch_count = 1 & !arrival_take);
-              if writer_take then
-                writer_page := prefetch[0];
-                if arrival_take then
-                  writer_page := prefetch[1];
-                end;
-              end;
-            else
-              writer_take := prefetch_count > 0;
-              if writer_take then
-                writer_page := prefetch[0];
-              end;
-            end;
+        word := writer_word;
+        final_word := word + 1 = head.length;
+        if word < tail_words(head) then
+          payload_write := true;
+          payload_page := head.tail;
+          payload_slot := head.used + word;
+        elsif head.pages = 2 & word = tail_words(head) then
+          -- the middle page comes from the prefetch with its first word
+          if ARRIVAL_TAKES_FIRST then
+            writer_take := prefetch_count = 2 | (prefetch_count = 1 & !arrival_take);
             if writer_take then
-              payload_write := true;
-              payload_page := writer_page;
-              payload_slot := 0;
+              writer_page := prefetch[0];
+              if arrival_take then
+                writer_page := prefetch[1];
+              end;
             end;
-          elsif head.pages = 2 & word < last_word(head) then
-            payload_write := true;
-            payload_page := writer_middle;
-            payload_slot := word - tail_words(head);
           else
+            writer_take := prefetch_count > 0;
+            if writer_take then
+              writer_page := prefetch[0];
+            end;
+          end;
+          cover "writer waits for a middle page (six pages)" !writer_take;
+          if writer_take then
             payload_write := true;
-            payload_page := head.last_page;
-            payload_slot := word - last_word(head);
+            payload_page := writer_page;
+            payload_slot := 0;
           end;
-          if payload_write then
-            payload_tag := wrap(head.position + word);
-          end;
+        elsif head.pages = 2 & word < last_word(head) then
+          payload_write := true;
+          payload_page := writer_middle;
+          payload_slot := word - tail_words(head);
+        else
+          payload_write := true;
+          payload_page := head.last_page;
+          payload_slot := word - last_word(head);
         end;
-        words_done := writer_word = head.length | (payload_write & writer_word + 1 = head.length);
 
-        -- one link entry: the middle page once taken, the last page, then
-        -- the commit with or after the last word
-        if writer_entry < link_writes_of(head) & link_count < LINK_QUEUE then
+        -- one entry of a new page: the middle page once taken, the last page
+        if writer_entry < head.pages & !commit_push & link_count < LINK_QUEUE then
           entry_kind := entry_kind_of(head, writer_entry);
           if entry_kind = 0 then
             writer_push := writer_take | !isundefined(writer_middle);
-          elsif entry_kind = 1 then
-            writer_push := true;
           else
-            writer_push := words_done;
+            writer_push := true;
           end;
           if writer_push then
             if writer_take then
@@ -602,15 +644,22 @@ begin
             end;
           end;
         end;
-        entries_done := writer_entry = link_writes_of(head)
-                        | (writer_push & writer_entry + 1 = link_writes_of(head));
+        entries_done := writer_entry = head.pages | (writer_push & writer_entry + 1 = head.pages);
 
-        if head.mode = NEW then
-          writer_pop := writer_context;
-        else
-          writer_pop := words_done & entries_done;
+        -- the last word waits for the packet's own entries and the commit stage
+        if final_word then
+          payload_write := entries_done & handoff_ready;
+          writer_pop := payload_write;
+        end;
+        if payload_write then
+          payload_tag := wrap(head.position + word);
         end;
       end;
+    end;
+  end;
+  if commit_valid then
+    if commit_command.kind = WRITE & commit_command.mode = NEW then
+      cover "words written while a new stream waits for its commit" payload_write;
     end;
   end;
 
@@ -636,11 +685,6 @@ begin
   cover "push waits for a link entry (six pages)" free_queue_count > 0 & !do_recycle & !chase_landing & do_link;
   cover "link entry waits for port 0 (six pages)" link_count > 0 & !do_link;
   cover "arrival and writer take pages in one cycle (six pages)" arrival_take & writer_take;
-  if writer_count > 0 then
-    if writer_queue[0].kind = WRITE then
-      cover "writer waits for a middle page (six pages)" !payload_write & writer_word < writer_queue[0].length;
-    end;
-  end;
   port0_write := do_push | do_link;
   if do_recycle then
     recycled := free_queue[0];
@@ -984,6 +1028,7 @@ begin
     end;
   elsif walker = CLEARING then
     playout_active[walker_circuit] := false;
+    restart_pending[walker_circuit] := false;
     walker_wait := WALKER_WAIT - 1;
     walker := WAITING;
   end;
@@ -1010,31 +1055,63 @@ begin
     restarts_ahead[clear_circuit] := restarts_ahead[clear_circuit] - 1;
   end;
 
-  -- writer progress and hand-over to the walker
-  if writer_handoff then
+  -- A4 to A6: D lands at A6, with restart_pending on a re-synchronization
+  if desired[2].valid & desired[2].restart then
+    restart_pending[desired[2].circuit] := true;
+  end;
+  desired[2] := desired[1];
+  desired[1] := desired[0];
+  undefine desired[0];
+  desired[0].valid := false;
+
+  -- writer: the commit stage ends its packet, then takes the next one
+  if walker_takes then
     assert walker = IDLE "walker is handed a second circuit";
     walker := CLEARING;
-    walker_circuit := writer_queue[0].circuit;
-    walker_tail := writer_queue[0].tail;
+    walker_circuit := commit_command.circuit;
+    walker_tail := commit_command.tail;
   end;
   if writer_context then
-    c := writer_queue[0].circuit;
+    c := commit_command.circuit;
     assert !playout_active[c] "new stream for a circuit that plays";
+    for i: 0..2 do
+      assert !(desired[i].valid & !desired[i].restart & desired[i].circuit = c) "new stream seen before its D";
+    end;
     playout_active[c] := true;
     claim_page(context_value.head, WRITING, CHAIN, c);
-    if writer_queue[0].pages = 2 then
-      claim_page(writer_queue[0].last_page, WRITING, CHAIN, c);
+    if commit_command.pages = 2 then
+      claim_page(commit_command.last_page, WRITING, CHAIN, c);
     end;
+  end;
+  if commit_ends then
+    commit_valid := false;
+    undefine commit_command;
+    undefine commit_middle;
+    commit_drain := 0;
+  elsif commit_valid & do_link & commit_drain > 0 then
+    commit_drain := commit_drain - 1;
   end;
   if payload_write then
     writer_word := writer_word + 1;
   end;
-  if writer_push then
+  if writer_push | commit_push then
     link_queue[link_count] := writer_write;
     link_count := link_count + 1;
+  end;
+  if writer_push then
     writer_entry := writer_entry + 1;
   end;
   if writer_pop then
+    handed := writer_queue[0];
+    commit_valid := true;
+    commit_command := handed;
+    if handed.kind = WRITE & handed.pages = 2 then
+      commit_middle := writer_middle;
+      if writer_take then
+        commit_middle := writer_page;
+      end;
+    end;
+    commit_drain := link_count;
     for i: 0..WRITER_QUEUE-2 do
       writer_queue[i] := writer_queue[i + 1];
     end;
@@ -1065,7 +1142,6 @@ begin
     enable[c] := false;
     undefine length[c];
     arrival_active[c] := false;
-    restart_pending[c] := false;
     undefine arrival_context[c];
   elsif slot_accepts then
     c := slot_circuit;
@@ -1099,8 +1175,12 @@ begin
     end;
     arrival_active[c] := true;
     if slot_mode = RESTART then
-      restart_pending[c] := true;
       restarts_ahead[c] := restarts_ahead[c] + 1;
+    end;
+    if slot_mode = NEW | slot_mode = RESTART then
+      desired[0].valid := true;
+      desired[0].circuit := c;
+      desired[0].restart := slot_mode = RESTART;
     end;
     writer_queue[writer_count] := command;
     writer_count := writer_count + 1;
@@ -1289,9 +1369,9 @@ begin
 end;
 
 rule "every page is back"
-  draining & !register_busy & writer_count = 0 & link_count = 0 & walker = IDLE
+  draining & !register_busy & writer_count = 0 & !commit_valid & link_count = 0 & walker = IDLE
   & !slot_valid & !disable_valid & request_count = 0 & free_queue_count = 0
-  & !chase_landing & promised = 0
+  & !chase_landing & promised = 0 & (forall i: 0..2 do !desired[i].valid end)
   & (forall c: circuit_t do !enable[c] end)
   & (forall p: page_t do owner[p] = UNUSED | owner[p] = FREE | owner[p] = PREFETCH end)
 ==>
@@ -1316,6 +1396,9 @@ begin
   undefine disable_circuit;
   undefine writer_queue;
   undefine writer_middle;
+  undefine commit_command;
+  undefine commit_middle;
+  undefine desired;
   undefine link_queue;
   undefine free_head;
   undefine chase_next;
@@ -1346,6 +1429,11 @@ begin
   writer_count := 0;
   writer_word := 0;
   writer_entry := 0;
+  commit_valid := false;
+  commit_drain := 0;
+  for i: 0..2 do
+    desired[i].valid := false;
+  end;
   link_count := 0;
   next_unused := 0;
   free_count := 0;
