@@ -19,7 +19,7 @@ logs are in build/models/.
 The pipeline model runs twice, at two sizes (pipelines and pipelines_pages).
 The target also runs ``model-decisions``, which sets each rule constant of a
 model to false in turn and expects a counterexample, so every check is seen to
-fail once. The whole target takes about 11 to 14 minutes with the builds,
+fail once. The whole target takes about 8 to 14 minutes with the builds,
 depending on the machine's load, and it is not part of CI.
 
 .. list-table:: Results on the 15-core machine, 4 threads each
@@ -32,37 +32,31 @@ depending on the machine's load, and it is not part of CI.
      - Result
    * - messages
      - 2 circuits, 4 pages, lengths 3 and 5
-     - 6,876,376
-     - 157 s
-     - no error, 11 covers hit
+     - 6,958,558
+     - 105 s
+     - no error, 12 covers hit
    * - pipelines
      - 2 circuits, 3 pages, length 5, no repeats or drops
-     - 3,146,510
-     - 78 s
-     - no error, 13 covers hit
+     - 3,678,417
+     - 62 s
+     - no error, 15 covers hit
    * - pipelines_pages
      - 1 circuit, 6 pages, length 5, no re-synchronizations
-     - 3,845,006
-     - 127 s
-     - no error, 15 covers hit
+     - 4,882,172
+     - 98 s
+     - no error, 17 covers hit
    * - model-decisions
      - 10 runs, each without one rule (one of them on release 1.1's
        allocator)
-     - 63 to 399,914 each
-     - 349 s with builds
+     - 63 to 609,009 each
+     - 146 s with builds
      - 10 counterexamples, as expected
 
-The figures are those of release 1.2's models, from one run of ``make
-model`` (13 min 25 s) while the machine carried a load of about 20. For
-release 1.2 both models refill the prefetch from the free queue and chase
-only while it is empty, and the pipeline model gives a push only the port 0
-cycles that the chase and the writer leave idle. The message model now
-keeps the free queue, which took it from release 1.1's 6,685,552 states to
-the figure above, and the pipeline model had 3,359,284 and 3,505,536 states
-in release 1.1. Both models still leave out the lanes, the parser, the
-burst FIFO, the delay tracker, drop commands and the resets, and the
-pipeline model never reaches a push ahead of the writer, as the sections
-below describe.
+The figures are those of release 2.4's models, from one run of ``make
+model`` (7 min 33 s) while the machine carried a load of about 30. Both
+models leave out the lanes, the parser, the burst FIFO, the delay tracker,
+drop commands and the resets, and the pipeline model never reaches a push
+ahead of the writer, as the sections below describe.
 
 Both models check these properties in every state:
 
@@ -102,6 +96,13 @@ order, after a gap of one packet, re-synchronized, late, or a duplicate. Request
 choice of P against D, so a stream may start, repeat or drop wherever the
 specification allows it.
 
+A re-synchronization's slot sets restart_pending in the same step as it
+accepts the packet. The model has no timing, so the three cycles to A6 hide
+nothing that it checks, and the pipeline model checks that the bit is set
+before the restart link can be played. The restart move clears the bit, and
+so does the walker together with playout_active when it takes a disabled
+circuit.
+
 Sequence numbers take 8 values, the gap limit is 1, and a page holds four
 words. Stream positions are kept relative to each circuit's expected
 position, which merges states that differ only in sequence numbers. A word
@@ -139,12 +140,16 @@ bypass or forwarding path supplies the data, so no read can use stale data.
    * - Arrival pipeline
      - A3 with its page check against promised pages, last-page take, context
        and circuit table writes, and its stalls on a full writer queue and an
-       empty prefetch. Disables take a slot of their own.
+       empty prefetch. A4 to A6 of a first packet or a re-synchronization,
+       with restart_pending set at A6. Disables take a slot of their own.
    * - Payload writer
-     - One payload word per cycle, the middle page taken with its first word,
-       link entries in their order, the commit after the last word, the
-       new-stream context write once the link queue is empty and no
-       write-back needs the port, the hand-over of a disable
+     - The word stage writes one payload word per cycle, takes the middle
+       page with its first word and queues the entries of new pages. The
+       commit stage takes the last word or a disable, at the latest in the
+       cycle in which it ends the packet before. It queues the commit, writes
+       a new stream's context once the entries queued before it have landed
+       and no write-back needs the port, or hands a disable to the walker once
+       those entries have landed
    * - Page allocator
      - Never-used counter, 2-page prefetch, the refill from the free queue,
        chase with its one-edge delay, 4-entry free queue, 4-entry link
@@ -155,15 +160,18 @@ bypass or forwarding path supplies the data, so no read can use stale data.
        write at E3, the payload read at E3, the second bank-0 read at E4, the
        write-back and the free at E6, restart_pending
    * - Walker
-     - Clear playout_active, wait seven cycles, head read in a cycle without
-       a u_ctx_playout port 0 write, link reads in cycles without an active
-       request's E3, one push every four cycles with room for two, the
-       acknowledge once the free queue is empty
+     - Clear playout_active and restart_pending, wait seven cycles, head
+       read in a cycle without a u_ctx_playout port 0 write, link reads in
+       cycles without an active request's E3, one push every four cycles
+       with room for two, the acknowledge once the free queue is empty
 
 A0 to A2 are folded into the arrival of the descriptor, because nothing
 else writes what they read. Slots may therefore come closer than four cycles
-apart, which only adds behavior. Each cycle brings at most a descriptor and a
-request, a request alone, or one register write. Requests are at least four
+apart, which only adds behavior. The model holds no desired delay, so it
+follows A4 to A6 only for a re-synchronization, which sets restart_pending at
+A6, and for a first packet, whose context must not be written while its D is
+still on its way. Each cycle brings at most a descriptor and a request, a
+request alone, or one register write. Requests are at least four
 cycles apart and only for active circuits, since a request for an inactive
 circuit does nothing but answer. The choice of P against D is made at E5,
 where it is used.
@@ -183,8 +191,10 @@ payload read meeting the write of its word, the second bank-0 read at a page
 change, a refill from the free queue (in the six-page run also while the
 free list holds pages), a push and a chase waiting for a chase, a push
 waiting for a link entry, both prefetch takes in one cycle, the writer
-waiting for a middle page, a new stream waiting behind a write-back, and the
-walker waiting for a request and for a context write.
+waiting for a middle page, a new stream waiting behind a write-back, words
+written while a new stream waits for its commit, a disable taken by the
+commit stage in the cycle in which it ends a packet, and the walker waiting
+for a request and for a context write.
 
 The pipeline model leaves out the lanes, the parser, the burst FIFO (the
 writer never waits for words), the delay tracker, drop commands, requests
@@ -201,8 +211,9 @@ queue is empty. A push takes only a port 0 cycle that the chase and the
 writer leave idle, and it goes ahead of a link entry only while three pages
 wait. As in the RTL, the free queue gives up at most one page per cycle, so
 no push happens in a cycle that refills the prefetch from it. In release 1.1
-the message model pushed a freed page at once, and it now keeps the free
-queue.
+the message model pushed a freed page at once, and keeping the free queue
+took it from 6,685,552 states to release 1.2's 6,876,376. The pipeline model
+went from 3,359,284 and 3,505,536 states to 3,146,510 and 3,845,006.
 
 The change sits behind the constant FREE_QUEUE_REFILL in each model. Set to
 false, it gives release 1.1's allocator. The pipeline model then reaches the
@@ -223,8 +234,8 @@ The model keeps a constant for each rule that it needed, and
 ``model-decisions`` shows the counterexample without it. F1 and F2 were
 found on the first version of the specification (Butare-JBM design review,
 V2 and V7). F3 to F6 came later, and the specification now states each of
-them: F3 in the circuit table's enable row, F4 and F5 in Page allocator, and
-F6 in Playout engine.
+them: F3 in Pages and ownership and the circuit table's restart_pending row,
+F4 and F5 in Page allocator, and F6 in Playout engine.
 
 .. list-table::
    :header-rows: 1
@@ -251,9 +262,10 @@ F6 in Playout engine.
        before the restart move. The walker frees the chain, restart link
        included, and restart_pending stays set. After a re-enable the new
        stream starts without waiting for D and never slips.
-     - The disable's slot clears restart_pending with enable and
-       arrival_active.
-     - messages: DISABLE_CLEARS_RESTART_PENDING
+     - The walker clears restart_pending with playout_active when it takes
+       the circuit, before the disable is acknowledged and the circuit can be
+       enabled again.
+     - messages: WALKER_CLEARS_RESTART_PENDING
    * - F4
      - The free list holds 1, 4, 0. A chase takes page 1, and a take leaves
        room in the prefetch in the same cycle. The next chase reads the free
@@ -299,7 +311,7 @@ The specification leaves these points open, and the models take them as
 follows. None of them leads to a counterexample either way at the model
 sizes.
 
-- When A3 sets restart_pending and a restart move clears it in the same
+- When A6 sets restart_pending and a restart move clears it in the same
   cycle, the set wins, since it belongs to the newer re-synchronization.
 - A request one to three cycles after an accepted one makes no memory access
   and writes nothing.
@@ -308,8 +320,10 @@ sizes.
   appended tail.
 - The middle page's entry may enter the link queue once the page is taken,
   and the last page's entry at the start of the packet. Only the commit waits
-  for the last payload word, and it may enter the queue in that word's
-  cycle. The model uses this order because it gives the tightest timing.
+  for the last payload word, and the commit stage queues it in the next
+  cycle. A disable that finds no entry waiting goes to the walker in the
+  cycle after the commit stage takes it. The model uses this order because it
+  gives the tightest timing.
 - The chased page enters the prefetch at the read edge, and the free list
   length falls then. Its next field becomes the free head one edge later.
 - Only an active request's E3 keeps the walker off u_link port 1.
@@ -323,11 +337,19 @@ matter with six pages or fewer. A3 never stalls on a full writer queue, and
 the writer never stalls on a full link queue, because every 5-word packet
 needs a page. Two re-synchronizations in flight, and so a set and a clear of
 restart_pending in one cycle, need five pages with two circuits. In the
-pipeline model the link queue always drains before a new stream's commit, so
-F1 shows only in the message model. A push never goes ahead of a link entry
-at either size, so the pipeline model would pass without the rule of three
-waiting pages and does not check it. The room that line-rate traffic leaves
-for pushes rests on the specification's Port table and the disable_walk run.
+pipeline model every entry queued before a new stream's commit has landed by
+the time the commit stage takes the packet, so F1 shows only in the message
+model. With 5-word packets the commit stage always ends a packet before the
+next packet's last word, so a last word never waits for it, and only a
+disable is taken in the cycle in which the stage ends a packet. For the same
+reason a first packet's context is written three cycles after its D at the
+earliest. The margin of a 1-word first packet, whose context can follow its
+D by two cycles, rests on the timing that the specification's Payload writer
+section gives and is not checked here. A push never goes ahead of a link
+entry at either size, so the pipeline model would pass without the rule of
+three waiting pages and does not check it. The room that line-rate traffic
+leaves for pushes rests on the specification's Port table and the
+disable_walk run.
 
 Release 2.0
 -----------
@@ -337,6 +359,41 @@ frame_1 load in every cycle that the spacing leaves open, and each payload
 bank's byte is registered beside the bank at E4 and chosen in C4. Neither
 model holds the request fields or the payload bytes, since they decide no
 ownership, order or port access, so neither model changed. ``make model``
-ran again on release 2.0 and gave the same figures as in the table above
-(6,876,376, 3,146,510 and 3,845,006 states, no error), and each of the ten
+ran again on release 2.0 and gave release 1.2's figures (6,876,376,
+3,146,510 and 3,845,006 states, no error), and each of the ten
 rule constants set to false brought back its counterexample.
+
+Release 2.4
+-----------
+
+Release 2.4 changes three rules that the models hold. A disable no longer
+clears restart_pending in its slot. The bit stays set while requests still
+play the old stream, and the walker clears it with playout_active when it
+takes the circuit. Both models follow this, and the constant
+WALKER_CLEARS_RESTART_PENDING replaces the disable's clear. Set to false, it
+brings back F3, since the walker frees the restart link and the bit stays set
+(95,194 states). The walker's clear comes before the disable is
+acknowledged, so a circuit that is enabled again still waits for its D.
+
+A re-synchronization now sets restart_pending at A6, together with its D,
+rather than at A3. Only the pipeline model has the timing for this, and it
+now carries a first packet's and a re-synchronization's slot through A4 to
+A6. A restart link played before A6 would leave the bit set with no
+re-synchronization ahead, which the model reports.
+
+The payload writer's commit stage now takes the next last word or disable in
+the cycle in which it ends the packet before, and a new stream's context is
+written in the cycle after its last entry lands. The pipeline model's writer
+now has a word stage and a commit stage, as the design has, and a new
+stream's context waits only for the entries queued before it. The model
+already wrote the context in the cycle after the last entry landed. The
+message model writes a packet in one step and has no timing, so these two
+rules did not change it.
+
+``make model`` on release 2.4 found no error and hit every cover, with
+6,958,558 states for the message model (6,876,376 in release 2.0) and
+3,678,417 and 4,882,172 for the pipeline model (3,146,510 and 3,845,006).
+The new covers show a request playing a disabled circuit with restart_pending
+set, a disable taken by the commit stage in the cycle in which it ends a
+packet, and words written while a new stream waits for its commit. Each of
+the ten rule constants set to false brought back its counterexample.
