@@ -9,27 +9,44 @@ chip's scan controller, and join its supply at the ends of its met5 straps.
 The behaviour at the ports is given in Butare-JBM interface, and the rest
 of what you need to build the chip around the block is given here.
 
-Release 2.3 is a metal-only fix of release 2.2: every cell, decap and
-fill cell stands where it stood, and only mcon, met1 to met4 and their vias
-changed. It is not signed off: the sign-off command leaves the slew of the
-new nets at ss open (see What was run), and release 2.2 stays the signed-off
-release. For the chip it changes:
+Release 2.4 is release 2.3's function with five functional faults mended
+(Butare-JBM interface), laid out anew from synthesis in the same outline.
+Release 2.3, a metal-only fix of release 2.2, was never signed off and is
+replaced. For the chip release 2.4 changes:
 
-- ID reads 0x4A424D02.
-- STATUS[2] flags a lane FIFO that the core saw full, which happens when one
-  lane stops giving words while the others receive (Butare-JBM interface,
-  Lane FIFO full flag). When software reads it set, it must assert rx_rst_n
-  for at least eight lane cycles and twelve core cycles and release it with
-  all four lane clocks running. STATUS[2] then reads 0.
-- Nothing at the pins: the ports, pin shapes and order, the outline, the
-  supply straps and the process monitor corner are release 2.2's, and the
-  chains keep their lengths and order.
-- Power on the workload is 138.6 mW against release 2.2's 138.5 mW, the
-  static drop stays at 0.40%, and the clock figures move by at most 0.02 ns
-  (Butare-JBM metal-only ECO 2 run record, Before and after). The hand-off
-  views of the ECO layout (``make eco-handoff``) passed ``make
-  eco-handoff-check`` with run 68's parasitics, and the tables below are
-  release 2.2's.
+- ID reads 0x4A424D02, and STATUS[2] flags a lane FIFO that the core saw
+  full, which happens when one lane stops giving words while the others
+  receive (Butare-JBM interface, Lane FIFO full flag). When software reads
+  it set, it must assert rx_rst_n for at least eight lane cycles and twelve
+  core cycles and release it with all four lane clocks running. STATUS[2]
+  then reads 0. Release 2.3 reads the same ID, and only release 2.4 has
+  the mends.
+- A pl_frame strobe counts from the cycle after it, and pl_frame must be one
+  strobe per rising edge at a spacing of two cycles or more (Butare-JBM
+  interface, Ports and Stream positions and delay).
+- After rx_rst_n the classifier must send at least four lane cycles with the
+  valid bit at 0 before the first word, whether the lanes are in phase or
+  skewed (Resets below).
+- The ports, their pin shapes and order, the outline, the supply straps and
+  the process monitor corner are release 2.2's, which the hand-off check
+  confirms. The layout inside is new: the chains keep their number but not
+  their lengths and order (Scan), and the clock and port figures below are
+  release 2.4's.
+- Power on the workload is 138.1 mW, and the static drop stays at 0.40%
+  of each rail.
+- The core_clk tree was built anew: the registers' mean core_clk arrival at
+  ss from an ideal edge is 3.079 ns, 0.44 ns later than release 2.2's
+  2.643 ns, and the latest register pin is reached at 3.318 ns. Balance the
+  chip's clock tree to these figures.
+- ``make handoff`` and ``make handoff-check`` passed on run 77's layout with
+  its sign-off parasitics, in its clean checkout of commit 01c8a75: 144
+  ports in every view, 229 masters for 297,369 instances, and 135 of 135
+  ports of the timing views within 0.02 ns of flat timing at each corner,
+  with setup 0.104 ns and
+  hold 0.394 ns at ss and 0.104 ns hold at ff in the functional constraints
+  and setup 1.411 ns at ss in shift. The tables further below give
+  release 2.2's figures of run 59 and were not written again for release
+  2.4; take release 2.4's from its hand-off views.
 
 Release 2.2 is release 2.1 with base layers for metal-only fixes. Nothing
 changes at the pins: the ports, their pin shapes and order, the outline, the

@@ -260,8 +260,13 @@ clkbuf_16 root, and the aligned gaps give it the straight path down the
 middle. Each SRAM clock pin is driven by a clock gate of its own, and the
 gates are sinks of that tree like the registers, so the builder balances
 through them and the macro pins come at the registers' level. Leaves hold at most 14
-sinks: leaves of 16, the fanout limit, made the tree 0.3 ns later and its
-skew twice as large at the placement estimate. The port budgets of 6.0 ns
+sinks within 150 um: leaves of 16, the fanout limit, made the tree 0.3 ns
+later and its skew twice as large at the placement estimate. The number of
+levels that the builder draws moves with small changes of the sinks'
+places. On release 2.4's layout, leaves of at most 100 um drew 10 levels
+and up to 3.45 ns at the builder's estimate, and 150 um drew 9 levels and
+up to 2.86 ns (``make tree-trial`` gives the builder's draw on a stitched
+layout). The port budgets of 6.0 ns
 (east) and 7.0 ns (north) count from the mean clock arrival at the
 registers, so the insertion delay does not eat into them.
 
@@ -324,15 +329,18 @@ from its lane's pins (46 um at present).
 
 The north and east ports have 1.6 and 2.6 ns at 100 MHz from the pin to
 their first register, and as much from the last register to the pin. The
-floorplan therefore fences the registers that take such an input, or drive
-such an output, through buffers alone in a strip 60 um deep along the pins
-of that side, 20 um beyond the outer pins. ``flow/floorplan.tcl`` finds
-them by tracing each port's net through buffers and inverters to a
-register's D pin or from a register's output. It found 75 registers on the
-north side (the register port's request, write, address, write data,
-cfg_ack and cfg_rdata) and 12 on the east (frame_sample, the request line
-and the answer registers). The registers behind logic, such as circuit_1,
-stay where their other paths want them.
+floorplan therefore fences the registers that take such an input through
+buffers and at most one logic cell, or drive such an output through buffers
+alone, in a strip 60 um deep along the pins of that side, 20 um beyond the
+outer pins. ``flow/floorplan.tcl`` finds them by tracing each port's net
+through buffers and inverters, and through one other cell, to a register's
+D pin, or from a register's output. It found 75 registers on the north side
+(the register port's request, write, address, write data, cfg_ack and
+cfg_rdata) and 22 on the east (the frame timer's capture register, the
+playout engine's served and spaced registers, the request fields and the
+answer registers). Placed by their loads, served and spaced had stood a
+millimetre from pl_req and missed setup by 0.34 ns. Registers two or more
+cells behind a pin stay where their other paths want them.
 
 Power grid
 ----------
@@ -416,9 +424,16 @@ stitched.
 
 scan_en reaches its pins (the scan registers, the spare registers and the
 1,204 clock gates) through a tree of its own, built at stitching by
-splitting the pins into quarters by place, each cut at the median along the
-longer side of the pins' bounding box, down to groups of at most 16 pins
+splitting the pins into quarters by place, down to groups of at most 16 pins
 within 200 um of each other, with buf_8 above the leaves and buf_4 at them.
+Each cut falls at the widest gap between neighbouring pins on either axis
+where that gap exceeds 100 um, such as an SRAM row between two channels, and
+else at the median along the longer side of the pins' bounding box. Median
+cuts alone had left pins of the channels above and below an SRAM row in one
+group, so that the core reset tree's levels crossed the row in turn and one
+branch ran 4.3 mm to a register 250 um from the root. The gap cuts cost
+more buffers (2,526 on scan_en and 691 on the core reset, against 1,573 and
+449).
 Release 2.1 cut at the medians of x and then y, down to groups of 16 however
 far apart, and one leaf of the core reset tree served ten length registers
 and six cfg_rdata registers 500 um north of them, from a buffer beside the
@@ -491,7 +506,8 @@ there.
   gives each group a clock cell of its own (``spare_NNN_clock``), fed by a
   tap buffer (``spare_NNN_clock_tap``) on the nearest net two levels above
   the tree's leaf cells, so that the spare registers are as deep in the
-  tree as the registers around them.
+  tree as the registers around them. A net takes at most eight taps, and
+  none once it drives 16 pins, the constraints' fanout limit.
 - ``flow/route.tcl`` fills every empty site with decaps before detailed
   routing and the last gaps with fill after it. The timing ECO stage takes
   the decaps out while it repairs and puts them back before it routes.
@@ -507,7 +523,8 @@ every row to the nearest group, and draws ``doc/spare_map.png``.
    each row to its nearest group shaded from white (near) to red (200 um).
 
 In run 59 the 123 groups leave no row farther than 184 um from a group, with
-a 95th percentile of 142 um and a median of 78 um.
+a 95th percentile of 142 um and a median of 78 um. In run 77 the 122 groups
+also leave none farther than 184 um.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
@@ -546,70 +563,21 @@ timed: the fix's sign-off must time them.
 Metal-only ECO 2
 ----------------
 
-Release 2.3 is the first metal-only fix on the base of release 2.2. It sets
-ID to 0x4A424D02 and adds STATUS[2], the lane FIFO full flag (Butare-JBM
-interface, Lane FIFO full flag). ``make eco-layout`` builds it on release
-2.2's routed database, which make rebuilds from the frozen sources and checks
-equal to the signed-off one by its digest (``eco/release_2_2.sha256``) before
-the fix starts. The stages write into build/eco2/flow:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Script
-     - Result
-   * - Connections
-     - flow/eco2_edit.tcl
-     - 1_edit.odb and .def, with the changed nets unrouted,
-       changed_nets.txt and the table of spares used (spares.tsv)
-   * - Held routing
-     - flow/held_nets.py, flow/eco2_route.tcl
-     - 2_scratch.def, in which every other net is special wiring, and
-       2_routed.def
-   * - Splice
-     - flow/held_nets.py
-     - 3_route.def, the edited layout with the routed nets' wires
-   * - Check and timing
-     - flow/eco2_finish.tcl
-     - final.odb, final.def and final.v, antennas and the flow's timing
-   * - GDS
-     - flow/gds.py
-     - final.gds
-
-The edit script finds every object by query. Each lane's compares of its
-Gray pointers go to one group and its bit 0 compare to a second one, and the
-four lane groups and four bit 0 groups are chosen among the ten groups
-nearest the pointers so that the longest wire from a pointer register is as
-short as it can be. The flag register is the spare register of the group
-nearest the lane reset synchronizer that still holds the cells the flag
-needs, and its reset moves from the tie net to the leaf of the core reset
-tree nearest it. The flag reaches the register port through two spare buf_4
-cells, and the read select of STATUS[2] takes an inv and an a21oi of the
-group beside the local word's register. An a21oi with one input tied and an
-o21ai with one input tied serve as nand and nor gates. In all, 58 spares of
-11 groups are used, and three base cells have one pin moved: the o21ai in
-front of ``local_word[2]`` and the two revision loads. The routed nets are
-the 119 nets whose pins changed, among them the 32 pointer nets and the tie
-nets of the used groups. Every other wire, met5 and via4 included, is the
-base's.
-
-In the scratch layout the held nets' wires become special rectangles and
-vias. A rectangle whose sides are both odd in database units is read only
-with one side even, so such a rectangle is grown by one 5 nm step there. That
-widens only the obstacle that the router sees, since the splice keeps each
-held net's own wiring. The router's report then shows six faults between
-held nets where their patches became rectangles, and the stage stops if any
-fault touches a routed net.
-
-The pointer registers have X1 outputs and stand 70 um or more from every
-spare group, so their nets break the constraints' 0.5 ns slew limit at ss
-(0.79 ns at most, listed as open). Lane 1's registers stand 119 um or more
-from every group, and only two of their hold buffers drive more than the
-register, so no choice of spares meets the limit there (the run record of
-Metal-only ECO 2 gives the bound). A spare group within
-about 70 um of each register that a fix may tap would avoid it; the 200 um
-reach of release 2.2's groups does not.
+Release 2.3 was a metal-only fix on release 2.2's routed database, which
+set ID to 0x4A424D02 and added STATUS[2], the lane FIFO full flag, with 58
+spare cells of 11 groups and 119 rerouted nets. Its patches (``eco/``), its
+stages (flow/eco2_edit.tcl, flow/held_nets.py, flow/eco2_route.tcl and
+flow/eco2_finish.tcl) and its configuration
+(``signoff/butare_jbm_eco2.toml``) stay in the tree, outside make and CI,
+and run at commit 01811d8, where ``make signoff`` rebuilds release 2.2,
+checks it against its digest and builds the fix on it. Its run record gives
+the held routing and the slew that the fix could not meet: the lane FIFOs'
+pointer registers stand 70 um or more from every spare group, so their X1
+outputs drove the new nets at up to 0.79 ns against the 0.5 ns limit at ss.
+A spare group within about 70 um of each register that a fix may tap would
+avoid it; the 200 um reach of the groups does not. Release 2.4 folds the
+patches into rtl/ and builds its layout from synthesis with the stages
+above.
 
 Functional ECO 1
 ----------------
@@ -656,5 +624,14 @@ detailed routing and antenna repair leaving no violation, DRC and LVS
 passing with the spares and decaps, at most 0.40% of drop on each rail and
 the starting utilization at 45.91% with the spares. In run 59 the timing
 ECO stage found nothing to mend, so its branch that takes the decaps out
-and puts them back did not run on release 2.2's layout. The SRAM views are
-typical only, so every figure that involves a macro arc is an estimate.
+and puts them back did not run on release 2.2's layout.
+
+Release 2.4's layout comes from the stages above with the changes of its
+run record (port registers one cell behind an input fenced, tree cuts at
+SRAM rows, spare clock taps kept off full nets and trimmed with their clock
+cells, clusters of 150 um and buffered output ports), built in run 77 from a
+clean checkout of commit 01c8a75. The sign-off command gave SIGNOFF PASS on
+it under both sets of limits, with DRC and LVS passing, at most 0.40% of
+drop on each rail, and the project's own scripts passing with the starting
+utilization at 45.91%. Its timing ECO stage also found nothing to mend.
+The SRAM views are typical only, so every figure that involves a macro arc is an estimate.

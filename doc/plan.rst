@@ -1254,39 +1254,13 @@ which happens in chain 0 only.
 Use in metal-only ECO 2
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.3 makes the first metal-only fix on these layers (ID 0x4A424D02 and
-the lane FIFO full flag, STATUS[2]). It takes 58 spare cells from 11 groups
-and no base cell is added, removed, moved or resized:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Spares
-     - Groups
-   * - Each lane's full compare: bits 3 to 1 and the lane's result
-     - xor2, o21ai, two nand2, a21oi, two nor2, mux2 and buf_4 a lane
-     - the four groups nearest the lane FIFOs' pointers
-   * - Each lane's bit 0 compare
-     - a21oi, nor2 and buf_4 a lane
-     - four more groups beside the pointers
-   * - Join of the lanes and the flag register
-     - two nand2, nor2, o21ai, a21oi, sdfrtp and buf_4
-     - the nearest group to the lane reset synchronizer with the cells free
-   * - Flag to the register port
-     - buf_4
-     - one group half way
-   * - Read select of STATUS[2]
-     - inv and a21oi
-     - the group beside the register port's local word
-
-The compares read the pointer registers rather than the empty flag's own
-compares, which are too weak to drive a group 60 um away. The revision moves
-bit 0 from its tie cell's HI pin to LO and bit 1 from LO to HI. The spare
-diodes were not needed, because no new net breaks an antenna rule. The
-pointer registers' X1 outputs drive 80 to 290 um of new wire to the groups,
-which breaks the 0.5 ns slew limit at ss (open, see Butare-JBM physical
-design).
+Release 2.3 made the first metal-only fix on these layers (ID 0x4A424D02 and
+the lane FIFO full flag, STATUS[2]) with 58 spare cells from 11 groups. The
+lane FIFOs' pointer registers drove the groups through 80 to 290 um of new
+wire from X1 outputs, which broke the 0.5 ns slew limit at ss, so a spare
+group within about 70 um of each register that a fix may tap is needed for
+such a fix (Butare-JBM physical design). Release 2.4 builds the flag and the
+revision from its RTL in a new layout, and every spare group is free again.
 
 Verification
 ------------

@@ -4,23 +4,22 @@ Butare-JBM sign-off
 Butare-JBM is signed off as one flat block. The installed ``signoff``
 command judges the design, the testbench, the netlists and the routed layout
 in the functional and the scan shift mode, at the slow (ss_100C_1v60) and
-fast (ff_n40C_1v95) corners and at the typical one. Release 2.3's layout,
-the metal-only ECO 2 on release 2.2's routed database, is judged under
-``signoff/butare_jbm_eco2.toml``, which includes the speed grade's limits
-under the ECO's own name, names the patched copy of the RTL and testbench
-(``eco/design.json``) and the patched RTL's synthesis, and holds a
-``[frozen]`` table against release 2.2's final DEF: base layers, ports,
-pins, pin order, outline and clock tree, and the layers met5 and via4, with
-no cell added, removed, resized or moved. Release 2.2's layout is
-judged under two configurations. ``signoff/butare_jbm_100mhz.toml`` holds
+fast (ff_n40C_1v95) corners and at the typical one. The layout is judged
+under two configurations. ``signoff/butare_jbm_100mhz.toml`` holds
 the 100 MHz speed grade's limits, the block's with core_clk at 10.0 ns in
 func, 10.0 ns as the longest set_max_delay and a goal of at most 150 mW on
 the workload's power. ``signoff/butare_jbm.toml`` holds the block's own
 limits, whose 13.333 ns is the longest core_clk period allowed, so the same
 layout and constraints at 10 ns serve both. Both include
 ``signoff/butare_jbm.layout.toml``, which names the layout, its modes and
-its listed cases. Releases 2.0 and 2.1 were signed off under the speed grade
-alone, and releases 1.0 to 1.2 under the block's limits at 75 MHz. The
+its listed cases. Release 2.2 was signed off under both, releases 2.0 and
+2.1 under the speed grade alone, and releases 1.0 to 1.2 under the block's
+limits at 75 MHz. Release 2.3, the metal-only ECO 2 on release 2.2's routed
+database, was judged under ``signoff/butare_jbm_eco2.toml``, which holds the
+speed grade's limits under the ECO's own name and a ``[frozen]`` table
+against release 2.2's final DEF. That configuration, with the ECO's
+patches, stages and mask comparison (``make eco-masks``), stays in the tree
+outside make and CI and runs at commit 01811d8. The
 command does not measure a few targets of the specification, and the
 project's scripts in ``scripts/`` check those. The block is signed off when
 one run of the command under each configuration ends in SIGNOFF PASS and
@@ -29,20 +28,16 @@ each of those scripts passes on the same layout.
 Running the sign-off
 --------------------
 
-``make signoff`` builds release 2.2's layout from a clean checkout to GDS,
-checks its final DEF against ``eco/release_2_2.sha256``, builds the ECO on
-it, runs the command under both base configurations side by side on the
-base and then under the ECO's configuration on the ECO layout, each logged
-in ``build/signoff-NAME.log``, and then the project's scripts on the ECO
-layout (``make eco-scripts``, with the patched RTL for the four-state check
-and the used spares marked on the spare map) and the mask comparison
-(``make eco-masks``). The ECO's run comes after the base runs, since three
-runs side by side ran out of memory in the routing check. The configuration's bench
-runs the twelve runs of the testbench at 10 ns, its extra bench the
-silences run for coverage and mutants, and its faults check plants
-the register port's test fault (``tests/faults/``), which the
-read_after_request run must catch. You can also run the parts alone from
-the project root:
+``make signoff`` builds the layout from a clean checkout to GDS, runs the
+command under both configurations side by side, each logged in
+``build/signoff-NAME.log``, and then the project's scripts on the same
+layout (``make signoff-scripts``). Never run three whole sign-off runs side
+by side: three ran out of memory in the routing check. The configurations'
+bench runs the twelve runs of the testbench at 10 ns, its extra bench the
+silences run for coverage and mutants, and its faults check plants the
+register port's test fault and the lane FIFO full flag's
+(``tests/faults/``), which the read_after_request and resets runs must
+catch. You can also run the parts alone from the project root:
 
 .. code-block:: sh
 
@@ -263,7 +258,8 @@ by cell and draws the groups that the fix uses in green.
 Mask comparison
 ~~~~~~~~~~~~~~~
 
-``make eco-masks`` flattens release 2.2's GDS and the ECO's and compares
+Release 2.3's ``make eco-masks`` (at commit 01811d8) flattens release
+2.2's GDS and the ECO's and compares
 every drawing layer of the kit from nwell to met5, merged, by their
 exclusive or. It prints each layer's area before and after and the area that
 differs, and fails when a layer other than mcon, met1 to met4 and via to
@@ -382,23 +378,23 @@ about 3 s on an empty build folder.
 What was run
 ------------
 
-The last whole run is run 65 of ``runs/runs.csv``, ``make signoff
-SIGNOFF_ARGS=--record`` from a clean checkout of commit 8a9b729 with an
-empty build folder. It rebuilt release 2.2's layout equal to its digest and
-built the ECO on it. Its sign-off runs first stopped on two lists of open
-items, and ran again in the same checkout after pulls that changed no input
-of the build: under both base configurations on the rebuilt base (run 66),
-each SIGNOFF PASS with 30 checks passed and run 59's figures, and under
-``signoff/butare_jbm_eco2.toml`` on the ECO layout alone (run 67), since the
-ECO run beside them had lost its routing check for lack of memory. Run 67
-gave SIGNOFF OPEN with 30 checks passed and the electrical check's slew at
-ss open, 0.792 ns against 0.5 ns on 157 pins of the new nets, as listed in
-``tb/pending``. The frozen check passed with no cell added, removed,
-resized or moved and 119 nets rerouted. Every own script passed on the ECO
-layout, the mask comparison found only mcon, met1 to met4 and via to via3
-changed, and the release run (run 68) failed on the open item with 31
-checks passed. The run record Metal-only ECO 2 (release 2.3) gives the
-figures. Release 2.3 is therefore not signed off.
+The last whole run is run 77 of ``runs/runs.csv``, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of commit 01c8a75 with an
+empty build folder, on release 2.4's layout. It gave SIGNOFF PASS under
+both configurations, 30 checks passed each with the lock compared, and
+every project script passed on the same layout with no pending item for
+either configuration.
+The run record Functional mends (release 2.4) gives the figures and the
+runs before it: run 75 failed the electrical check on unbuffered output
+ports, and run 76 passed the command but failed the clock script's skew.
+The release runs (``--release``) were not run for release 2.4.
+
+Release 2.3's last whole run was run 65, at commit 8a9b729, which rebuilt
+release 2.2 and built the metal-only ECO on it. Its ECO configuration gave
+SIGNOFF OPEN (run 67) with the slew at ss of the fix's new nets open, and
+its release run (run 68) failed on that item, so release 2.3 was never
+signed off. The run record Metal-only ECO 2 (release 2.3) gives the
+figures.
 
 Release 2.2's last whole run is run 59. ``make signoff
 SIGNOFF_ARGS=--record`` built the layout from a clean checkout of commit

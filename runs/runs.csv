@@ -67,3 +67,12 @@ run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,r
 66,a1576fc,the same checkout at 27e38b0: SIGNOFF PASS under butare_jbm_100mhz and butare_jbm on the rebuilt base with run 59's figures; the ECO run beside them lost its routing check for lack of memory and was stopped,0.316,0.000,0.111,,0,652236,runs/17_eco2.rst
 67,a1576fc,the ECO's configuration alone at 7cbe282 with --record: SIGNOFF OPEN under butare_jbm_eco2 (30 passed; slew at ss open at 0.792 ns); every own script passing on the ECO layout and the masks changed only on mcon and met1 to met4 with their vias,0.307,0.000,0.111,,0,652236,runs/17_eco2.rst
 68,a1576fc,release run (signoff run --release) under butare_jbm_eco2 on the layout of run 67 at commit e65f083: SIGNOFF FAIL on the open slew item (31 passed); the hand-off checks of the ECO layout pass,0.307,0.000,0.111,,0,652236,runs/17_eco2.rst
+69,d4485aa,trial of the frame strobe mend that found the edge from the pin (not kept): routed; setup missed by 1.438 ns from pl_frame to the frame timer's index registers 1.9 mm from the pin,-1.438,-25.984,0.157,203,0,,runs/18_functional_mends.rst
+70,3444f6c,first routed layout of the five mends with release 2.2's flow: a core reset branch of 4.3 mm across an SRAM row (recovery -0.413 ns) and pl_req's served and spaced registers a millimetre inside (-0.342 ns),-0.413,-1.498,0.151,148,0,,runs/18_functional_mends.rst
+71,3444f6c,tree groups cut at gaps over 100 um and port registers one cell behind an input fenced: setup met on the flow's and the command's extraction; electrical fails on fanout 18 of two clock nets with six spare taps each,0.126,0.000,0.158,234,0,,runs/18_functional_mends.rst
+72,3444f6c,variant cutting at a gap only with four pins or more on each side (not kept),-0.063,-0.063,0.140,219,0,,runs/18_functional_mends.rst
+73,3444f6c,spare taps kept off clock nets at the fanout limit: no electrical miss; a 10-level core_clk tree (3.25 to 3.45 ns at the estimate and 3.92 ns after routing) and cfg_wdata[16] behind a 1.30 ns delay cell,-0.046,-0.046,0.155,220,0,,runs/18_functional_mends.rst
+74,3444f6c,clock sink clusters of 150 um: a 9-level tree of 2.70 to 2.86 ns at the estimate; nothing for the timing ECO to mend,0.255,0.000,0.117,241,0,,runs/18_functional_mends.rst
+75,3444f6c,make signoff from a clean checkout of 49e552a: run 74's DEF rebuilt byte for byte; under butare_jbm_100mhz 26 checks passed and electrical failed on unbuffered output ports (cfg_rdata[24] to [31]); stopped,0.255,0.000,0.117,241,,,runs/18_functional_mends.rst
+76,3444f6c,make signoff from a clean checkout of 4915346 (output ports buffered): SIGNOFF PASS under butare_jbm_100mhz (138.21 mW) and butare_jbm; the own clock script fails core_clk skew at ss (0.870 ns: five spare groups on early nets),0.085,0.000,0.104,351,0,667220,runs/18_functional_mends.rst
+77,3444f6c,make signoff from a clean checkout of 01c8a75 (spare clock cells trimmed with their taps): SIGNOFF PASS under butare_jbm_100mhz (138.13 mW) and butare_jbm; every own script passes (core_clk skew 0.605 ns and insertion 3.318 ns at ss),0.107,0.000,0.104,227,0,667714,runs/18_functional_mends.rst

@@ -3,36 +3,36 @@ butare_jbm,bench_arrival_interval_cycles,4
 butare_jbm,bench_playout_interval_cycles,4
 butare_jbm,bench_playout_latency_cycles,6
 butare_jbm,bench_words_per_cycle,1
-butare_jbm,cell_area_um2,652236
+butare_jbm,cell_area_um2,667714
 butare_jbm,core_area_um2,6.10742e+06
 butare_jbm,die_area_um2,6.21683e+06
-butare_jbm,excepted_endpoints,9446
+butare_jbm,excepted_endpoints,9482
 butare_jbm,exceptions,13
-butare_jbm,hold_slack_ns,0.111097
+butare_jbm,hold_slack_ns,0.104284
 butare_jbm,max_delays_ns,10
 butare_jbm,period_ns,10
-butare_jbm,power_mw,138.539
-butare_jbm,setup_slack_ns,0.315622
-butare_jbm,synth_cells,34625
-butare_jbm,timed_endpoints,54309
-butare_jbm,wire_length_um,3.09291e+06
+butare_jbm,power_mw,138.126
+butare_jbm,setup_slack_ns,0.107241
+butare_jbm,synth_cells,34565
+butare_jbm,timed_endpoints,54477
+butare_jbm,wire_length_um,3.24153e+06
 butare_jbm_100mhz,bench_arrival_interval_cycles,4
 butare_jbm_100mhz,bench_playout_interval_cycles,4
 butare_jbm_100mhz,bench_playout_latency_cycles,6
 butare_jbm_100mhz,bench_words_per_cycle,1
-butare_jbm_100mhz,cell_area_um2,652236
+butare_jbm_100mhz,cell_area_um2,667714
 butare_jbm_100mhz,core_area_um2,6.10742e+06
 butare_jbm_100mhz,die_area_um2,6.21683e+06
-butare_jbm_100mhz,excepted_endpoints,9446
+butare_jbm_100mhz,excepted_endpoints,9482
 butare_jbm_100mhz,exceptions,13
-butare_jbm_100mhz,hold_slack_ns,0.111097
+butare_jbm_100mhz,hold_slack_ns,0.104284
 butare_jbm_100mhz,max_delays_ns,10
 butare_jbm_100mhz,period_ns,10
-butare_jbm_100mhz,power_mw,138.539
-butare_jbm_100mhz,setup_slack_ns,0.315622
-butare_jbm_100mhz,synth_cells,34625
-butare_jbm_100mhz,timed_endpoints,54309
-butare_jbm_100mhz,wire_length_um,3.09291e+06
+butare_jbm_100mhz,power_mw,138.126
+butare_jbm_100mhz,setup_slack_ns,0.107241
+butare_jbm_100mhz,synth_cells,34565
+butare_jbm_100mhz,timed_endpoints,54477
+butare_jbm_100mhz,wire_length_um,3.24153e+06
 butare_jbm_eco1,bench_arrival_interval_cycles,4
 butare_jbm_eco1,bench_playout_interval_cycles,4
 butare_jbm_eco1,bench_playout_latency_cycles,6
