@@ -490,15 +490,17 @@ late packet the circuit's desired playout delay is set to
 where Dmin is the smallest and Dmax the largest delay held over the four
 sub-windows, ranked by their signed 12-bit difference from the packet's own
 delay, and GUARD is the guard band in bytes. A re-synchronization or the
-first packet of a circuit clears all four sub-windows first.
+first packet of a circuit clears all four sub-windows first. A sub-window
+that a packet clears takes that packet's delay as both extremes.
 
 The silence of a circuit is the number of changes of the sub-window index
 since its last accepted or late packet. Other packets of the circuit, such as
 a duplicate or one dropped for lack of pages, leave it as it is. A packet in
-the same sub-window as the last one adds its delay to that sub-window's
-extremes. After a silence of one to three sub-windows the packet first clears
-the sub-windows that followed the last packet's one, up to and including its
-own, and keeps the others. After a silence of four sub-windows or more,
+the same sub-window as the last one replaces that sub-window's smallest
+delay with its own unless the smallest ranks below it, and the largest
+unless the largest ranks above it. After a silence of one to three
+sub-windows the packet first clears the sub-windows that followed the last
+packet's one, up to and including its own, and keeps the others. After a silence of four sub-windows or more,
 however long, it clears all four, and D then follows the new delay alone.
 Sequence checks, pages and stream positions do not depend on the sub-windows.
 
