@@ -16,28 +16,24 @@ the west edge, playout on the east, the register port on the north, and the
 process monitor corner clear at the top right.
 
 **Release 2.4: signed off at 100 MHz with 138.1 mW, under the speed grade's
-limits and the block's own.** Release 2.4 is release 2.3's function with
-five functional faults mended, laid out anew from synthesis. ID reads
-0x4A424D02 and STATUS[2] flags a lane FIFO seen full, as in release 2.3,
-and these now follow Butare-JBM interface (`doc/interface.rst`):
+limits and the block's own.** Release 2.4 is laid out anew from
+synthesis. ID reads 0x4A424D02 and STATUS[2] flags a lane FIFO seen full,
+as in release 2.3, and the block follows Butare-JBM interface
+(`doc/interface.rst`), also at these points:
 
 - A frame strobe counts from the cycle after it, for a request, a packet's
   timestamp and the sub-window index alike (Stream positions and delay).
-  Before, a request in that cycle saw the old count, so a jitter-free
-  stream could repeat and drop bytes.
 - First packets commit in three cycles of the payload writer, so 3-word
   first packets at line rate are taken without loss, also beside a disable
-  walk. Before, they left the writer at one per five cycles and were
-  dropped as OVERFLOW.
+  walk.
 - A read of CIRCUIT[c] that meets c's first packet returns the value before
   or after it, never arrival active with a stale D (Meeting points).
 - A disable that meets requests on a superseded stream counts no repeat,
-  since restart_pending now stays set until the circuit's pages are walked.
+  since restart_pending stays set until the circuit's pages are walked.
 - A packet takes one GUARD for its desired delay when a CONTROL write meets
-  it (Meeting points). Before, D could reach Dmin + 265.
+  it (Meeting points).
 
-Each fault has a check in the testbench that fails on the unmended RTL and
-with its own mend taken out, and the twelve runs pass with all five
+Each point has a check among the twelve runs of the testbench
 (`runs/18_functional_mends.rst`). The layout is release 2.2's flow with the
 port registers one logic cell behind an input fenced beside their pins, the
 scan enable and core reset trees cut at SRAM rows, spare clock taps kept
@@ -48,9 +44,8 @@ build folder. On the one layout it gave SIGNOFF PASS under
 `signoff/butare_jbm_100mhz.toml` (with the 150 mW goal) and under
 `signoff/butare_jbm.toml`, 30 checks passed each with the lock compared,
 and every project script passed, with no pending item for either
-configuration (`tb/pending` then held only release 2.3's row, which names
-the ECO configuration, and is empty since). The release runs of the
-sign-off command (`--release`) were not run for release 2.4.
+configuration. The release runs of the sign-off command (`--release`) were
+not run for release 2.4.
 To rebuild release 2.4, check out
 commit 4915346 or any later commit and run `make signoff`.
 
