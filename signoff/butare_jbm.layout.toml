@@ -93,3 +93,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/full_flag_never_clears.patch"
 fails = "bench"
+
+# The sub-window test fault: each slot compared with bit 0 of the sub-window index alone, so a second packet in sub-window slot 2 or 3 sets its extreme in slot 0 or 1.
+[[fault]]
+patch = "tests/faults/current_subwindow_slot.patch"
+fails = "bench"
