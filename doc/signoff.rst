@@ -35,9 +35,9 @@ layout (``make signoff-scripts``). Never run three whole sign-off runs side
 by side: three ran out of memory in the routing check. The configurations'
 bench runs the twelve runs of the testbench at 10 ns, its extra bench the
 silences run for coverage and mutants, and its faults check plants the
-register port's test fault and the lane FIFO full flag's
-(``tests/faults/``), which the read_after_request and resets runs must
-catch. You can also run the parts alone from the project root:
+register port's test fault, the lane FIFO full flag's and the sub-window
+slot's (``tests/faults/``), which the read_after_request, resets and
+recenter runs must catch. You can also run the parts alone from the project root:
 
 .. code-block:: sh
 

@@ -273,6 +273,35 @@ port buffers. The faults check caught both test faults, and the goals
 passed with power_mw at 138.13 against at most 150. The rtl check again
 rested expected_product[9] on random cycles.
 
+After sign-off: the current sub-window case
+-------------------------------------------
+
+The recenter run ends with a case for the rule that a packet in the same
+sub-window as the last one updates that sub-window's own slot (Butare-JBM
+interface, Stream positions and delay). With K = 2 and in each of the four
+slots, circuits 80 to 87 each get a first packet and, in the same
+sub-window, a second one: late and 12 frames above it with GUARD 8, where D
+shows the largest delay, or in order and 4 frames below it with GUARD 255,
+where D shows the smallest. A third packet after a silence of three
+sub-windows clears every slot but the first packet's, so D keeps the second
+packet's delay only if that slot took it. The case follows the run's last
+sweep, so the commands before it are unchanged.
+
+With tests/faults/current_subwindow_slot.patch, which compares each slot
+with bit 0 of the sub-window index alone, the twelve runs and the silences
+run passed before the case was added; with it, recenter fails on circuits
+82, 83, 86 and 87 (D 24 for 28 and 275 for 271), and passes on release
+2.4's RTL at 10 ns and at 13.333 ns. The patch is a ``[[fault]]`` of both
+configurations.
+
+On a clean clone of commit 3bd71b3, ``signoff run
+signoff/butare_jbm_100mhz.toml --only lock,design,bench,coverage,mutants``
+gave SIGNOFF PARTIAL with those five checks passed: lines 99.453%,
+branches 98.8%, mutants 100% and 100% in control (96.7% and 95.0% with the
+twelve runs alone), as in run 77. On commit 182e43c, ``--only faults``
+passed 3 of 3 faults under butare_jbm_100mhz and under butare_jbm. No
+layout check was run again: the RTL and the layout are run 77's.
+
 Not run
 -------
 

@@ -248,8 +248,13 @@ Closed:
   with the revision byte from tie cells, the lane FIFO full flag and the
   five functional mends, with the testbench's twelve runs, which pass at
   10 ns. Each mend's check fails on the unmended RTL and with that mend
-  taken out. read_after_request fails with the Y8 test fault and resets
-  with the full flag's, both `[[fault]]` entries under both configurations.
+  taken out. read_after_request fails with the Y8 test fault, resets with
+  the full flag's and recenter with the sub-window slot's, all three
+  `[[fault]]` entries under both configurations. The recenter run's case
+  for a second packet in the current sub-window, in each of the four
+  slots, and the sub-window slot fault came after run 77; the bench,
+  coverage, mutant and faults checks passed again with them, with run 77's
+  figures (`runs/18_functional_mends.rst`, After sign-off).
   The silences run, an extra run of the same testbench under both, catches
   the two silence count mutants that the twelve runs let through.
 - The speed grade of release 2.0, the power recovery of release 2.1 and the
