@@ -272,8 +272,8 @@ Closed:
   spare groups, equivalence of the placed netlist, the early sign-off run,
   the floorplan check with its bad cases, the own scripts' self-tests (the
   spare map's among them), the four-state check and the SRAM clock check
-  with its bad wrappers (19 steps passed in 599 s on a clean clone of
-  fa2b32a with an empty HOME on an otherwise idle machine).
+  with its bad wrappers (19 steps passed in 1,055 s on a clean clone of
+  a744252 with an empty HOME on an otherwise idle machine).
 - Metal-only ECO 2 (release 2.3, `runs/17_eco2.rst`), at commit 01811d8:
   the held routing, the digest check of the rebuilt base, the mask
   comparison and the ECO review E1 and E2. Design review B4 and B6 were
